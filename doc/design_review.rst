@@ -1,0 +1,158 @@
+=====================
+RTM design review
+=====================
+
+The architecture plan was reviewed before any design work, against the
+requirements alone. Each finding was shown with a failing case, and the plan
+was fixed before the specification was written. The table keeps each finding,
+its fix or the reason for none, and the testbench run (``test=NAME``) or check
+that covers it. The block specification gives the figures behind each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four-segment writes with a 4 us timeout. Slots were freed only when the
+       wheel walk reached a write's deadline. Each was held about 4,700
+       cycles and 256 slots carried only 0.65 egress segments per cycle.
+     - high
+     - Wheel lists are doubly linked. A completing write is unlinked at once
+       and its slot freed. A slot is then held for the round trip only.
+     - ``test=capacity`` runs with a timeout of four round trips and checks
+       that every slot is free after the last completion and before any
+       deadline. ``test=workload`` measures the rate.
+   * - R2
+     - The workload allocates 0.6 segments per cycle, but one release walk
+       freed fewer. The free lists drained and intake fell to about 0.5.
+     - high
+     - Several interleaved release walks, enough to free more than 0.6
+       segments per cycle against the link return time. Link memory
+       occupancy is in the budget.
+     - ``test=workload`` runs long and reports the smallest free-list depth,
+       which must stay stable.
+   * - R3
+     - Replica r0 of slot 5 was acked to PSN 103 of 107, the timer resent r0
+       from 104, and a late ack for 107 completed the write. Release then
+       overwrote links the resend still read and the slot was reused. The same
+       held for a resend queued behind a port that was not ready.
+     - high
+     - A per-write count of queued or running streams. A write completes only
+       when every live replica is acked and the count is zero, and an ack that
+       finishes a replica stops its stream at the next link step.
+     - The message model (no segment freed while a stream reads it), and
+       ``test=protocol`` with a late ack after a resend while egress ready is
+       held low.
+   * - R4
+     - The wheel appended write w behind tail x while the tracker updated x
+       for an ack. Both read x and the later write-back dropped the other's
+       change. Then w fell off the wheel or the ack was lost.
+     - high
+     - List links and done masks live in flops. Wheel slot updates are
+       read-modify-writes with the same forwarding as the tracker.
+     - The pipeline model with the wheel operations in it, and
+       ``test=protocol`` with acks and expiries on one write in back-to-back
+       cycles.
+   * - R5
+     - Egress ready dropped while grants were still in flight. Six segments
+       beyond the one in the output register arrived, and a one- or two-entry
+       skid buffer lost four.
+     - medium
+     - A six-entry buffer per lane, granted against credits.
+     - ``test=backpressure`` toggles egress ready at random, the scoreboard
+       checks every segment exactly once, and an assertion catches overflow.
+   * - R6
+     - Node 7 acked to s+40 and stopped. The fourth expiry moved the replica to
+       spare node 12 under the same epoch and resent from s+41. Node 12
+       never got s to s+40, and a late ack from node 7 was still accepted.
+     - high
+     - A redirect resets the acknowledged count to before the write's start.
+       Acks and NAKs carry their source node, and one from another node or
+       epoch is dropped and counted.
+     - ``test=redirect`` checks that the spare receives the whole write and
+       that a late ack from the old node moves the stale counter.
+   * - R7
+     - A core reset alone with a final ack in flight. The ack ports were ready
+       during the initialisation walk, the tracker read the write table before
+       the walk cleared it, and a pre-reset write freed segments onto lists
+       that already held them.
+     - high
+     - Every core port stays not ready and the tracker, wheel and release stay
+       idle until the walk ends. Acks to unused slots are dropped and counted.
+     - ``test=resets`` sends acks during and right after the walk that
+       follows a core reset in traffic.
+   * - R8
+     - The AHB master wrote in the first cycle after HRESETn rose. A reset
+       synchroniser kept the slave in reset for two more edges. The slave missed
+       the address phase and answered OKAY. HREADYOUT low in reset also broke
+       AHB-Lite.
+     - high
+     - ``ahb_hresetn`` is the slave's own synchronous reset, without a
+       synchroniser, timed as an AHB input. In reset HREADYOUT is high with
+       OKAY.
+     - ``test=resets`` writes and reads in the first cycle after
+       ``ahb_hresetn`` rises, with a protocol assertion on HREADYOUT during
+       reset.
+   * - R9
+     - BIST started with about 100 writes outstanding. The collars switched
+       with the ports open, payload was lost, March data left under valid
+       headers, and the tables kept the pattern.
+     - high
+     - BIST holds the datapath as a core reset does, and the walk runs again
+       afterwards. BIST results lie outside that reset, and software reloads
+       the membership.
+     - ``test=bist`` starts BIST in traffic and checks the ports, the results
+       and traffic after the walk.
+   * - R10
+     - Three streams per lane with a three-cycle link loop gave one candidate
+       per cycle. Slice reservations and lane conflicts then left 1.60 to 1.80
+       segments per cycle, and 1.43 with a registered link return.
+     - high
+     - Per-stream queues of upcoming addresses filled by link reads, and at
+       least four ready streams per lane.
+     - ``test=workload`` measures ``egress_per_cycle`` against 1.8. Placed
+       timing covers the link-to-scheduler path.
+   * - R11
+     - At four slices the core is about 262 x 219 um, and the spine is too low
+       for a row of 42 um macros beside the buses.
+     - medium
+     - Below five slices the link, tracker, wheel and membership macros move
+       into the tier rows.
+     - The trial floorplan at the slice count that trial synthesis sets (not a
+       testbench run).
+   * - R12
+     - With list links and done masks in the write table, a write cost about
+       17 cycles of a single-port table, 2.5 table cycles per cycle at 0.15
+       writes per cycle.
+     - high
+     - Links and masks in flops, the first address passed from the intake,
+       and a workload of writes of 8 to 64 segments. The specification states
+       the lower sustained rate for short writes.
+     - ``test=workload``, and ``test=short_writes``, which reports its rate
+       against the specification's figure.
+   * - R13
+     - East outputs need data 401 ps after the clock pin's edge, and the clock
+       tree from the south edge takes about 335 ps.
+     - medium, not a fault
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, and insertion delay is the top level's to balance. The port
+       registers are kept within 30 ps of the mean.
+     - Sign-off's clock and port-budget checks at every corner.
+   * - R14
+     - Case analysis holds the collar select in every mode, so its switching
+       path is never timed.
+     - medium
+     - The select changes only while every macro of its strip is idle, and an
+       assertion in the wrapper checks it.
+     - ``test=bist`` and ``test=bist_fault`` run with that assertion active.
+   * - R15
+     - The plan fed the grid at a bump pitch that nothing states.
+     - medium
+     - The M9 straps are the block's supply pins and the analysis feeds each
+       net over them, because the drop above them is the top level's share.
+     - Sign-off's IR check at 3% per rail.
