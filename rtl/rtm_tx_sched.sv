@@ -1,0 +1,655 @@
+// Transmit scheduler for the replica streams
+module rtm_tx_sched
+  import rtm_pkg::*;
+#(
+  parameter int SLICES = 8,
+  parameter int CONTEXTS = 8,
+  parameter int TAG_BITS = 4,
+  parameter int QUEUE_DEPTH = 2,
+  parameter int CREDITS = 6
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic init_busy,
+
+  input  logic stream_valid,
+  output logic stream_ready,
+  input  stream_req_t stream_req,
+  input  logic stop_valid,
+  input  logic [7:0] stop_slot,
+  input  logic [1:0] stop_replica,
+  output logic pass_valid,
+  input  logic pass_ready,
+  output logic [7:0] pass_slot,
+  output logic [1:0] pass_replica,
+  output logic [1:0] idle_valid,
+  output logic [1:0][7:0] idle_slot,
+  output logic [255:0] write_busy,
+
+  output logic route_req_valid,
+  input  logic route_req_ready,
+  output logic [7:0] route_req_node,
+  input  logic route_rsp_valid,
+  input  logic [31:0] route_rsp_route,
+
+  input  logic [SLICES-1:0] reserve,
+  output logic [SLICES-1:0] chase_valid,
+  output logic [SLICES-1:0][7:0] chase_index,
+  output logic [SLICES-1:0][TAG_BITS-1:0] chase_tag,
+  input  logic [SLICES-1:0] chase_done_valid,
+  input  logic [SLICES-1:0][2*CONTEXTS-1:0] chase_done_target,
+  input  link_t [SLICES-1:0] chase_done_link,
+
+  output logic [1:0][SLICES-1:0] want,
+  output logic [1:0][SLICES-1:0][7:0] want_index,
+  output logic [1:0] credit_ok,
+  input  logic [1:0][SLICES-1:0] grant,
+
+  output logic [1:0] header_valid,
+  output header_t [1:0] header,
+  input  logic [1:0] credit_return
+);
+
+  // Every lane owns CONTEXTS stream contexts, and a context runs one pass of one replica over its write. It chases
+  // the write's links one slice read at a time and keeps the segments whose link entry has come back in a short
+  // queue, so a segment is ready (address and last byte known) well before the lane can send it. Each cycle the
+  // ready queue heads are sorted by slice into one candidate per slice and lane, registered, and handed to the
+  // bank arbiter in the next cycle. A grant is registered and pops its context one cycle later, and the
+  // context sits out the two arbitration cycles in which its registered candidate is stale.
+
+  localparam int TOTAL = 2 * CONTEXTS;
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
+  localparam int QUEUE_BITS = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
+  localparam int ROUTE_DEPTH = 4;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+  typedef struct packed {
+    logic        retransmit;
+    logic [5:0]  from_segment;
+    logic [5:0]  last_segment;
+    logic [23:0] start_psn;
+    logic [7:0]  epoch;
+    logic [7:0]  node;
+    logic [1:0]  replica;
+    logic [7:0]  slot;
+  } stream_info_t;
+
+  typedef struct packed {
+    seg_addr_t  address;
+    logic [5:0] segment;
+    logic [5:0] last_byte;
+  } entry_t;
+
+  function automatic logic [CONTEXTS-1:0] lowest_context(input logic [CONTEXTS-1:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      lowest_context[c] = bits[c] & ~seen;
+      seen = seen | bits[c];
+    end
+  endfunction
+
+  function automatic logic [TOTAL-1:0] lowest_total(input logic [TOTAL-1:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int c = 0; c < TOTAL; c++) begin
+      lowest_total[c] = bits[c] & ~seen;
+      seen = seen | bits[c];
+    end
+  endfunction
+
+  function automatic logic [CONTEXT_BITS-1:0] encode_context(input logic [CONTEXTS-1:0] onehot);
+    encode_context = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (onehot[c]) begin
+        encode_context = encode_context | CONTEXT_BITS'(c);
+      end
+    end
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] encode_total(input logic [TOTAL-1:0] onehot);
+    encode_total = '0;
+    for (int c = 0; c < TOTAL; c++) begin
+      if (onehot[c]) begin
+        encode_total = encode_total | TAG_BITS'(c);
+      end
+    end
+  endfunction
+
+  // Context state
+  logic [TOTAL-1:0] active;
+  logic [TOTAL-1:0] route_ok;
+  logic [TOTAL-1:0] stopped;
+  logic [TOTAL-1:0] stop_settled;
+  logic [TOTAL-1:0] ending;
+  logic [TOTAL-1:0] passing;
+  logic [TOTAL-1:0] chase_wait;
+  logic [TOTAL-1:0] chase_busy;
+  stream_info_t [TOTAL-1:0] info;
+  logic [TOTAL-1:0][31:0] route;
+  seg_addr_t [TOTAL-1:0] frontier;
+  logic [TOTAL-1:0][5:0] chase_segment;
+  entry_t [TOTAL-1:0][QUEUE_DEPTH-1:0] queue;
+  logic [TOTAL-1:0][QUEUE_BITS-1:0] queue_read;
+  logic [TOTAL-1:0][QUEUE_BITS-1:0] queue_write;
+  logic [TOTAL-1:0][QUEUE_BITS:0] queue_count;
+
+  logic [TOTAL-1:0] eligible;
+  entry_t [TOTAL-1:0] head;
+
+  always_comb begin
+    for (int c = 0; c < TOTAL; c++) begin
+      head[c] = queue[c][queue_read[c]];
+      eligible[c] = active[c] & route_ok[c] & ~stopped[c] & ~ending[c] & (queue_count[c] != '0);
+    end
+  end
+
+  // Stream intake and lane choice
+  // The context for the next stream is chosen a cycle ahead. After a load the choice is stale for one
+  // cycle, so stream_ready drops for that cycle.
+  logic [1:0][CONTEXTS-1:0] lane_free;
+  logic [1:0][CONTEXT_BITS:0] lane_load;
+  logic load_lane;
+  logic lane_turn;
+  logic stream_take;
+  logic [TOTAL-1:0] load;
+  logic [TOTAL-1:0] load_target;
+  logic [TAG_BITS-1:0] load_tag;
+  logic target_valid;
+  logic loaded_valid;
+  logic [2:0] route_count;
+
+  // The preferred lane is the one with fewer running streams, one cycle late
+  logic lane_prefer;
+  logic [1:0][CONTEXTS-1:0] lane_lowest;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_free[l] = ~active[l*CONTEXTS +: CONTEXTS];
+      lane_lowest[l] = lowest_context(lane_free[l]);
+      lane_load[l] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        lane_load[l] = lane_load[l] + (CONTEXT_BITS+1)'(active[l*CONTEXTS + c]);
+      end
+    end
+    load_lane = (lane_free[lane_prefer] != '0) ? lane_prefer : ~lane_prefer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_turn <= 1'b0;
+      lane_prefer <= 1'b0;
+      target_valid <= 1'b0;
+      load_target <= '0;
+      load_tag <= '0;
+    end else begin
+      if (stream_take) begin
+        lane_turn <= ~lane_turn;
+      end
+      if (lane_load[0] != lane_load[1]) begin
+        lane_prefer <= (lane_load[1] < lane_load[0]);
+      end else begin
+        lane_prefer <= lane_turn;
+      end
+      target_valid <= (lane_free[0] != '0) | (lane_free[1] != '0);
+      load_target <= load_lane ? {lane_lowest[1], {CONTEXTS{1'b0}}} : {{CONTEXTS{1'b0}}, lane_lowest[0]};
+      load_tag <= {load_lane, encode_context(lane_lowest[load_lane])};
+    end
+  end
+
+  assign stream_ready = ~init_busy & target_valid & ~loaded_valid & (route_count != 3'(ROUTE_DEPTH));
+  assign stream_take = stream_valid & stream_ready;
+  assign load = {TOTAL{stream_take}} & load_target;
+
+  // Route lookups, answered in request order
+  logic [ROUTE_DEPTH-1:0][TAG_BITS-1:0] route_fifo;
+  logic [2:0] route_head;
+  logic [2:0] route_send;
+  logic [2:0] route_tail;
+  logic [TAG_BITS-1:0] route_answer;
+
+  assign route_count = route_tail - route_head;
+  assign route_req_valid = (route_send != route_tail);
+  assign route_req_node = info[route_fifo[route_send[1:0]]].node;
+  assign route_answer = route_fifo[route_head[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      route_head <= '0;
+      route_send <= '0;
+      route_tail <= '0;
+    end else begin
+      if (stream_take) begin
+        route_tail <= route_tail + 3'd1;
+      end
+      if (route_req_valid & route_req_ready) begin
+        route_send <= route_send + 3'd1;
+      end
+      if (route_rsp_valid) begin
+        route_head <= route_head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_take) begin
+      route_fifo[route_tail[1:0]] <= load_tag;
+    end
+  end
+
+  // Stops
+  logic stop_pending;
+  logic [7:0] stop_pending_slot;
+  logic [1:0] stop_pending_replica;
+  logic [TOTAL-1:0] stop_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_pending <= 1'b0;
+    end else begin
+      stop_pending <= stop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stop_pending_slot <= stop_slot;
+    stop_pending_replica <= stop_replica;
+  end
+
+  always_comb begin
+    for (int c = 0; c < TOTAL; c++) begin
+      stop_match[c] = stop_pending & active[c] & (info[c].slot == stop_pending_slot)
+                      & (info[c].replica == stop_pending_replica);
+    end
+  end
+
+  // Candidate per slice and lane
+  logic [CONTEXTS-1:0] context_mask;
+  logic [1:0][SLICES-1:0] candidate_want;
+  logic [1:0][SLICES-1:0][CONTEXT_BITS-1:0] candidate_context;
+  logic [1:0][SLICES-1:0][7:0] candidate_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_mask <= '1;
+    end else if (context_mask == {1'b1, {(CONTEXTS-1){1'b0}}}) begin
+      context_mask <= '1;
+    end else begin
+      context_mask <= {context_mask[CONTEXTS-2:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_want <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          logic [CONTEXTS-1:0] match;
+          logic [CONTEXTS-1:0] pick;
+          for (int c = 0; c < CONTEXTS; c++) begin
+            match[c] = eligible[l*CONTEXTS + c] & ~pop[l*CONTEXTS + c] & ~stop_match[l*CONTEXTS + c]
+                       & (head[l*CONTEXTS + c].address.slice == 3'(s));
+          end
+          pick = (|(match & context_mask)) ? lowest_context(match & context_mask) : lowest_context(match);
+          candidate_want[l][s] <= |match;
+          candidate_context[l][s] <= encode_context(pick);
+          candidate_index[l][s] <= '0;
+          for (int c = 0; c < CONTEXTS; c++) begin
+            if (pick[c]) begin
+              candidate_index[l][s] <= head[l*CONTEXTS + c].address.index;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Requests to the arbiter
+  // The context granted at the last edge still shows its old head in the candidates, so it is masked.
+  logic [1:0] sent_valid;
+  logic [1:0][CONTEXT_BITS-1:0] sent_context;
+  logic [1:0][CREDIT_BITS-1:0] credit_count;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        want[l][s] = candidate_want[l][s] & ~(sent_valid[l] & (candidate_context[l][s] == sent_context[l]));
+      end
+      credit_ok[l] = (credit_count[l] != '0) | credit_return[l];
+    end
+  end
+
+  assign want_index = candidate_index;
+
+  // Grants
+  logic [1:0] granted;
+  logic [1:0][CONTEXT_BITS-1:0] grant_context;
+  logic [TOTAL-1:0] pop;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      granted[l] = |grant[l];
+      grant_context[l] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (grant[l][s]) begin
+          grant_context[l] = grant_context[l] | candidate_context[l][s];
+        end
+      end
+    end
+    pop = '0;
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        pop[l*CONTEXTS + c] = sent_valid[l] & (sent_context[l] == CONTEXT_BITS'(c));
+      end
+    end
+  end
+
+  // Grant register (C0) and header register (C1)
+  // A sent context pops its queue head at the edge that loads the header, so the header still sees it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= '0;
+      header_valid <= '0;
+      for (int l = 0; l < 2; l++) begin
+        credit_count[l] <= CREDIT_BITS'(CREDITS);
+      end
+    end else begin
+      sent_valid <= granted;
+      header_valid <= sent_valid;
+      for (int l = 0; l < 2; l++) begin
+        credit_count[l] <= credit_count[l] + CREDIT_BITS'(credit_return[l]) - CREDIT_BITS'(granted[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_context <= grant_context;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      logic [TAG_BITS-1:0] sent;
+      sent = TAG_BITS'(l * CONTEXTS) | TAG_BITS'(sent_context[l]);
+      header[l].segment <= head[sent].segment;
+      header[l].last_byte <= head[sent].last_byte;
+      header[l].retransmit <= info[sent].retransmit;
+      header[l].last <= (head[sent].segment == info[sent].last_segment);
+      header[l].replica <= info[sent].replica;
+      header[l].slot <= info[sent].slot;
+      header[l].psn <= info[sent].start_psn + 24'(head[sent].segment);
+      header[l].epoch <= info[sent].epoch;
+      header[l].route <= route[sent];
+      header[l].node <= info[sent].node;
+    end
+  end
+
+  // Link chase requests, one per slice
+  logic [TOTAL-1:0] chase_mask;
+  logic [TOTAL-1:0] chase_issue;
+  logic [SLICES-1:0][TOTAL-1:0] chase_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_mask <= '1;
+    end else if (chase_mask == {1'b1, {(TOTAL-1){1'b0}}}) begin
+      chase_mask <= '1;
+    end else begin
+      chase_mask <= {chase_mask[TOTAL-2:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    chase_issue = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [TOTAL-1:0] match;
+      for (int c = 0; c < TOTAL; c++) begin
+        match[c] = chase_wait[c] & ~stopped[c] & (frontier[c].slice == 3'(s))
+                   & (queue_count[c] != (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      end
+      chase_pick[s] = (|(match & chase_mask)) ? lowest_total(match & chase_mask) : lowest_total(match);
+      chase_issue = chase_issue | (chase_pick[s] & {TOTAL{~reserve[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chase_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        chase_valid[s] <= (|chase_pick[s]) & ~reserve[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      chase_tag[s] <= encode_total(chase_pick[s]);
+      chase_index[s] <= '0;
+      for (int c = 0; c < TOTAL; c++) begin
+        if (chase_pick[s][c]) begin
+          chase_index[s] <= frontier[c].index;
+        end
+      end
+    end
+  end
+
+  // Link chase results
+  logic [TOTAL-1:0] returned;
+  link_t [TOTAL-1:0] returned_link;
+
+  always_comb begin
+    for (int c = 0; c < TOTAL; c++) begin
+      returned[c] = 1'b0;
+      returned_link[c] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (chase_done_valid[s] && chase_done_target[s][c]) begin
+          returned[c] = 1'b1;
+          returned_link[c] = returned_link[c] | chase_done_link[s];
+        end
+      end
+    end
+  end
+
+  // Contexts leaving after a pass end or a stop, at most one of each per cycle
+  logic [TOTAL-1:0] pass_candidate;
+  logic [TOTAL-1:0] pass_pick;
+  logic [TAG_BITS-1:0] pass_context;
+  logic pass_load;
+  logic pass_leave;
+  logic [TOTAL-1:0] stop_candidate;
+  logic [TOTAL-1:0] stop_leave;
+  logic [TOTAL-1:0] leave;
+
+  assign pass_candidate = active & ending & ~passing & ~stopped;
+  assign pass_pick = lowest_total(pass_candidate);
+  // A pass end is offered only from an empty pass register, so pass_ready reaches no wide enable
+  assign pass_load = ~pass_valid & (pass_candidate != '0);
+  assign pass_leave = pass_valid & pass_ready;
+  assign stop_candidate = active & stop_settled & route_ok & ~chase_busy & ~passing & ~pop;
+  assign stop_leave = lowest_total(stop_candidate);
+
+  always_comb begin
+    leave = stop_leave;
+    if (pass_leave) begin
+      leave[pass_context] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_valid <= 1'b0;
+    end else if (pass_load) begin
+      pass_valid <= 1'b1;
+    end else if (pass_ready) begin
+      pass_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_load) begin
+      pass_context <= encode_total(pass_pick);
+      pass_slot <= info[encode_total(pass_pick)].slot;
+      pass_replica <= info[encode_total(pass_pick)].replica;
+    end
+  end
+
+  // Context updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= '0;
+      route_ok <= '0;
+      stopped <= '0;
+      stop_settled <= '0;
+      ending <= '0;
+      passing <= '0;
+      chase_wait <= '0;
+      chase_busy <= '0;
+    end else begin
+      for (int c = 0; c < TOTAL; c++) begin
+        if (load[c]) begin
+          active[c] <= 1'b1;
+          route_ok[c] <= 1'b0;
+          stopped[c] <= 1'b0;
+          stop_settled[c] <= 1'b0;
+          ending[c] <= 1'b0;
+          passing[c] <= 1'b0;
+          chase_wait[c] <= 1'b1;
+          chase_busy[c] <= 1'b0;
+        end else if (leave[c]) begin
+          active[c] <= 1'b0;
+          route_ok[c] <= 1'b0;
+          stopped[c] <= 1'b0;
+          stop_settled[c] <= 1'b0;
+          ending[c] <= 1'b0;
+          passing[c] <= 1'b0;
+          chase_wait[c] <= 1'b0;
+          chase_busy[c] <= 1'b0;
+        end else begin
+          if (route_rsp_valid && route_answer == TAG_BITS'(c)) begin
+            route_ok[c] <= 1'b1;
+          end
+          if (stop_match[c]) begin
+            stopped[c] <= 1'b1;
+          end
+          stop_settled[c] <= stopped[c];
+          if (pop[c] && head[c].segment == info[c].last_segment) begin
+            ending[c] <= 1'b1;
+          end
+          if (pass_load && pass_pick[c]) begin
+            passing[c] <= 1'b1;
+          end
+          if (chase_issue[c]) begin
+            chase_wait[c] <= 1'b0;
+            chase_busy[c] <= 1'b1;
+          end else if (returned[c]) begin
+            chase_busy[c] <= 1'b0;
+            chase_wait[c] <= (chase_segment[c] != info[c].last_segment) & ~stopped[c];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < TOTAL; c++) begin
+      logic keep;
+      keep = returned[c] & (chase_segment[c] >= info[c].from_segment) & ~stopped[c];
+      if (load[c]) begin
+        info[c].retransmit <= stream_req.retransmit;
+        info[c].from_segment <= stream_req.from_segment;
+        info[c].last_segment <= stream_req.last_segment;
+        info[c].start_psn <= stream_req.start_psn;
+        info[c].epoch <= stream_req.epoch;
+        info[c].node <= stream_req.node;
+        info[c].replica <= stream_req.replica;
+        info[c].slot <= stream_req.slot;
+        frontier[c] <= stream_req.first;
+        chase_segment[c] <= '0;
+        queue_read[c] <= '0;
+        queue_write[c] <= '0;
+        queue_count[c] <= '0;
+      end else begin
+        if (returned[c]) begin
+          frontier[c] <= returned_link[c].next;
+          chase_segment[c] <= chase_segment[c] + 6'd1;
+        end
+        if (keep) begin
+          queue[c][queue_write[c]] <= '{address: frontier[c], segment: chase_segment[c],
+                                       last_byte: returned_link[c].last_byte};
+          queue_write[c] <= queue_write[c] + 1'b1;
+        end
+        if (pop[c]) begin
+          queue_read[c] <= queue_read[c] + 1'b1;
+        end
+        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(keep) - (QUEUE_BITS+1)'(pop[c]);
+      end
+      if (route_rsp_valid && route_answer == TAG_BITS'(c)) begin
+        route[c] <= route_rsp_route;
+      end
+    end
+  end
+
+  // Busy writes and idle events
+  // write_busy is registered from the context state, so a stream taken at the last edge is added directly.
+  logic [255:0] busy_register;
+  logic [7:0] loaded_slot;
+  logic [1:0] left_valid;
+  logic [1:0][7:0] left_slot;
+  logic [1:0] still_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_register <= '0;
+      loaded_valid <= 1'b0;
+      left_valid <= '0;
+      idle_valid <= '0;
+    end else begin
+      for (int w = 0; w < 256; w++) begin
+        logic any;
+        any = 1'b0;
+        for (int c = 0; c < TOTAL; c++) begin
+          any = any | (active[c] & (info[c].slot == 8'(w)));
+        end
+        busy_register[w] <= any;
+      end
+      loaded_valid <= stream_take;
+      left_valid <= {stop_leave != '0, pass_leave};
+      idle_valid[0] <= left_valid[0] & ~still_busy[0];
+      idle_valid[1] <= left_valid[1] & ~still_busy[1] & ~(left_valid[0] & (left_slot[0] == left_slot[1]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loaded_slot <= stream_req.slot;
+    left_slot[0] <= pass_slot;
+    left_slot[1] <= info[encode_total(stop_leave)].slot;
+    idle_slot <= left_slot;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      still_busy[k] = 1'b0;
+      for (int c = 0; c < TOTAL; c++) begin
+        still_busy[k] = still_busy[k] | (active[c] & (info[c].slot == left_slot[k]));
+      end
+    end
+    write_busy = busy_register;
+    if (loaded_valid) begin
+      write_busy[loaded_slot] = 1'b1;
+    end
+  end
+
+  // Checks
+  for (genvar l = 0; l < 2; l++) begin : g_check
+    a_credit_underflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) granted[l] |-> credit_ok[l]);
+    a_credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(credit_return[l] && !granted[l] && credit_count[l] == CREDIT_BITS'(CREDITS)));
+  end
+  a_grant_after_stop : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & stopped & stop_settled) == '0);
+  a_pop_active : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & ~active) == '0);
+  a_return_busy : assert property (@(posedge clk) disable iff (rst !== 1'b0) (returned & ~chase_busy) == '0);
+
+  wire unused_link = &{1'b0, returned_link};
+
+endmodule
