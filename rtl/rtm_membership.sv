@@ -1,0 +1,242 @@
+// Node membership table
+//
+// The node table macro holds {valid, spare, route} for 256 nodes and serves one
+// access per cycle: register reads and writes first, then route lookups, each
+// answered three cycles after it is taken. The valid and spare bits are mirrored
+// in flops, so a spare search never reads the macro. It runs round robin from the
+// node picked last and looks at one group of sixteen nodes per cycle, one stage
+// fetching a group's flags and the next picking from them.
+module rtm_membership (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_en,
+  input  logic                  init_busy,
+  input  logic [7:0]            init_index,
+  input  logic                  node_req_valid,
+  input  logic                  node_req_write,
+  input  logic [7:0]            node_req_index,
+  input  rtm_pkg::node_entry_t  node_req_wdata,
+  output logic                  node_req_ready,
+  output logic                  node_rsp_valid,
+  output rtm_pkg::node_entry_t  node_rsp_rdata,
+  input  logic                  route_req_valid,
+  input  logic [7:0]            route_req_node,
+  output logic                  route_req_ready,
+  output logic                  route_rsp_valid,
+  output logic [31:0]           route_rsp_route,
+  input  logic                  spare_req_valid,
+  input  logic [7:0]            spare_req_exclude,
+  output logic                  spare_req_ready,
+  output logic                  spare_rsp_valid,
+  output logic                  spare_rsp_found,
+  output logic [7:0]            spare_rsp_node,
+  input  rtm_pkg::bist_cmd_t    bist,
+  output logic                  bist_fail
+);
+
+  import rtm_pkg::*;
+
+  logic unused_test_en;
+  assign unused_test_en = test_en;
+
+  localparam int NODES = 256;
+
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  logic held;
+  assign held = rst || init_busy;
+
+  // --------------------------------------------------------------------------
+  // Table accesses
+
+  logic        node_take;
+  logic        route_take;
+  logic        table_ce;
+  logic        table_we;
+  logic [7:0]  table_addr;
+  logic [33:0] table_wdata;
+  logic [33:0] table_rdata;
+  node_entry_t read_entry;
+
+  // Access tags: macro cycle, read register, answer
+  logic [2:0]  node_read_tag;
+  logic [2:0]  route_tag;
+
+  assign node_req_ready = !held;
+  assign route_req_ready = !held && !node_req_valid;
+  assign node_take = node_req_valid && node_req_ready;
+  assign route_take = route_req_valid && route_req_ready;
+
+  rtm_sram_256x34 u_node_table (
+    .clk       (clk),
+    .ce        (table_ce),
+    .we        (table_we),
+    .addr      (table_addr),
+    .wdata     (table_wdata),
+    .rdata     (table_rdata),
+    .bist      (bist),
+    .bist_fail (bist_fail)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_ce <= 1'b0;
+      table_we <= 1'b0;
+      table_addr <= '0;
+      table_wdata <= '0;
+    end else if (init_busy) begin
+      table_ce <= 1'b1;
+      table_we <= 1'b1;
+      table_addr <= init_index;
+      table_wdata <= '0;
+    end else if (node_take) begin
+      table_ce <= 1'b1;
+      table_we <= node_req_write;
+      table_addr <= node_req_index;
+      table_wdata <= 34'(node_req_wdata);
+    end else if (route_take) begin
+      table_ce <= 1'b1;
+      table_we <= 1'b0;
+      table_addr <= route_req_node;
+    end else begin
+      table_ce <= 1'b0;
+      table_we <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held) begin
+      node_read_tag <= '0;
+      route_tag <= '0;
+    end else begin
+      node_read_tag <= {node_read_tag[1:0], node_take && !node_req_write};
+      route_tag <= {route_tag[1:0], route_take};
+    end
+  end
+
+  // Read register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_entry <= '0;
+    end else if (node_read_tag[1] || route_tag[1]) begin
+      read_entry <= node_entry_t'(table_rdata);
+    end
+  end
+
+  assign node_rsp_valid = node_read_tag[2];
+  assign node_rsp_rdata = read_entry;
+  assign route_rsp_valid = route_tag[2];
+  assign route_rsp_route = read_entry.route;
+
+  // --------------------------------------------------------------------------
+  // Valid and spare mirrors
+
+  logic [NODES-1:0] node_valid;
+  logic [NODES-1:0] node_spare;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_valid <= '0;
+      node_spare <= '0;
+    end else if (node_take && node_req_write) begin
+      node_valid[node_req_index] <= node_req_wdata.valid;
+      node_spare[node_req_index] <= node_req_wdata.spare;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Spare search. Visit 0 looks above the last pick in its own group, visits 1
+  // to 15 the following groups, and visit 16 that group again from its start.
+
+  logic        searching;
+  logic [4:0]  visit;
+  logic [3:0]  visit_group;
+  logic [7:0]  exclude;
+  logic [7:0]  pointer;
+  logic [15:0] visit_bits;
+  logic        check_valid;
+  logic        check_last;
+  logic [3:0]  check_group;
+  logic [15:0] check_bits;
+  logic        check_found;
+
+  assign spare_req_ready = !held && !searching && !spare_rsp_valid;
+
+  // Fetch: the group's valid spare nodes, less the excluded one
+  always_comb begin
+    visit_bits = node_valid[16*visit_group +: 16] & node_spare[16*visit_group +: 16];
+    if (exclude[7:4] == visit_group) begin
+      visit_bits[exclude[3:0]] = 1'b0;
+    end
+    if (visit == 5'd0) begin
+      visit_bits = visit_bits & ~((16'd2 << pointer[3:0]) - 16'd1);
+    end
+  end
+
+  assign check_found = check_valid && (check_bits != '0);
+
+  always_ff @(posedge clk) begin
+    if (held) begin
+      searching <= 1'b0;
+      visit <= '0;
+      visit_group <= '0;
+      exclude <= '0;
+      pointer <= 8'd255;
+      check_valid <= 1'b0;
+      check_last <= 1'b0;
+      check_group <= '0;
+      check_bits <= '0;
+      spare_rsp_valid <= 1'b0;
+      spare_rsp_found <= 1'b0;
+      spare_rsp_node <= '0;
+    end else begin
+      spare_rsp_valid <= 1'b0;
+      check_valid <= 1'b0;
+
+      if (!searching) begin
+        if (spare_req_valid && spare_req_ready) begin
+          searching <= 1'b1;
+          visit <= '0;
+          visit_group <= pointer[7:4];
+          exclude <= spare_req_exclude;
+        end
+      end else if (check_found || (check_valid && check_last)) begin
+        // Pick
+        searching <= 1'b0;
+        spare_rsp_valid <= 1'b1;
+        spare_rsp_found <= check_found;
+        spare_rsp_node <= {check_group, first_of_sixteen(check_bits)};
+        if (check_found) begin
+          pointer <= {check_group, first_of_sixteen(check_bits)};
+        end
+      end else if (visit <= 5'd16) begin
+        check_valid <= 1'b1;
+        check_last <= (visit == 5'd16);
+        check_group <= visit_group;
+        check_bits <= visit_bits;
+        visit <= visit + 5'd1;
+        visit_group <= visit_group + 4'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+
+  one_access: assert property (@(posedge clk) disable iff (held)
+    !(node_take && route_take));
+
+  spare_is_spare: assert property (@(posedge clk) disable iff (held)
+    spare_rsp_valid && spare_rsp_found |-> node_valid[spare_rsp_node] && node_spare[spare_rsp_node]
+                                           && spare_rsp_node != exclude);
+
+endmodule

@@ -1,0 +1,1443 @@
+// Write and replica tracker
+//
+// The tracker holds every outstanding write in a write table and four replica
+// tables (single-port 256x64 macros indexed by write slot) and a few flops per
+// write. Acks, NAKs, pass ends, expiries, redirects, new writes and completions
+// all run through one pipeline: issue, table read, read register, modify and
+// write back, then commit of the per-write flops and the outputs. A table takes
+// at most one operation every two cycles, so an operation can miss only the
+// write-back of the operation issued two cycles before it, and the read
+// register takes that value from the last write of the table instead. The live
+// mask is kept in the replica tables themselves: a replica that is not live
+// holds an acked count that no live replica can reach.
+module rtm_tracker (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_en,
+  input  logic                       init_busy,
+  input  logic [7:0]                 init_index,
+  input  logic [7:0]                 cfg_epoch,
+  input  logic [7:0]                 cfg_timeout,
+  input  logic [7:0]                 wheel_now,
+  input  logic                       ack0_valid,
+  output logic                       ack0_ready,
+  input  logic [63:0]                ack0_data,
+  input  logic                       ack1_valid,
+  output logic                       ack1_ready,
+  input  logic [63:0]                ack1_data,
+  input  logic                       new_valid,
+  output logic                       new_ready,
+  input  logic [7:0]                 new_slot,
+  input  rtm_pkg::write_entry_t      new_write,
+  input  logic [3:0]                 new_live,
+  input  logic [31:0]                new_nodes,
+  output logic                       stream_valid,
+  input  logic                       stream_ready,
+  output rtm_pkg::stream_req_t       stream_req,
+  output logic                       stop_valid,
+  output logic [7:0]                 stop_slot,
+  output logic [1:0]                 stop_replica,
+  input  logic                       pass_valid,
+  output logic                       pass_ready,
+  input  logic [7:0]                 pass_slot,
+  input  logic [1:0]                 pass_replica,
+  input  logic [1:0]                 idle_valid,
+  input  logic [1:0][7:0]            idle_slot,
+  input  logic [255:0]               write_busy,
+  output logic                       wheel_valid,
+  input  logic                       wheel_ready,
+  output logic                       wheel_unlink,
+  output logic [7:0]                 wheel_write,
+  output logic [7:0]                 wheel_when,
+  input  logic                       expiry_valid,
+  output logic                       expiry_ready,
+  input  logic [7:0]                 expiry_write,
+  output logic                       spare_req_valid,
+  output logic [7:0]                 spare_req_exclude,
+  input  logic                       spare_req_ready,
+  input  logic                       spare_rsp_valid,
+  input  logic                       spare_rsp_found,
+  input  logic [7:0]                 spare_rsp_node,
+  output logic                       complete_valid,
+  input  logic                       complete_ready,
+  output rtm_pkg::completion_t       complete_data,
+  output rtm_pkg::seg_addr_t         complete_first,
+  output logic                       free_valid,
+  output logic [7:0]                 free_slot,
+  output logic                       ev_ack,
+  output logic                       ev_nak,
+  output logic                       ev_duplicate,
+  output logic                       ev_stale,
+  output logic                       ev_unused,
+  output logic                       ev_resend,
+  output logic                       ev_redirect,
+  output logic                       ev_no_spare,
+  input  rtm_pkg::bist_cmd_t         bist,
+  output logic [4:0]                 bist_fail
+);
+
+  import rtm_pkg::*;
+
+  // The tracker keeps no clock gates, and completion follows write_busy rather
+  // than the idle events.
+  logic unused_inputs;
+  assign unused_inputs = ^{test_en, idle_valid, idle_slot};
+
+  // Table numbers: the write table, then one per replica
+  localparam int TABLES = 5;
+  localparam int WRITE_TABLE = 0;
+
+  // Queue depths
+  localparam int ACK_DEPTH = 2;
+  localparam int STREAM_DEPTH = 4;
+  localparam int WHEEL_DEPTH = 2;
+  localparam int FINISH_DEPTH = 1;
+
+  // acked of a replica that is not live
+  localparam logic [6:0] NOT_LIVE = 7'h7F;
+
+  typedef enum logic [2:0] {
+    OP_ACK      = 3'd0,
+    OP_PASS     = 3'd1,
+    OP_EXPIRY   = 3'd2,
+    OP_REDIRECT = 3'd3,
+    OP_NEW      = 3'd4,
+    OP_COMPLETE = 3'd5
+  } op_kind_t;
+
+  typedef enum logic [2:0] {
+    SPARE_IDLE     = 3'd0,
+    SPARE_RESERVED = 3'd1,
+    SPARE_REQUEST  = 3'd2,
+    SPARE_WAIT     = 3'd3,
+    SPARE_ANSWERED = 3'd4,
+    SPARE_REDIRECT = 3'd5
+  } spare_state_t;
+
+  // Fields of an ack or NAK that the tracker uses
+  typedef struct packed {
+    logic [7:0]  slot;
+    logic [1:0]  replica;
+    logic        nak;
+    logic [23:0] psn;
+    logic [7:0]  node;
+    logic [7:0]  epoch;
+  } ack_fields_t;
+
+  // Operation in the issue, read and read-register stages
+  typedef struct packed {
+    logic               valid;
+    op_kind_t           kind;
+    logic [7:0]         slot;
+    logic [1:0]         replica;
+    logic [TABLES-1:0]  reads;
+    logic [TABLES-1:0]  writes;
+    logic [2:0]         stream_need;
+    logic               wheel_need;
+    logic               spare_reserved;
+    logic               nak;
+    logic [23:0]        psn;
+    logic [7:0]         node;
+    logic [7:0]         epoch;
+  } operation_t;
+
+  // Operation in the commit stage, with what the modify stage found
+  typedef struct packed {
+    logic               valid;
+    op_kind_t           kind;
+    logic [7:0]         slot;
+    logic [1:0]         replica;
+    logic [2:0]         stream_need;
+    logic               wheel_need;
+    logic               spare_reserved;
+    logic               nak;
+    logic               ack_matched;
+    logic               ack_duplicate;
+    logic               ack_finish;
+    logic [3:0]         stream_mask;
+    logic               stream_from_zero;
+    logic               stream_retransmit;
+    logic               stream_resend;
+    logic [3:0]         spare_pick;
+    logic               pass_arm;
+    logic [3:0]         later;
+    logic [3:0][7:0]    distance;
+    logic [3:0]         due;
+    logic [7:0]         soon;
+    logic               redirect_matched;
+    logic               redirect_found;
+    logic [2:0]         outstanding;
+    logic               on_wheel;
+  } result_t;
+
+  // Per-write state written by the commit stage one cycle earlier
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  slot;
+    logic [2:0]  outstanding;
+    logic        on_wheel;
+  } commit_t;
+
+  typedef struct packed {
+    logic        alive;
+    logic        resend;
+    stream_req_t request;
+  } stream_entry_t;
+
+  typedef struct packed {
+    logic        unlink;
+    logic [7:0]  write;
+    logic [7:0]  when;
+  } wheel_entry_t;
+
+  typedef struct packed {
+    completion_t data;
+    seg_addr_t   first;
+  } finish_entry_t;
+
+  function automatic logic [TABLES-1:0] replica_table(input logic [1:0] replica);
+    return TABLES'(2) << replica;
+  endfunction
+
+  function automatic logic [2:0] count_ones(input logic [3:0] mask);
+    return 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  endfunction
+
+  function automatic logic [3:0] lowest_one(input logic [3:0] mask);
+    return mask & (~mask + 4'd1);
+  endfunction
+
+  function automatic logic [1:0] one_index(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (onehot[i]) begin
+        index = 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  logic held;
+  assign held = rst || init_busy;
+
+  // Per-write state. outstanding is 0 for a free slot, otherwise one more than
+  // the number of live replicas not yet fully acknowledged. on_wheel is set
+  // while the write sits on the wheel or is held by it for an expiry.
+  logic [WRITES-1:0][2:0] outstanding;
+  logic [WRITES-1:0]      on_wheel;
+
+  operation_t    issue;
+  operation_t    stage1;
+  operation_t    stage2;
+  operation_t    stage3;
+  result_t       result;
+  commit_t       commit;
+
+  // --------------------------------------------------------------------------
+  // Ack ports
+
+  logic [1:0]           port_valid;
+  logic [1:0][63:0]     port_data;
+  logic [1:0]           port_ready;
+  logic [1:0]           head_valid;
+  ack_fields_t [1:0]    head;
+  logic [1:0]           head_take;
+
+  assign port_valid = {ack1_valid, ack0_valid};
+  assign port_data = {ack1_data, ack0_data};
+  assign ack0_ready = port_ready[0];
+  assign ack1_ready = port_ready[1];
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    ack_t                        raw;
+    logic                        unused_reserved;
+    logic                        edge_valid;
+    ack_fields_t                 edge_fields;
+    ack_fields_t [ACK_DEPTH-1:0] queue;
+    logic [1:0]                  count;
+    logic [1:0]                  count_next;
+    logic                        write_pointer;
+    logic                        read_pointer;
+    logic                        ready;
+
+    assign raw = ack_t'(port_data[p]);
+    assign unused_reserved = ^raw.reserved;
+    assign port_ready[p] = ready;
+
+    // Block-edge register
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        edge_valid <= 1'b0;
+        edge_fields <= '0;
+      end else begin
+        edge_valid <= port_valid[p] && ready;
+        if (port_valid[p] && ready) begin
+          edge_fields <= '{slot: raw.slot, replica: raw.replica, nak: raw.nak, psn: raw.psn,
+                           node: raw.node, epoch: raw.epoch};
+        end
+      end
+    end
+
+    // Ready counts the beat that may arrive while it is high, so a beat taken at
+    // the port always finds room one cycle later.
+    assign count_next = count + 2'(edge_valid) - 2'(head_take[p]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= '0;
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        queue <= '0;
+        ready <= 1'b0;
+      end else begin
+        count <= count_next;
+        if (edge_valid) begin
+          queue[write_pointer] <= edge_fields;
+          write_pointer <= !write_pointer;
+        end
+        if (head_take[p]) begin
+          read_pointer <= !read_pointer;
+        end
+        ready <= !init_busy && (3'(count_next) + 3'(ready) + 3'd1 <= 3'(ACK_DEPTH));
+      end
+    end
+
+    assign head_valid[p] = (count != 2'd0);
+    assign head[p] = queue[read_pointer];
+  end
+
+  // --------------------------------------------------------------------------
+  // Output queues and spare channel state
+
+  stream_entry_t [STREAM_DEPTH-1:0] stream_queue;
+  stream_entry_t                   stream_out;
+  logic [2:0]                      stream_count;
+  logic [1:0]                      stream_read;
+  logic [1:0]                      stream_write;
+
+  wheel_entry_t [WHEEL_DEPTH-1:0]  wheel_queue;
+  logic [1:0]                      wheel_count;
+
+  finish_entry_t                   finish_entry_held;
+  logic [1:0]                      finish_count;
+
+  spare_state_t                    spare_state;
+  logic [7:0]                      spare_slot;
+  logic [1:0]                      spare_replica;
+  logic [7:0]                      spare_exclude;
+  logic                            spare_found;
+  logic [7:0]                      spare_node;
+
+  // Slots of the stream requests handed over in the last two cycles, since the
+  // scheduler's busy flag of a slot rises only after it takes the request
+  logic [1:0]                      recent_valid;
+  logic [1:0][7:0]                 recent_slot;
+
+  function automatic logic stream_holds(input stream_entry_t [STREAM_DEPTH-1:0] queue,
+                                        input logic [2:0] count, input logic [1:0] read,
+                                        input logic out_alive, input logic [7:0] out_slot,
+                                        input logic [7:0] slot);
+    logic found;
+    found = out_alive && out_slot == slot;
+    for (int i = 0; i < STREAM_DEPTH; i++) begin
+      if (3'(2'(i) - read) < count && queue[i].alive && queue[i].request.slot == slot) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  logic spare_active;
+  assign spare_active = (spare_state != SPARE_IDLE) && (spare_state != SPARE_RESERVED);
+
+  // --------------------------------------------------------------------------
+  // Completion picker. A write is a candidate once all its live replicas are
+  // done and the scheduler holds no stream of it. The picker looks at one group
+  // of sixteen slots per cycle, in rotation, and takes the lowest candidate.
+
+  logic [WRITES-1:0]     finishable;
+  logic [3:0]            scan_group;
+  logic [15:0]           scan_bits;
+  logic                  candidate_valid;
+  logic [7:0]            candidate_slot;
+  logic                  candidate_clear;
+  logic                  candidate_checked;
+  logic                  complete_in_flight;
+  logic                  pick_enable;
+  logic                  complete_settling;
+
+  for (genvar s = 0; s < WRITES; s++) begin : g_finishable
+    assign finishable[s] = (outstanding[s] == 3'd1) && !write_busy[s];
+  end
+
+  assign scan_bits = finishable[16*scan_group +: 16];
+
+  assign complete_in_flight = (stage1.valid && stage1.kind == OP_COMPLETE)
+                           || (stage2.valid && stage2.kind == OP_COMPLETE)
+                           || (stage3.valid && stage3.kind == OP_COMPLETE)
+                           || (result.valid && result.kind == OP_COMPLETE);
+
+  // A completion clears its slot only at commit, so the picker also skips the
+  // cycle after a completion commits.
+  assign pick_enable = !held && !candidate_valid && !complete_in_flight && !complete_settling;
+
+  // The candidate's check is a cycle old when used. The commit stage checks the
+  // write again, so an old pass costs at most an aborted completion.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_clear <= 1'b0;
+    end else begin
+      candidate_clear <= !stream_holds(stream_queue, stream_count, stream_read, stream_out.alive,
+                                       stream_out.request.slot, candidate_slot)
+                      && !(recent_valid[0] && recent_slot[0] == candidate_slot)
+                      && !(recent_valid[1] && recent_slot[1] == candidate_slot)
+                      && !(spare_active && spare_slot == candidate_slot);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue
+
+  logic [TABLES-1:0] last_used;
+  logic [TABLES-1:0] third_written;
+  logic [3:0]        stream_claimed;
+  logic [2:0]        wheel_claimed;
+  logic [3:0]        push_mask;
+  logic              stream_pop;
+  logic              wheel_push;
+  logic              wheel_pop;
+  logic [2:0]        finish_claimed;
+
+  assign last_used = stage1.valid ? (stage1.reads | stage1.writes) : '0;
+  assign third_written = stage3.valid ? stage3.writes : '0;
+
+  // Queue room taken by entries and claimed by operations in flight, kept as
+  // running counts so that issue needs a single small addition
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_claimed <= '0;
+      wheel_claimed <= '0;
+    end else begin
+      stream_claimed <= stream_claimed + 4'(issue.stream_need) + 4'(count_ones(push_mask))
+                      - 4'(result.valid ? result.stream_need : 3'd0) - 4'(stream_pop);
+      wheel_claimed <= wheel_claimed + 3'(issue.wheel_need) + 3'(wheel_push)
+                     - 3'(result.valid && result.wheel_need) - 3'(wheel_pop);
+    end
+  end
+  assign finish_claimed = 3'(finish_count) + 3'(complete_in_flight);
+
+  function automatic logic tables_free(input logic [TABLES-1:0] reads, input logic [TABLES-1:0] writes,
+                                       input logic [TABLES-1:0] used, input logic [TABLES-1:0] written);
+    return (((reads | writes) & used) == '0) && ((reads & written) == '0);
+  endfunction
+
+  logic              redirect_wanted;
+  logic              complete_wanted;
+  logic              new_wanted;
+  logic              expiry_wanted;
+  logic              pass_wanted;
+  logic [1:0]        ack_wanted;
+  logic [TABLES-1:0] redirect_tables;
+  logic [TABLES-1:0] new_tables;
+  logic [TABLES-1:0] ack_reads [2];
+  logic [TABLES-1:0] ack_writes [2];
+  logic [7:0]        expiry_seen_write;
+  logic [2:0]        expiry_outstanding;
+  logic [2:0]        expiry_need;
+  logic              new_seen;
+  logic [2:0]        new_need;
+  logic              expiry_unlink_waits;
+  logic              new_in_flight;
+  logic              ack_turn;
+  logic              issue_redirect;
+  logic              issue_complete;
+  logic              issue_new;
+  logic              issue_expiry;
+  logic              issue_pass;
+  logic [1:0]        issue_ack;
+
+  assign redirect_tables = TABLES'(1) | replica_table(spare_replica);
+  assign new_tables = '1;
+
+  assign new_in_flight = (stage1.valid && stage1.kind == OP_NEW)
+                      || (stage2.valid && stage2.kind == OP_NEW)
+                      || (stage3.valid && stage3.kind == OP_NEW);
+
+  // Stream requests that an expiry or a new write may make, found a cycle ahead.
+  // The count of a presented write can only fall meanwhile, so the old value is
+  // a safe bound, and a new write stays on the intake's outputs until taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expiry_seen_write <= '0;
+      expiry_outstanding <= '0;
+      new_seen <= 1'b0;
+      new_need <= '0;
+    end else begin
+      expiry_seen_write <= expiry_write;
+      expiry_outstanding <= outstanding[expiry_write];
+      new_seen <= new_valid && !new_ready;
+      new_need <= count_ones(new_live);
+    end
+  end
+
+  assign expiry_need = (expiry_outstanding == 3'd0) ? 3'd0 : expiry_outstanding - 3'd1;
+
+  // An expiry waits while any completion is in flight or any unlink is queued,
+  // since the unlink of a completed write withdraws its expiry at the wheel.
+  always_comb begin
+    expiry_unlink_waits = 1'b0;
+    for (int i = 0; i < WHEEL_DEPTH; i++) begin
+      if (2'(i) < wheel_count && wheel_queue[i].unlink) begin
+        expiry_unlink_waits = 1'b1;
+      end
+    end
+  end
+
+  // Wanted: the source holds an operation and the queues it may fill have room
+  assign redirect_wanted = (spare_state == SPARE_ANSWERED) && (stream_claimed + 4'd1 <= 4'(STREAM_DEPTH));
+  assign complete_wanted = candidate_valid && candidate_checked && candidate_clear && !complete_in_flight
+                        && (finish_claimed < 3'(FINISH_DEPTH)) && (wheel_claimed < 3'(WHEEL_DEPTH));
+  assign new_wanted = new_valid && new_seen && !new_in_flight
+                   && (stream_claimed + 4'(new_need) <= 4'(STREAM_DEPTH));
+  assign expiry_wanted = expiry_valid && (expiry_seen_write == expiry_write)
+                      && !expiry_unlink_waits && !complete_in_flight
+                      && (stream_claimed + 4'(expiry_need) <= 4'(STREAM_DEPTH))
+                      && (wheel_claimed < 3'(WHEEL_DEPTH));
+  assign pass_wanted = pass_valid && (wheel_claimed < 3'(WHEEL_DEPTH));
+
+  for (genvar p = 0; p < 2; p++) begin : g_ack_issue
+    assign ack_reads[p] = replica_table(head[p].replica) | (head[p].nak ? TABLES'(1) : '0);
+    assign ack_writes[p] = replica_table(head[p].replica);
+    assign ack_wanted[p] = head_valid[p] && (!head[p].nak || stream_claimed + 4'd1 <= 4'(STREAM_DEPTH))
+                        && tables_free(ack_reads[p], ack_writes[p], last_used, third_written);
+  end
+
+  // Fixed priority. A wanted operation whose tables are busy holds back every
+  // source below it, so an expiry that needs all five tables is not starved by
+  // a stream of acks.
+  always_comb begin
+    issue_redirect = 1'b0;
+    issue_complete = 1'b0;
+    issue_new = 1'b0;
+    issue_expiry = 1'b0;
+    issue_pass = 1'b0;
+    issue_ack = 2'b00;
+    if (!held) begin
+      if (redirect_wanted) begin
+        issue_redirect = tables_free(redirect_tables, redirect_tables, last_used, third_written);
+      end else if (complete_wanted) begin
+        issue_complete = tables_free('1, '0, last_used, third_written);
+      end else if (new_wanted) begin
+        issue_new = tables_free('0, new_tables, last_used, third_written);
+      end else if (expiry_wanted) begin
+        issue_expiry = tables_free('1, TABLES'(5'b11110), last_used, third_written);
+      end else if (pass_wanted) begin
+        issue_pass = tables_free(replica_table(pass_replica), replica_table(pass_replica), last_used, third_written);
+      end else if (ack_wanted == 2'b11) begin
+        issue_ack = ack_turn ? 2'b10 : 2'b01;
+      end else begin
+        issue_ack = ack_wanted;
+      end
+    end
+  end
+
+  assign head_take = issue_ack;
+  assign pass_ready = issue_pass;
+  assign expiry_ready = issue_expiry;
+
+  ack_fields_t taken;
+  assign taken = issue_ack[1] ? head[1] : head[0];
+
+  always_comb begin
+    issue = '0;
+    if (issue_redirect) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_REDIRECT;
+      issue.slot = spare_slot;
+      issue.replica = spare_replica;
+      issue.reads = redirect_tables;
+      issue.writes = redirect_tables;
+      issue.stream_need = 3'd1;
+    end else if (issue_complete) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_COMPLETE;
+      issue.slot = candidate_slot;
+      issue.reads = '1;
+      issue.wheel_need = 1'b1;
+    end else if (issue_new) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_NEW;
+      issue.slot = new_slot;
+      issue.writes = new_tables;
+      issue.stream_need = new_need;
+    end else if (issue_expiry) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_EXPIRY;
+      issue.slot = expiry_write;
+      issue.reads = '1;
+      issue.writes = TABLES'(5'b11110);
+      issue.stream_need = expiry_need;
+      issue.wheel_need = 1'b1;
+      issue.spare_reserved = (spare_state == SPARE_IDLE);
+    end else if (issue_pass) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_PASS;
+      issue.slot = pass_slot;
+      issue.replica = pass_replica;
+      issue.reads = replica_table(pass_replica);
+      issue.writes = replica_table(pass_replica);
+      issue.wheel_need = 1'b1;
+    end else if (issue_ack != 2'b00) begin
+      issue.valid = 1'b1;
+      issue.kind = OP_ACK;
+      issue.slot = taken.slot;
+      issue.replica = taken.replica;
+      issue.reads = issue_ack[1] ? ack_reads[1] : ack_reads[0];
+      issue.writes = issue_ack[1] ? ack_writes[1] : ack_writes[0];
+      issue.stream_need = 3'(taken.nak);
+      issue.nak = taken.nak;
+      issue.psn = taken.psn;
+      issue.node = taken.node;
+      issue.epoch = taken.epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+      ack_turn <= 1'b0;
+    end else begin
+      stage1 <= issue;
+      stage2 <= stage1;
+      stage3 <= stage2;
+      if (issue_ack != 2'b00) begin
+        ack_turn <= issue_ack[0];
+      end
+    end
+  end
+
+  // The new write stays on the intake's outputs until the modify stage reads it
+  assign new_ready = stage3.valid && (stage3.kind == OP_NEW);
+
+  // --------------------------------------------------------------------------
+  // Tables. A read is sampled one cycle after issue and registered the cycle
+  // after; the write-back leaves the modify stage three cycles after issue.
+
+  logic [TABLES-1:0]       table_ce;
+  logic [TABLES-1:0]       table_we;
+  logic [TABLES-1:0][7:0]  table_addr;
+  logic [TABLES-1:0][63:0] table_wdata;
+  logic [TABLES-1:0][63:0] table_rdata;
+  logic [TABLES-1:0][63:0] table_read;
+  logic [TABLES-1:0][63:0] next_entry;
+
+  rtm_sram_256x64 u_write_table (
+    .clk       (clk),
+    .ce        (table_ce[WRITE_TABLE]),
+    .we        (table_we[WRITE_TABLE]),
+    .addr      (table_addr[WRITE_TABLE]),
+    .wdata     (table_wdata[WRITE_TABLE]),
+    .rdata     (table_rdata[WRITE_TABLE]),
+    .bist      (bist),
+    .bist_fail (bist_fail[0])
+  );
+
+  for (genvar r = 0; r < REPLICAS; r++) begin : g_replica
+    rtm_sram_256x64 u_replica_table (
+      .clk       (clk),
+      .ce        (table_ce[r+1]),
+      .we        (table_we[r+1]),
+      .addr      (table_addr[r+1]),
+      .wdata     (table_wdata[r+1]),
+      .rdata     (table_rdata[r+1]),
+      .bist      (bist),
+      .bist_fail (bist_fail[r+1])
+    );
+  end
+
+  for (genvar t = 0; t < TABLES; t++) begin : g_table
+    logic        ce;
+    logic        we;
+    logic [7:0]  addr;
+    logic [63:0] wdata;
+    logic [63:0] read;
+    logic        last;
+    logic [7:0]  last_slot;
+
+    assign table_ce[t] = ce;
+    assign table_we[t] = we;
+    assign table_addr[t] = addr;
+    assign table_wdata[t] = wdata;
+    assign table_read[t] = read;
+
+    // Macro command: initialisation walk, write-back, or read of a new issue
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ce <= 1'b0;
+        we <= 1'b0;
+        addr <= '0;
+        last <= 1'b0;
+        last_slot <= '0;
+      end else if (init_busy) begin
+        ce <= 1'b1;
+        we <= 1'b1;
+        addr <= init_index;
+        last <= 1'b0;
+      end else if (stage3.valid && stage3.writes[t]) begin
+        ce <= 1'b1;
+        we <= 1'b1;
+        addr <= stage3.slot;
+        last <= 1'b1;
+        last_slot <= stage3.slot;
+      end else if (issue.valid && issue.reads[t]) begin
+        ce <= 1'b1;
+        we <= 1'b0;
+        addr <= issue.slot;
+      end else begin
+        ce <= 1'b0;
+        we <= 1'b0;
+      end
+    end
+
+    // Write data is loaded only by writes, so it doubles as the forwarding
+    // source for the last write of the table.
+    always_ff @(posedge clk) begin
+      if (init_busy) begin
+        wdata <= '0;
+      end else if (stage3.valid && stage3.writes[t]) begin
+        wdata <= next_entry[t];
+      end
+    end
+
+    // Read register with forwarding
+    always_ff @(posedge clk) begin
+      if (stage2.valid && stage2.reads[t]) begin
+        if (last && last_slot == stage2.slot) begin
+          read <= wdata;
+        end else begin
+          read <= table_rdata[t];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Modify
+
+  write_entry_t          write_entry;
+  write_entry_t          write_next;
+  replica_entry_t [3:0]  entry;
+  replica_entry_t [3:0]  written;
+  /* verilator lint_off UNUSEDSIGNAL */
+  write_entry_t          write_written;
+  replica_entry_t        chosen;
+  /* verilator lint_on UNUSEDSIGNAL */
+  replica_entry_t [3:0]  replica_next;
+  logic [3:0]            entry_live;
+  logic [3:0]            done;
+  logic [7:0]            deadline_next;
+  logic [7:0]            now_seen;
+  logic [7:0]            timeout;
+
+  logic [23:0]           offset;
+  logic                  in_range;
+  logic                  ack_matched;
+  logic                  ack_duplicate;
+  logic                  ack_finish;
+  logic                  nak_raise;
+  logic                  nak_restart;
+  logic                  redirect_matched;
+
+  logic [3:0]            considered;
+  logic [3:0]            due;
+  logic [3:0]            resend;
+  logic [3:0]            exhausted;
+  logic [3:0]            spare_pick;
+  logic [3:0]            later;
+  logic [3:0][7:0]       lag;
+  logic [3:0][7:0]       distance;
+
+  assign write_entry = write_entry_t'(table_read[WRITE_TABLE]);
+  assign write_written = write_entry_t'(table_wdata[WRITE_TABLE]);
+  for (genvar r = 0; r < REPLICAS; r++) begin : g_entry
+    assign entry[r] = replica_entry_t'(table_read[r+1]);
+    assign written[r] = replica_entry_t'(table_wdata[r+1]);
+    assign done[r] = (entry[r].acked == 7'(entry[r].last_segment) + 7'd1);
+    assign entry_live[r] = (entry[r].acked != NOT_LIVE);
+  end
+
+  // Deadline of a pass ending now, and the wheel's slot one cycle late
+  assign timeout = (cfg_timeout == 8'd0) ? 8'd1 : cfg_timeout;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deadline_next <= '0;
+      now_seen <= '0;
+    end else begin
+      deadline_next <= wheel_now + timeout;
+      now_seen <= wheel_now;
+    end
+  end
+
+  // Ack and NAK checks on the operation's replica
+  assign chosen = entry[stage3.replica];
+  assign offset = stage3.psn - chosen.start_psn;
+  assign in_range = (offset[23:6] == '0) && (offset[5:0] <= chosen.last_segment);
+  assign ack_matched = in_range && entry_live[stage3.replica]
+                    && (chosen.node == stage3.node) && (chosen.epoch == stage3.epoch);
+  assign ack_duplicate = ({1'b0, offset[5:0]} < chosen.acked);
+  assign ack_finish = (offset[5:0] == chosen.last_segment);
+  assign nak_raise = ({1'b0, offset[5:0]} > chosen.acked);
+  assign nak_restart = chosen.armed && !done[stage3.replica];
+
+  // A redirect applies only if the replica still waits for it on its old node
+  assign redirect_matched = entry_live[stage3.replica] && !done[stage3.replica] && !chosen.armed
+                         && (chosen.node == spare_exclude);
+
+  // Expiry: due replicas resend or ask for a spare; the rest put the write back
+  always_comb begin
+    for (int r = 0; r < REPLICAS; r++) begin
+      considered[r] = entry_live[r] && !done[r] && entry[r].armed;
+      lag[r] = now_seen - entry[r].deadline;
+      due[r] = considered[r] && !lag[r][7];
+      resend[r] = due[r] && (entry[r].retries != 2'd3);
+      exhausted[r] = due[r] && (entry[r].retries == 2'd3);
+    end
+    spare_pick = stage3.spare_reserved ? lowest_one(exhausted) : 4'd0;
+    for (int r = 0; r < REPLICAS; r++) begin
+      // A replica that found the spare channel busy tries again next slot
+      later[r] = (considered[r] && !due[r]) || (exhausted[r] && !spare_pick[r]);
+      distance[r] = due[r] ? 8'd1 : (entry[r].deadline - now_seen);
+    end
+  end
+
+  // New entries
+  always_comb begin
+    for (int r = 0; r < REPLICAS; r++) begin
+      replica_next[r] = entry[r];
+      case (stage3.kind)
+        OP_ACK: begin
+          if (2'(r) == stage3.replica && ack_matched) begin
+            if (stage3.nak) begin
+              if (nak_raise) begin
+                replica_next[r].acked = {1'b0, offset[5:0]};
+              end
+              if (nak_restart) begin
+                replica_next[r].armed = 1'b0;
+              end
+            end else if (!ack_duplicate) begin
+              replica_next[r].acked = {1'b0, offset[5:0]} + 7'd1;
+              if (ack_finish) begin
+                replica_next[r].armed = 1'b0;
+              end
+            end
+          end
+        end
+
+        OP_PASS: begin
+          if (2'(r) == stage3.replica && entry_live[r] && !done[r]) begin
+            replica_next[r].armed = 1'b1;
+            replica_next[r].deadline = deadline_next;
+          end
+        end
+
+        OP_EXPIRY: begin
+          if (resend[r]) begin
+            replica_next[r].retries = entry[r].retries + 2'd1;
+            replica_next[r].armed = 1'b0;
+          end else if (spare_pick[r]) begin
+            replica_next[r].armed = 1'b0;
+          end
+        end
+
+        OP_REDIRECT: begin
+          if (2'(r) == stage3.replica && redirect_matched && spare_found) begin
+            replica_next[r].node = spare_node;
+            replica_next[r].epoch = cfg_epoch;
+            replica_next[r].acked = '0;
+            replica_next[r].retries = '0;
+            replica_next[r].armed = 1'b0;
+          end
+        end
+
+        OP_NEW: begin
+          if (new_live[r]) begin
+            replica_next[r] = '{armed: 1'b0, deadline: 8'd0, retries: 2'd0,
+                                last_segment: new_write.last_segment, acked: 7'd0,
+                                start_psn: new_write.start_psn, epoch: cfg_epoch,
+                                node: new_nodes[8*r +: 8]};
+          end else begin
+            replica_next[r] = '0;
+            replica_next[r].acked = NOT_LIVE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+
+    write_next = write_entry;
+    if (stage3.kind == OP_NEW) begin
+      write_next = new_write;
+      write_next.redirected = '0;
+    end else if (stage3.kind == OP_REDIRECT && redirect_matched && spare_found) begin
+      write_next.redirected[stage3.replica] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    next_entry[WRITE_TABLE] = 64'(write_next);
+    for (int r = 0; r < REPLICAS; r++) begin
+      next_entry[r+1] = 64'(replica_next[r]);
+    end
+  end
+
+  // Findings for the commit stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result <= '0;
+    end else begin
+      result.valid <= stage3.valid;
+      result.kind <= stage3.kind;
+      result.slot <= stage3.slot;
+      result.replica <= stage3.replica;
+      result.stream_need <= stage3.stream_need;
+      result.wheel_need <= stage3.wheel_need;
+      result.spare_reserved <= stage3.spare_reserved;
+      result.nak <= stage3.nak;
+      result.ack_matched <= ack_matched;
+      result.ack_duplicate <= ack_duplicate;
+      result.ack_finish <= ack_finish;
+      result.spare_pick <= spare_pick;
+      result.pass_arm <= entry_live[stage3.replica] && !done[stage3.replica];
+      result.later <= later;
+      result.distance <= distance;
+      result.due <= due;
+      result.soon <= now_seen + 8'd1;
+      result.redirect_matched <= redirect_matched;
+      result.redirect_found <= spare_found;
+      result.outstanding <= outstanding[stage3.slot];
+      result.on_wheel <= on_wheel[stage3.slot];
+      result.stream_from_zero <= (stage3.kind == OP_NEW) || (stage3.kind == OP_REDIRECT && spare_found);
+      result.stream_retransmit <= (stage3.kind != OP_NEW);
+      result.stream_resend <= (stage3.kind == OP_EXPIRY);
+      case (stage3.kind)
+        OP_ACK: result.stream_mask <= (stage3.nak && ack_matched && nak_restart) ? (4'd1 << stage3.replica) : 4'd0;
+        OP_EXPIRY: result.stream_mask <= resend;
+        OP_REDIRECT: result.stream_mask <= redirect_matched ? (4'd1 << stage3.replica) : 4'd0;
+        OP_NEW: result.stream_mask <= new_live;
+        default: result.stream_mask <= 4'd0;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Commit
+
+  logic [2:0]        current_outstanding;
+  logic [3:0]        read_live;
+  logic              current_on_wheel;
+  logic              in_use;
+  logic [2:0]        outstanding_next;
+  logic              on_wheel_next;
+  logic              finish_allowed;
+  logic              stream_push;
+  wheel_entry_t      wheel_entry;
+  logic              finish_push;
+  finish_entry_t     finish_entry;
+  logic              stop_now;
+  logic              free_now;
+  logic              spare_request;
+  logic              spare_done;
+  logic              spare_release;
+  logic              count_ack;
+  logic              count_nak;
+  logic              count_duplicate;
+  logic              count_stale;
+  logic              count_unused;
+  logic              count_redirect;
+  logic              count_no_spare;
+  logic [3:0]        nearest;
+  stream_req_t [3:0] request;
+  seg_addr_t         request_first;
+
+  assign current_outstanding = (commit.valid && commit.slot == result.slot) ? commit.outstanding : result.outstanding;
+  assign current_on_wheel = (commit.valid && commit.slot == result.slot) ? commit.on_wheel : result.on_wheel;
+  assign in_use = (current_outstanding != 3'd0);
+  assign read_live = entry_live;
+
+  assign finish_allowed = (current_outstanding == 3'd1) && !write_busy[result.slot]
+                       && !stream_holds(stream_queue, stream_count, stream_read, stream_out.alive,
+                                        stream_out.request.slot, result.slot)
+                       && !(recent_valid[0] && recent_slot[0] == result.slot)
+                       && !(recent_valid[1] && recent_slot[1] == result.slot)
+                       && !(spare_active && spare_slot == result.slot);
+
+  // Earliest deadline among the replicas that put the write back
+  always_comb begin
+    for (int a = 0; a < REPLICAS; a++) begin
+      nearest[a] = result.later[a];
+      for (int b = 0; b < REPLICAS; b++) begin
+        if (result.later[b] && b != a) begin
+          if (b < a ? (result.distance[b] <= result.distance[a]) : (result.distance[b] < result.distance[a])) begin
+            nearest[a] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Stream requests built from the entries just written back
+  assign request_first = (result.kind == OP_NEW || result.kind == OP_REDIRECT)
+                       ? write_written.first
+                       : write_entry.first;
+
+  always_comb begin
+    for (int r = 0; r < REPLICAS; r++) begin
+      request[r].retransmit = result.stream_retransmit;
+      request[r].from_segment = result.stream_from_zero ? 6'd0 : written[r].acked[5:0];
+      request[r].first = request_first;
+      request[r].last_segment = written[r].last_segment;
+      request[r].start_psn = written[r].start_psn;
+      request[r].epoch = written[r].epoch;
+      request[r].node = written[r].node;
+      request[r].replica = 2'(r);
+      request[r].slot = result.slot;
+    end
+  end
+
+  always_comb begin
+    outstanding_next = current_outstanding;
+    on_wheel_next = current_on_wheel;
+    stream_push = 1'b0;
+    wheel_push = 1'b0;
+    wheel_entry = '0;
+    finish_push = 1'b0;
+    finish_entry = '0;
+    stop_now = 1'b0;
+    free_now = 1'b0;
+    spare_request = 1'b0;
+    spare_done = 1'b0;
+    spare_release = 1'b0;
+    count_ack = 1'b0;
+    count_nak = 1'b0;
+    count_duplicate = 1'b0;
+    count_stale = 1'b0;
+    count_unused = 1'b0;
+    count_redirect = 1'b0;
+    count_no_spare = 1'b0;
+
+    if (result.valid) begin
+      case (result.kind)
+        OP_ACK: begin
+          if (!in_use) begin
+            count_unused = 1'b1;
+          end else if (!result.ack_matched) begin
+            count_stale = 1'b1;
+          end else if (result.nak) begin
+            count_nak = 1'b1;
+            stream_push = 1'b1;
+          end else if (result.ack_duplicate) begin
+            count_duplicate = 1'b1;
+          end else begin
+            count_ack = 1'b1;
+            if (result.ack_finish) begin
+              outstanding_next = current_outstanding - 3'd1;
+              stop_now = 1'b1;
+            end
+          end
+        end
+
+        OP_PASS: begin
+          if (in_use && result.pass_arm && !current_on_wheel) begin
+            wheel_push = 1'b1;
+            wheel_entry = '{unlink: 1'b0, write: result.slot,
+                            when: written[result.replica].deadline};
+            on_wheel_next = 1'b1;
+          end
+        end
+
+        OP_EXPIRY: begin
+          if (in_use) begin
+            stream_push = 1'b1;
+            spare_request = result.spare_reserved && (result.spare_pick != 4'd0);
+            on_wheel_next = (result.later != 4'd0);
+            if (result.later != 4'd0) begin
+              wheel_push = 1'b1;
+              wheel_entry.unlink = 1'b0;
+              wheel_entry.write = result.slot;
+              for (int r = 0; r < REPLICAS; r++) begin
+                if (nearest[r]) begin
+                  wheel_entry.when = result.due[r] ? result.soon : written[r].deadline;
+                end
+              end
+            end
+          end
+          spare_release = result.spare_reserved && !spare_request;
+        end
+
+        OP_REDIRECT: begin
+          if (in_use && result.redirect_matched) begin
+            stream_push = 1'b1;
+            count_redirect = result.redirect_found;
+            count_no_spare = !result.redirect_found;
+          end
+          spare_done = 1'b1;
+        end
+
+        OP_NEW: begin
+          outstanding_next = count_ones(result.stream_mask) + 3'd1;
+          on_wheel_next = 1'b0;
+          stream_push = 1'b1;
+        end
+
+        OP_COMPLETE: begin
+          if (finish_allowed) begin
+            finish_push = 1'b1;
+            finish_entry.data = '{live: read_live, redirected: write_entry.redirected,
+                                  slot: result.slot, write_id: write_entry.write_id};
+            finish_entry.first = write_entry.first;
+            free_now = 1'b1;
+            if (current_on_wheel) begin
+              wheel_push = 1'b1;
+              wheel_entry = '{unlink: 1'b1, write: result.slot, when: 8'd0};
+            end
+            outstanding_next = '0;
+            on_wheel_next = 1'b0;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Per-write flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+      on_wheel <= '0;
+      commit <= '0;
+    end else begin
+      if (result.valid) begin
+        outstanding[result.slot] <= outstanding_next;
+        on_wheel[result.slot] <= on_wheel_next;
+      end
+      commit <= '{valid: result.valid, slot: result.slot, outstanding: outstanding_next,
+                  on_wheel: on_wheel_next};
+    end
+  end
+
+  // Pulses and events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_valid <= 1'b0;
+      stop_slot <= '0;
+      stop_replica <= '0;
+      free_valid <= 1'b0;
+      free_slot <= '0;
+      {ev_no_spare, ev_redirect, ev_unused, ev_stale, ev_duplicate, ev_nak, ev_ack} <= '0;
+    end else begin
+      stop_valid <= stop_now;
+      stop_slot <= result.slot;
+      stop_replica <= result.replica;
+      free_valid <= free_now;
+      free_slot <= result.slot;
+      ev_ack <= count_ack;
+      ev_nak <= count_nak;
+      ev_duplicate <= count_duplicate;
+      ev_stale <= count_stale;
+      ev_unused <= count_unused;
+      ev_redirect <= count_redirect;
+      ev_no_spare <= count_no_spare;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream request queue. An ack that finishes a replica withdraws the
+  // replica's waiting requests, because the stop it sends would reach the
+  // scheduler before them.
+
+  logic [3:0][1:0]  push_position;
+  logic             stream_skip;
+  logic             stream_load;
+  logic             stream_taken;
+  logic             stream_withdrawn;
+  stream_entry_t    stream_head;
+
+  assign push_mask = stream_push ? result.stream_mask : 4'd0;
+
+  always_comb begin
+    logic [1:0] position;
+    position = stream_write;
+    for (int r = 0; r < REPLICAS; r++) begin
+      push_position[r] = position;
+      position = position + 2'(push_mask[r]);
+    end
+  end
+
+  // Output register in front of the scheduler, loaded from the queue head
+  assign stream_valid = stream_out.alive;
+  assign stream_req = stream_out.request;
+  assign stream_taken = stream_valid && stream_ready;
+  assign stream_withdrawn = stop_now && stream_out.request.slot == result.slot
+                         && stream_out.request.replica == result.replica;
+
+  assign stream_head = stream_queue[stream_read];
+  assign stream_skip = (stream_count != 3'd0) && !stream_head.alive;
+  assign stream_load = (stream_count != 3'd0) && stream_head.alive && (!stream_valid || stream_taken);
+  assign stream_pop = stream_load || stream_skip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_queue <= '0;
+      stream_count <= '0;
+      stream_read <= '0;
+      stream_write <= '0;
+      recent_valid <= '0;
+      recent_slot <= '0;
+      stream_out <= '0;
+      ev_resend <= 1'b0;
+    end else begin
+      if (stream_load) begin
+        stream_out <= stream_head;
+      end else if (stream_taken || stream_withdrawn) begin
+        stream_out.alive <= 1'b0;
+      end
+
+      for (int i = 0; i < STREAM_DEPTH; i++) begin
+        if (stop_now && stream_queue[i].request.slot == result.slot
+            && stream_queue[i].request.replica == result.replica) begin
+          stream_queue[i].alive <= 1'b0;
+        end
+        for (int r = 0; r < REPLICAS; r++) begin
+          if (push_mask[r] && push_position[r] == 2'(i)) begin
+            stream_queue[i] <= '{alive: 1'b1, resend: result.stream_resend, request: request[r]};
+          end
+        end
+      end
+      stream_count <= stream_count + count_ones(push_mask) - 3'(stream_pop);
+      stream_write <= stream_write + 2'(count_ones(push_mask));
+      if (stream_pop) begin
+        stream_read <= stream_read + 2'd1;
+      end
+      recent_valid <= {recent_valid[0], stream_taken};
+      recent_slot <= {recent_slot[0], stream_req.slot};
+      ev_resend <= stream_taken && stream_out.resend;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Wheel request queue
+
+  logic wheel_fill;
+
+  assign wheel_valid = (wheel_count != 2'd0);
+  assign wheel_unlink = wheel_queue[0].unlink;
+  assign wheel_write = wheel_queue[0].write;
+  assign wheel_when = wheel_queue[0].when;
+  assign wheel_pop = wheel_valid && wheel_ready;
+  assign wheel_fill = 1'(wheel_count - 2'(wheel_pop));
+
+  // Head in entry 0, so the wheel sees its request straight from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wheel_queue <= '0;
+      wheel_count <= '0;
+    end else begin
+      if (wheel_pop) begin
+        wheel_queue[0] <= wheel_queue[1];
+      end
+      if (wheel_push) begin
+        wheel_queue[wheel_fill] <= wheel_entry;
+      end
+      wheel_count <= wheel_count + 2'(wheel_push) - 2'(wheel_pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completion output register
+
+  logic finish_pop;
+  assign complete_valid = (finish_count != 2'd0);
+  assign complete_data = finish_entry_held.data;
+  assign complete_first = finish_entry_held.first;
+  assign finish_pop = complete_valid && complete_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_entry_held <= '0;
+      finish_count <= '0;
+    end else begin
+      if (finish_push) begin
+        finish_entry_held <= finish_entry;
+      end
+      finish_count <= finish_count + 2'(finish_push) - 2'(finish_pop);
+    end
+  end
+
+  // Picker registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_settling <= 1'b0;
+    end else begin
+      complete_settling <= result.valid && (result.kind == OP_COMPLETE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_group <= '0;
+      candidate_valid <= 1'b0;
+      candidate_checked <= 1'b0;
+      candidate_slot <= '0;
+    end else begin
+      candidate_checked <= candidate_valid && !(pick_enable && scan_bits != '0);
+      if (pick_enable) begin
+        scan_group <= scan_group + 4'd1;
+      end
+      if (pick_enable && scan_bits != '0) begin
+        candidate_valid <= 1'b1;
+        candidate_slot <= {scan_group, first_of_sixteen(scan_bits)};
+      end else if (candidate_valid && (issue_complete || (candidate_checked && !candidate_clear))) begin
+        candidate_valid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Spare channel: one request at a time, reserved by the expiry that may use it
+
+  assign spare_req_valid = (spare_state == SPARE_REQUEST);
+  assign spare_req_exclude = spare_exclude;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_state <= SPARE_IDLE;
+      spare_slot <= '0;
+      spare_replica <= '0;
+      spare_exclude <= '0;
+      spare_found <= 1'b0;
+      spare_node <= '0;
+    end else begin
+      case (spare_state)
+        SPARE_IDLE: begin
+          if (issue_expiry) begin
+            spare_state <= SPARE_RESERVED;
+          end
+        end
+
+        SPARE_RESERVED: begin
+          if (spare_request) begin
+            spare_state <= SPARE_REQUEST;
+            spare_slot <= result.slot;
+            spare_replica <= one_index(result.spare_pick);
+            spare_exclude <= written[one_index(result.spare_pick)].node;
+          end else if (spare_release) begin
+            spare_state <= SPARE_IDLE;
+          end
+        end
+
+        SPARE_REQUEST: begin
+          if (spare_req_ready) begin
+            spare_state <= SPARE_WAIT;
+          end
+        end
+
+        SPARE_WAIT: begin
+          if (spare_rsp_valid) begin
+            spare_state <= SPARE_ANSWERED;
+            spare_found <= spare_rsp_found;
+            spare_node <= spare_rsp_node;
+          end
+        end
+
+        SPARE_ANSWERED: begin
+          if (issue_redirect) begin
+            spare_state <= SPARE_REDIRECT;
+          end
+        end
+
+        SPARE_REDIRECT: begin
+          if (spare_done) begin
+            spare_state <= SPARE_IDLE;
+          end
+        end
+
+        default: begin
+          spare_state <= SPARE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+
+  // Table spacing: one operation per table every two cycles, and a read never
+  // meets the write-back of the operation issued three cycles before
+  table_spacing: assert property (@(posedge clk) disable iff (rst)
+    stage1.valid && stage2.valid |-> ((stage1.reads | stage1.writes) & (stage2.reads | stage2.writes)) == '0);
+
+  table_port: assert property (@(posedge clk) disable iff (rst)
+    issue.valid && stage3.valid |-> (issue.reads & stage3.writes) == '0);
+
+  idle_when_held: assert property (@(posedge clk)
+    held |-> !issue.valid && head_take == 2'b00);
+
+  new_slot_free: assert property (@(posedge clk) disable iff (rst)
+    issue_new |-> outstanding[new_slot] == 3'd0 && new_live != 4'd0);
+
+  outstanding_no_underflow: assert property (@(posedge clk) disable iff (rst)
+    result.valid && result.kind == OP_ACK && in_use && result.ack_matched && !result.nak
+    && !result.ack_duplicate && result.ack_finish |-> current_outstanding > 3'd1);
+
+  queues_bounded: assert property (@(posedge clk) disable iff (rst)
+    stream_claimed <= 4'(STREAM_DEPTH) && wheel_claimed <= 3'(WHEEL_DEPTH) && finish_count <= 2'(FINISH_DEPTH));
+
+  spare_answer_expected: assert property (@(posedge clk) disable iff (rst)
+    spare_rsp_valid |-> spare_state == SPARE_WAIT);
+
+`ifndef SYNTHESIS
+  // Every entry that the modify stage works on equals the table's content at
+  // that moment, so no write-back starts from a stale value.
+  logic [63:0] shadow [TABLES][WRITES];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TABLES; t++) begin
+      if (table_ce[t] && table_we[t]) begin
+        shadow[t][table_addr[t]] <= table_wdata[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && stage3.valid) begin
+      for (int t = 0; t < TABLES; t++) begin
+        if (stage3.reads[t]) begin
+          no_stale_entry: assert (table_read[t] == shadow[t][stage3.slot])
+            else $error("table %0d slot %0d: modify stage holds %h, table holds %h",
+                        t, stage3.slot, table_read[t], shadow[t][stage3.slot]);
+        end
+      end
+    end
+  end
+`endif
+
+endmodule
