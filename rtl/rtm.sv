@@ -284,8 +284,19 @@ module rtm
   logic [7:0] route_req_node;
   logic route_rsp_valid;
   logic [31:0] route_rsp_route;
-  logic [1:0] header_valid;
-  header_t [1:0] header;
+  logic [1:0] entry_valid;
+  logic [1:0][$clog2(CONTEXTS)-1:0] entry_context;
+  logic [1:0][5:0] entry_segment;
+  logic [1:0][5:0] entry_last_byte;
+  logic [1:0][CONTEXTS-1:0][7:0] context_node;
+  logic [1:0][CONTEXTS-1:0][31:0] context_route;
+  logic [1:0][CONTEXTS-1:0][7:0] context_epoch;
+  logic [1:0][CONTEXTS-1:0][23:0] context_start_psn;
+  logic [1:0][CONTEXTS-1:0][7:0] context_slot;
+  logic [1:0][CONTEXTS-1:0][1:0] context_replica;
+  logic [1:0][CONTEXTS-1:0] context_retransmit;
+  logic [1:0][CONTEXTS-1:0][5:0] context_last_segment;
+  logic [1:0][CONTEXTS-1:0] context_held;
   logic [1:0] credit_return;
 
   rtm_tx_sched #(
@@ -325,8 +336,19 @@ module rtm
     .want_index(want_index),
     .credit_ok(credit_ok),
     .grant(grant),
-    .header_valid(header_valid),
-    .header(header),
+    .entry_valid(entry_valid),
+    .entry_context(entry_context),
+    .entry_segment(entry_segment),
+    .entry_last_byte(entry_last_byte),
+    .context_node(context_node),
+    .context_route(context_route),
+    .context_epoch(context_epoch),
+    .context_start_psn(context_start_psn),
+    .context_slot(context_slot),
+    .context_replica(context_replica),
+    .context_retransmit(context_retransmit),
+    .context_last_segment(context_last_segment),
+    .context_held(context_held),
     .credit_return(credit_return)
   );
 
@@ -346,12 +368,25 @@ module rtm
   assign egr1_hdr = egress_header[1];
 
   for (genvar l = 0; l < 2; l++) begin : g_egress
-    rtm_egress u_egress (
+    rtm_egress #(
+      .CONTEXTS(CONTEXTS)
+    ) u_egress (
       .clk(core_clk),
       .rst(dp_rst),
       .test_en(scan_en),
-      .header_valid(header_valid[l]),
-      .header(header[l]),
+      .entry_valid(entry_valid[l]),
+      .entry_context(entry_context[l]),
+      .entry_segment(entry_segment[l]),
+      .entry_last_byte(entry_last_byte[l]),
+      .context_node(context_node[l]),
+      .context_route(context_route[l]),
+      .context_epoch(context_epoch[l]),
+      .context_start_psn(context_start_psn[l]),
+      .context_slot(context_slot[l]),
+      .context_replica(context_replica[l]),
+      .context_retransmit(context_retransmit[l]),
+      .context_last_segment(context_last_segment[l]),
+      .context_held(context_held[l]),
       .data_valid(rail_valid[l]),
       .data(rail_data[l]),
       .credit_return(credit_return[l]),

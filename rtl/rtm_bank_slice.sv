@@ -164,8 +164,10 @@ module rtm_bank_slice
   logic [7:0] list_head;
   logic [8:0] list_count;
   logic refill_busy;
+  logic refill_started;
   logic [7:0] refill_index;
   logic push_pending;
+  logic push_done;
   logic [7:0] push_index;
 
   // Release buffer and the release in flight
@@ -209,9 +211,9 @@ module rtm_bank_slice
   // take the place first.
   assign refill_wanted = ~refill_busy & (list_count != 9'd0)
                          & ((queue_count < 3'(FREE_DEPTH - 1)) | ((queue_count < 3'(FREE_DEPTH)) & ~release_busy));
-  assign push_op = port_free & push_pending & ~refill_busy;
+  assign push_op = port_free & push_pending & ~refill_busy & ~push_done;
   assign release_op = port_free & ~push_op & release_buffer_valid & ~release_busy & ~push_pending;
-  assign refill_op = port_free & ~push_op & ~release_op & refill_wanted;
+  assign refill_op = port_free & ~push_op & ~release_op & refill_wanted & ~push_done;
 
   // Slice command register, link side
   logic link_command_valid;
@@ -364,24 +366,29 @@ module rtm_bank_slice
   end
 
   // Free list in the link memory
+  // The head and count follow a push or a refill one cycle late, which keeps the link port choice off
+  // them. The cycle after a push takes no push or refill, and a refill in flight blocks both.
   always_ff @(posedge clk) begin
     if (rst | init_walk) begin
       list_head <= '0;
       list_count <= 9'd256;
       refill_busy <= 1'b0;
+      refill_started <= 1'b0;
       push_pending <= 1'b0;
+      push_done <= 1'b0;
     end else begin
-      if (push_op) begin
+      push_done <= push_op;
+      refill_started <= refill_op;
+      if (push_done) begin
         list_head <= push_index;
-        list_count <= list_count + 9'd1;
-      end else if (refill_op) begin
-        list_count <= list_count - 9'd1;
+      end else if (refill_return) begin
+        list_head <= link_return.next.index;
       end
+      list_count <= list_count + 9'(push_done) - 9'(refill_started);
       if (refill_op) begin
         refill_busy <= 1'b1;
       end else if (refill_return) begin
         refill_busy <= 1'b0;
-        list_head <= link_return.next.index;
       end
       if (push_op) begin
         push_pending <= 1'b0;
@@ -437,6 +444,7 @@ module rtm_bank_slice
   // Checks
   a_read_write_clash : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(command_valid && write_here));
   a_chase_on_reserved : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(chase_valid && reserved_now));
+  a_push_refill_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_done && refill_return));
   a_queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(queue_push && !free_pop && queue_count == 3'(FREE_DEPTH)));
 

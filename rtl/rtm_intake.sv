@@ -71,6 +71,11 @@ module rtm_intake
     slice_after = (slice == 3'(SLICES - 1)) ? 3'd0 : slice + 3'd1;
   endfunction
 
+  function automatic logic [SLICES-1:0] select_after(input logic [2:0] slice);
+    select_after = '0;
+    select_after[slice_after(slice)] = 1'b1;
+  endfunction
+
   // Initialisation walk
   logic init_ending;
 
@@ -212,6 +217,18 @@ module rtm_intake
   logic [2:0] issue_slice;
   logic [7:0] issue_index;
   logic [2:0] issue_next_slice;
+  logic [SLICES-1:0] issue_next_select;
+  logic next_free_valid;
+  logic [7:0] next_free_index;
+
+  // The next slice is also kept one-hot, so its free-queue head is an AND-OR of registers
+  always_comb begin
+    next_free_valid = |(free_valid & issue_next_select);
+    next_free_index = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      next_free_index = next_free_index | (free_index[s] & {8{issue_next_select[s]}});
+    end
+  end
 
   // Beat slots
   // reserve_stage is seen at the arbiter and ready_stage drives pay_ready. When a ready slot sees no beat,
@@ -240,7 +257,7 @@ module rtm_intake
   always_comb begin
     issue_now = 1'b0;
     if (phase == PHASE_ACTIVE) begin
-      issue_now = issue_more & (issue_last | free_valid[issue_next_slice]);
+      issue_now = issue_more & (issue_last | next_free_valid);
     end else if (phase == PHASE_DROP) begin
       issue_now = issue_more;
     end
@@ -254,7 +271,7 @@ module rtm_intake
     fresh_slot.slice = issue_slice;
     fresh_slot.index = issue_index;
     fresh_slot.next_slice = issue_next_slice;
-    fresh_slot.next_index = free_index[issue_next_slice];
+    fresh_slot.next_index = next_free_index;
   end
 
   // Write start
@@ -327,16 +344,19 @@ module rtm_intake
       issue_slice <= start_slice;
       issue_index <= free_index[start_slice];
       issue_next_slice <= slice_after(start_slice);
+      issue_next_select <= select_after(start_slice);
     end else if (replay) begin
       issue_beat <= missed_slot.beat + 6'd1;
       issue_slice <= missed_slot.next_slice;
       issue_index <= missed_slot.next_index;
       issue_next_slice <= slice_after(missed_slot.next_slice);
+      issue_next_select <= select_after(missed_slot.next_slice);
     end else if (issue_now) begin
       issue_beat <= issue_beat + 6'd1;
       issue_slice <= issue_next_slice;
-      issue_index <= free_index[issue_next_slice];
+      issue_index <= next_free_index;
       issue_next_slice <= slice_after(issue_next_slice);
+      issue_next_select <= {issue_next_select[SLICES-2:0], issue_next_select[SLICES-1]};
     end
   end
 

@@ -45,8 +45,19 @@ module rtm_tx_sched
   output logic [1:0] credit_ok,
   input  logic [1:0][SLICES-1:0] grant,
 
-  output logic [1:0] header_valid,
-  output header_t [1:0] header,
+  output logic [1:0] entry_valid,
+  output logic [1:0][$clog2(CONTEXTS)-1:0] entry_context,
+  output logic [1:0][5:0] entry_segment,
+  output logic [1:0][5:0] entry_last_byte,
+  output logic [1:0][CONTEXTS-1:0][7:0] context_node,
+  output logic [1:0][CONTEXTS-1:0][31:0] context_route,
+  output logic [1:0][CONTEXTS-1:0][7:0] context_epoch,
+  output logic [1:0][CONTEXTS-1:0][23:0] context_start_psn,
+  output logic [1:0][CONTEXTS-1:0][7:0] context_slot,
+  output logic [1:0][CONTEXTS-1:0][1:0] context_replica,
+  output logic [1:0][CONTEXTS-1:0] context_retransmit,
+  output logic [1:0][CONTEXTS-1:0][5:0] context_last_segment,
+  input  logic [1:0][CONTEXTS-1:0] context_held,
   input  logic [1:0] credit_return
 );
 
@@ -55,11 +66,12 @@ module rtm_tx_sched
   // queue, so a segment is ready (address and last byte known) well before the lane can send it. Each cycle the
   // ready queue heads are sorted by slice into one candidate per slice and lane, registered, and handed to the
   // bank arbiter in the next cycle. A grant is registered and pops its context one cycle later, and the
-  // context sits out the two arbitration cycles in which its registered candidate is stale.
+  // context sits out the two arbitration cycles in which its registered candidate is stale. The egress
+  // buffers keep only the context number and the segment fields of each grant and build the header from
+  // the context at the port, so a context is not loaded again while an egress entry still refers to it.
 
   localparam int TOTAL = 2 * CONTEXTS;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
-  localparam int QUEUE_BITS = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
   localparam int ROUTE_DEPTH = 4;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
@@ -130,17 +142,34 @@ module rtm_tx_sched
   seg_addr_t [TOTAL-1:0] frontier;
   logic [TOTAL-1:0][5:0] chase_segment;
   entry_t [TOTAL-1:0][QUEUE_DEPTH-1:0] queue;
-  logic [TOTAL-1:0][QUEUE_BITS-1:0] queue_read;
-  logic [TOTAL-1:0][QUEUE_BITS-1:0] queue_write;
-  logic [TOTAL-1:0][QUEUE_BITS:0] queue_count;
+  logic [TOTAL-1:0][QUEUE_DEPTH-1:0] queue_valid;
+  logic [TOTAL-1:0] stop_hit;
+  logic [TOTAL-1:0] pop;
 
+  // The queue shifts toward entry 0, which is always the head
   logic [TOTAL-1:0] eligible;
   entry_t [TOTAL-1:0] head;
 
   always_comb begin
     for (int c = 0; c < TOTAL; c++) begin
-      head[c] = queue[c][queue_read[c]];
-      eligible[c] = active[c] & route_ok[c] & ~stopped[c] & ~ending[c] & (queue_count[c] != '0);
+      head[c] = queue[c][0];
+      eligible[c] = active[c] & route_ok[c] & ~stopped[c] & ~ending[c] & queue_valid[c][0];
+    end
+  end
+
+  // Context fields for the egress header
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        context_node[l][c] = info[l*CONTEXTS + c].node;
+        context_route[l][c] = route[l*CONTEXTS + c];
+        context_epoch[l][c] = info[l*CONTEXTS + c].epoch;
+        context_start_psn[l][c] = info[l*CONTEXTS + c].start_psn;
+        context_slot[l][c] = info[l*CONTEXTS + c].slot;
+        context_replica[l][c] = info[l*CONTEXTS + c].replica;
+        context_retransmit[l][c] = info[l*CONTEXTS + c].retransmit;
+        context_last_segment[l][c] = info[l*CONTEXTS + c].last_segment;
+      end
     end
   end
 
@@ -163,9 +192,12 @@ module rtm_tx_sched
   logic lane_prefer;
   logic [1:0][CONTEXTS-1:0] lane_lowest;
 
+  // A context is free once it has left and no grant of it waits in the egress lane
+  logic [1:0][CONTEXTS-1:0] sent_pick;
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lane_free[l] = ~active[l*CONTEXTS +: CONTEXTS];
+      lane_free[l] = ~active[l*CONTEXTS +: CONTEXTS] & ~context_held[l] & ~sent_pick[l];
       lane_lowest[l] = lowest_context(lane_free[l]);
       lane_load[l] = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -238,28 +270,30 @@ module rtm_tx_sched
   end
 
   // Stops
-  logic stop_pending;
-  logic [7:0] stop_pending_slot;
-  logic [1:0] stop_pending_replica;
-  logic [TOTAL-1:0] stop_match;
+  // A stop is matched against the running contexts and against the request on offer. A request that a
+  // stop has hit is still taken, and its context starts stopped and leaves without a pass end.
+  logic request_stopped;
+  logic request_hit;
+
+  assign request_hit = stop_valid & (stream_req.slot == stop_slot) & (stream_req.replica == stop_replica);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stop_pending <= 1'b0;
+      request_stopped <= 1'b0;
+      stop_hit <= '0;
     end else begin
-      stop_pending <= stop_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stop_pending_slot <= stop_slot;
-    stop_pending_replica <= stop_replica;
-  end
-
-  always_comb begin
-    for (int c = 0; c < TOTAL; c++) begin
-      stop_match[c] = stop_pending & active[c] & (info[c].slot == stop_pending_slot)
-                      & (info[c].replica == stop_pending_replica);
+      if (stream_take | ~stream_valid) begin
+        request_stopped <= 1'b0;
+      end else if (request_hit) begin
+        request_stopped <= 1'b1;
+      end
+      for (int c = 0; c < TOTAL; c++) begin
+        if (load[c]) begin
+          stop_hit[c] <= request_stopped | request_hit;
+        end else begin
+          stop_hit[c] <= stop_valid & active[c] & (info[c].slot == stop_slot) & (info[c].replica == stop_replica);
+        end
+      end
     end
   end
 
@@ -286,19 +320,30 @@ module rtm_tx_sched
       for (int l = 0; l < 2; l++) begin
         for (int s = 0; s < SLICES; s++) begin
           logic [CONTEXTS-1:0] match;
-          logic [CONTEXTS-1:0] pick;
+          logic [CONTEXTS-1:0] pick_masked;
+          logic [CONTEXTS-1:0] pick_any;
+          logic [7:0] index_masked;
+          logic [7:0] index_any;
           for (int c = 0; c < CONTEXTS; c++) begin
-            match[c] = eligible[l*CONTEXTS + c] & ~pop[l*CONTEXTS + c] & ~stop_match[l*CONTEXTS + c]
+            match[c] = eligible[l*CONTEXTS + c] & ~sent_pick[l][c] & ~stop_hit[l*CONTEXTS + c]
                        & (head[l*CONTEXTS + c].address.slice == 3'(s));
           end
-          pick = (|(match & context_mask)) ? lowest_context(match & context_mask) : lowest_context(match);
-          candidate_want[l][s] <= |match;
-          candidate_context[l][s] <= encode_context(pick);
-          candidate_index[l][s] <= '0;
+          // Both picks and their indexes are formed side by side, and the rotation chooses at the end
+          pick_masked = lowest_context(match & context_mask);
+          pick_any = lowest_context(match);
+          index_masked = '0;
+          index_any = '0;
           for (int c = 0; c < CONTEXTS; c++) begin
-            if (pick[c]) begin
-              candidate_index[l][s] <= head[l*CONTEXTS + c].address.index;
-            end
+            index_masked = index_masked | (head[l*CONTEXTS + c].address.index & {8{pick_masked[c]}});
+            index_any = index_any | (head[l*CONTEXTS + c].address.index & {8{pick_any[c]}});
+          end
+          candidate_want[l][s] <= |match;
+          if (|pick_masked) begin
+            candidate_context[l][s] <= encode_context(pick_masked);
+            candidate_index[l][s] <= index_masked;
+          end else begin
+            candidate_context[l][s] <= encode_context(pick_any);
+            candidate_index[l][s] <= index_any;
           end
         end
       end
@@ -316,7 +361,7 @@ module rtm_tx_sched
       for (int s = 0; s < SLICES; s++) begin
         want[l][s] = candidate_want[l][s] & ~(sent_valid[l] & (candidate_context[l][s] == sent_context[l]));
       end
-      credit_ok[l] = (credit_count[l] != '0) | credit_return[l];
+      credit_ok[l] = credit_return[l] | (sent_valid[l] ? (credit_count[l] > CREDIT_BITS'(1)) : (credit_count[l] != '0));
     end
   end
 
@@ -325,7 +370,6 @@ module rtm_tx_sched
   // Grants
   logic [1:0] granted;
   logic [1:0][CONTEXT_BITS-1:0] grant_context;
-  logic [TOTAL-1:0] pop;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -337,28 +381,28 @@ module rtm_tx_sched
         end
       end
     end
-    pop = '0;
     for (int l = 0; l < 2; l++) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        pop[l*CONTEXTS + c] = sent_valid[l] & (sent_context[l] == CONTEXT_BITS'(c));
-      end
+      pop[l*CONTEXTS +: CONTEXTS] = sent_pick[l];
     end
   end
 
-  // Grant register (C0) and header register (C1)
-  // A sent context pops its queue head at the edge that loads the header, so the header still sees it.
+  // Grant register (C0)
+  // A sent context pops its queue head at the edge that writes the egress entry, so the entry still sees it.
+  // The credit of a grant is taken when it is sent, one cycle after the grant.
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_valid <= '0;
-      header_valid <= '0;
+      sent_pick <= '0;
       for (int l = 0; l < 2; l++) begin
         credit_count[l] <= CREDIT_BITS'(CREDITS);
       end
     end else begin
       sent_valid <= granted;
-      header_valid <= sent_valid;
       for (int l = 0; l < 2; l++) begin
-        credit_count[l] <= credit_count[l] + CREDIT_BITS'(credit_return[l]) - CREDIT_BITS'(granted[l]);
+        for (int c = 0; c < CONTEXTS; c++) begin
+          sent_pick[l][c] <= granted[l] & (grant_context[l] == CONTEXT_BITS'(c));
+        end
+        credit_count[l] <= credit_count[l] + CREDIT_BITS'(credit_return[l]) - CREDIT_BITS'(sent_valid[l]);
       end
     end
   end
@@ -367,20 +411,17 @@ module rtm_tx_sched
     sent_context <= grant_context;
   end
 
-  always_ff @(posedge clk) begin
+  // Egress entry of each sent grant
+  always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic [TAG_BITS-1:0] sent;
-      sent = TAG_BITS'(l * CONTEXTS) | TAG_BITS'(sent_context[l]);
-      header[l].segment <= head[sent].segment;
-      header[l].last_byte <= head[sent].last_byte;
-      header[l].retransmit <= info[sent].retransmit;
-      header[l].last <= (head[sent].segment == info[sent].last_segment);
-      header[l].replica <= info[sent].replica;
-      header[l].slot <= info[sent].slot;
-      header[l].psn <= info[sent].start_psn + 24'(head[sent].segment);
-      header[l].epoch <= info[sent].epoch;
-      header[l].route <= route[sent];
-      header[l].node <= info[sent].node;
+      entry_valid[l] = sent_valid[l];
+      entry_context[l] = sent_context[l];
+      entry_segment[l] = '0;
+      entry_last_byte[l] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        entry_segment[l] = entry_segment[l] | (head[l*CONTEXTS + c].segment & {6{sent_pick[l][c]}});
+        entry_last_byte[l] = entry_last_byte[l] | (head[l*CONTEXTS + c].last_byte & {6{sent_pick[l][c]}});
+      end
     end
   end
 
@@ -388,6 +429,9 @@ module rtm_tx_sched
   logic [TOTAL-1:0] chase_mask;
   logic [TOTAL-1:0] chase_issue;
   logic [SLICES-1:0][TOTAL-1:0] chase_pick;
+  logic [SLICES-1:0][TOTAL-1:0] chase_masked;
+  logic [SLICES-1:0][TOTAL-1:0] chase_any;
+  logic [SLICES-1:0] chase_use_masked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -404,10 +448,12 @@ module rtm_tx_sched
     for (int s = 0; s < SLICES; s++) begin
       logic [TOTAL-1:0] match;
       for (int c = 0; c < TOTAL; c++) begin
-        match[c] = chase_wait[c] & ~stopped[c] & (frontier[c].slice == 3'(s))
-                   & (queue_count[c] != (QUEUE_BITS+1)'(QUEUE_DEPTH));
+        match[c] = chase_wait[c] & ~stopped[c] & (frontier[c].slice == 3'(s)) & ~queue_valid[c][QUEUE_DEPTH-1];
       end
-      chase_pick[s] = (|(match & chase_mask)) ? lowest_total(match & chase_mask) : lowest_total(match);
+      chase_masked[s] = lowest_total(match & chase_mask);
+      chase_any[s] = lowest_total(match);
+      chase_use_masked[s] = |(match & chase_mask);
+      chase_pick[s] = chase_use_masked[s] ? chase_masked[s] : chase_any[s];
       chase_issue = chase_issue | (chase_pick[s] & {TOTAL{~reserve[s]}});
     end
   end
@@ -424,13 +470,16 @@ module rtm_tx_sched
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      chase_tag[s] <= encode_total(chase_pick[s]);
-      chase_index[s] <= '0;
+      logic [7:0] index_masked;
+      logic [7:0] index_any;
+      index_masked = '0;
+      index_any = '0;
       for (int c = 0; c < TOTAL; c++) begin
-        if (chase_pick[s][c]) begin
-          chase_index[s] <= frontier[c].index;
-        end
+        index_masked = index_masked | (frontier[c].index & {8{chase_masked[s][c]}});
+        index_any = index_any | (frontier[c].index & {8{chase_any[s][c]}});
       end
+      chase_tag[s] <= encode_total(chase_pick[s]);
+      chase_index[s] <= chase_use_masked[s] ? index_masked : index_any;
     end
   end
 
@@ -454,7 +503,7 @@ module rtm_tx_sched
   // Contexts leaving after a pass end or a stop, at most one of each per cycle
   logic [TOTAL-1:0] pass_candidate;
   logic [TOTAL-1:0] pass_pick;
-  logic [TAG_BITS-1:0] pass_context;
+  logic [TOTAL-1:0] pass_context;
   logic pass_load;
   logic pass_leave;
   logic [TOTAL-1:0] stop_candidate;
@@ -470,10 +519,7 @@ module rtm_tx_sched
   assign stop_leave = lowest_total(stop_candidate);
 
   always_comb begin
-    leave = stop_leave;
-    if (pass_leave) begin
-      leave[pass_context] = 1'b1;
-    end
+    leave = stop_leave | (pass_context & {TOTAL{pass_leave}});
   end
 
   always_ff @(posedge clk) begin
@@ -488,9 +534,17 @@ module rtm_tx_sched
 
   always_ff @(posedge clk) begin
     if (pass_load) begin
-      pass_context <= encode_total(pass_pick);
-      pass_slot <= info[encode_total(pass_pick)].slot;
-      pass_replica <= info[encode_total(pass_pick)].replica;
+      logic [7:0] slot;
+      logic [1:0] replica;
+      slot = '0;
+      replica = '0;
+      for (int c = 0; c < TOTAL; c++) begin
+        slot = slot | (info[c].slot & {8{pass_pick[c]}});
+        replica = replica | (info[c].replica & {2{pass_pick[c]}});
+      end
+      pass_context <= pass_pick;
+      pass_slot <= slot;
+      pass_replica <= replica;
     end
   end
 
@@ -529,7 +583,7 @@ module rtm_tx_sched
           if (route_rsp_valid && route_answer == TAG_BITS'(c)) begin
             route_ok[c] <= 1'b1;
           end
-          if (stop_match[c]) begin
+          if (stop_hit[c] & active[c]) begin
             stopped[c] <= 1'b1;
           end
           stop_settled[c] <= stopped[c];
@@ -566,23 +620,25 @@ module rtm_tx_sched
         info[c].slot <= stream_req.slot;
         frontier[c] <= stream_req.first;
         chase_segment[c] <= '0;
-        queue_read[c] <= '0;
-        queue_write[c] <= '0;
-        queue_count[c] <= '0;
+        queue_valid[c] <= '0;
       end else begin
+        logic [QUEUE_DEPTH-1:0] shifted;
+        shifted = pop[c] ? (queue_valid[c] >> 1) : queue_valid[c];
         if (returned[c]) begin
           frontier[c] <= returned_link[c].next;
           chase_segment[c] <= chase_segment[c] + 6'd1;
         end
-        if (keep) begin
-          queue[c][queue_write[c]] <= '{address: frontier[c], segment: chase_segment[c],
-                                       last_byte: returned_link[c].last_byte};
-          queue_write[c] <= queue_write[c] + 1'b1;
+        for (int k = 0; k < QUEUE_DEPTH; k++) begin
+          if (keep & ~shifted[k] & ((k == 0) | shifted[(k == 0) ? 0 : k - 1])) begin
+            queue[c][k] <= '{address: frontier[c], segment: chase_segment[c], last_byte: returned_link[c].last_byte};
+            queue_valid[c][k] <= 1'b1;
+          end else begin
+            if (pop[c]) begin
+              queue[c][k] <= queue[c][(k == QUEUE_DEPTH - 1) ? k : k + 1];
+            end
+            queue_valid[c][k] <= shifted[k];
+          end
         end
-        if (pop[c]) begin
-          queue_read[c] <= queue_read[c] + 1'b1;
-        end
-        queue_count[c] <= queue_count[c] + (QUEUE_BITS+1)'(keep) - (QUEUE_BITS+1)'(pop[c]);
       end
       if (route_rsp_valid && route_answer == TAG_BITS'(c)) begin
         route[c] <= route_rsp_route;
@@ -646,6 +702,9 @@ module rtm_tx_sched
     a_credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(credit_return[l] && !granted[l] && credit_count[l] == CREDIT_BITS'(CREDITS)));
   end
+  a_busy_until_pass_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_valid |-> write_busy[pass_slot]);
+  a_held_not_loaded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (load & {context_held[1], context_held[0]}) == '0);
   a_grant_after_stop : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & stopped & stop_settled) == '0);
   a_pop_active : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & ~active) == '0);
   a_return_busy : assert property (@(posedge clk) disable iff (rst !== 1'b0) (returned & ~chase_busy) == '0);
