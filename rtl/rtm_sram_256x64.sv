@@ -64,7 +64,8 @@ module rtm_sram_256x64 (
 
   // The select is untimed, so the macro must be idle on both sides of a change
   select_while_idle: assert property (
-    @(posedge clk) ($changed(bist.sel) && !bist.clear) |-> (!ce && !$past(ce) && !bist.ce && !$past(bist.ce))
+    @(posedge clk) disable iff (bist.clear !== 1'b0)
+    $changed(bist.sel) |-> (!ce && !$past(ce) && !bist.ce && !$past(bist.ce))
   ) else $error("BIST select changed while the macro was enabled");
 
 endmodule
