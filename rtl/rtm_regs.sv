@@ -288,7 +288,16 @@ module rtm_regs (
   end
 
   assign cfg_epoch = epoch;
-  assign cfg_timeout = (timeout == '0) ? 8'd1 : timeout;
+  // Deadlines are compared within half the wheel, so longer timeouts are cut to 127 slots
+  always_comb begin
+    if (timeout == '0) begin
+      cfg_timeout = 8'd1;
+    end else if (timeout > 8'd127) begin
+      cfg_timeout = 8'd127;
+    end else begin
+      cfg_timeout = timeout;
+    end
+  end
   assign cfg_tick = (tick < TICK_MINIMUM) ? TICK_MINIMUM : tick;
 
   // Event counters, in address order
