@@ -232,10 +232,10 @@ module rtm_membership (
   // --------------------------------------------------------------------------
   // Checks
 
-  one_access: assert property (@(posedge clk) disable iff (held)
+  one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     !(node_take && route_take));
 
-  spare_is_spare: assert property (@(posedge clk) disable iff (held)
+  spare_is_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     spare_rsp_valid && spare_rsp_found |-> node_valid[spare_rsp_node] && node_spare[spare_rsp_node]
                                            && spare_rsp_node != exclude);
 

@@ -509,17 +509,17 @@ module rtm_timer_wheel (
   // --------------------------------------------------------------------------
   // Checks
 
-  insert_not_presented: assert property (@(posedge clk) disable iff (held)
+  insert_not_presented: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     request_taken && !wheel_unlink |-> !request_presented);
 
-  one_operation_in_flight_for_unlink: assert property (@(posedge clk) disable iff (held)
+  one_operation_in_flight_for_unlink: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     issue.valid && issue.kind != INSERT && issue.kind != POP |-> !stage2.valid);
 
   // Only the list the walk has just finished can lie behind it at an insert
-  rewalk_only_last: assert property (@(posedge clk) disable iff (held)
+  rewalk_only_last: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     stage3.valid && stage3.kind == INSERT |-> stage3.list == walked || (walked - stage3.list) >= PAST_WINDOW);
 
-  presentation_room: assert property (@(posedge clk) disable iff (held)
+  presentation_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     present_push |-> !(present_valid[1] && !(expiry_valid && expiry_ready) && !cancel));
 
 `ifndef SYNTHESIS
@@ -536,13 +536,13 @@ module rtm_timer_wheel (
 
   // An insert may be taken while an unlink of the same write is still in flight,
   // so the write must be off every list when the insert is applied.
-  insert_unlinked: assert property (@(posedge clk) disable iff (held)
+  insert_unlinked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     stage3.valid && stage3.kind == INSERT |-> !linked[stage3.write]);
 
-  unlink_linked: assert property (@(posedge clk) disable iff (held)
+  unlink_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     request_taken && wheel_unlink |-> linked[wheel_write] || request_presented);
 
-  pop_linked: assert property (@(posedge clk) disable iff (held)
+  pop_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     present_push |-> linked[popped]);
 `endif
 

@@ -91,7 +91,6 @@ module rtm_tracker (
   localparam int ACK_DEPTH = 2;
   localparam int STREAM_DEPTH = 4;
   localparam int WHEEL_DEPTH = 2;
-  localparam int FINISH_DEPTH = 1;
 
   // acked of a replica that is not live
   localparam logic [6:0] NOT_LIVE = 7'h7F;
@@ -147,6 +146,7 @@ module rtm_tracker (
     op_kind_t           kind;
     logic [7:0]         slot;
     logic [1:0]         replica;
+    logic [TABLES-1:0]  writes;
     logic [2:0]         stream_need;
     logic               wheel_need;
     logic               spare_reserved;
@@ -166,6 +166,8 @@ module rtm_tracker (
     logic [7:0]         soon;
     logic               redirect_matched;
     logic               redirect_found;
+    logic               pass_behind;
+    logic               busy;
     logic [2:0]         outstanding;
     logic               on_wheel;
   } result_t;
@@ -261,16 +263,15 @@ module rtm_tracker (
   assign ack1_ready = port_ready[1];
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    ack_t                        raw;
-    logic                        unused_reserved;
-    logic                        edge_valid;
-    ack_fields_t                 edge_fields;
-    ack_fields_t [ACK_DEPTH-1:0] queue;
-    logic [1:0]                  count;
-    logic [1:0]                  count_next;
-    logic                        write_pointer;
-    logic                        read_pointer;
-    logic                        ready;
+    ack_t        raw;
+    logic        unused_reserved;
+    logic        edge_valid;
+    ack_fields_t edge_fields;
+    logic        first_valid;
+    ack_fields_t first;
+    logic        second_valid;
+    ack_fields_t second;
+    logic        ready;
 
     assign raw = ack_t'(port_data[p]);
     assign unused_reserved = ^raw.reserved;
@@ -290,32 +291,49 @@ module rtm_tracker (
       end
     end
 
-    // Ready counts the beat that may arrive while it is high, so a beat taken at
-    // the port always finds room one cycle later.
-    assign count_next = count + 2'(edge_valid) - 2'(head_take[p]);
-
+    // Two entries that shift toward the head, so issue reads the head straight
+    // from a register. Ready counts the beat that may arrive while it is high,
+    // so a beat taken at the port always finds room one cycle later.
     always_ff @(posedge clk) begin
+      logic        keep_first;
+      logic        keep_second;
+      ack_fields_t next_first;
+      ack_fields_t next_second;
       if (rst) begin
-        count <= '0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
-        queue <= '0;
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+        first <= '0;
+        second <= '0;
         ready <= 1'b0;
       end else begin
-        count <= count_next;
+        keep_first = first_valid && !head_take[p];
+        keep_second = second_valid;
+        next_first = first;
+        next_second = second;
+        if (!keep_first && keep_second) begin
+          keep_first = 1'b1;
+          keep_second = 1'b0;
+          next_first = second;
+        end
         if (edge_valid) begin
-          queue[write_pointer] <= edge_fields;
-          write_pointer <= !write_pointer;
+          if (!keep_first) begin
+            keep_first = 1'b1;
+            next_first = edge_fields;
+          end else begin
+            keep_second = 1'b1;
+            next_second = edge_fields;
+          end
         end
-        if (head_take[p]) begin
-          read_pointer <= !read_pointer;
-        end
-        ready <= !init_busy && (3'(count_next) + 3'(ready) + 3'd1 <= 3'(ACK_DEPTH));
+        first_valid <= keep_first;
+        second_valid <= keep_second;
+        first <= next_first;
+        second <= next_second;
+        ready <= !init_busy && (3'(keep_first) + 3'(keep_second) + 3'(ready) + 3'd1 <= 3'(ACK_DEPTH));
       end
     end
 
-    assign head_valid[p] = (count != 2'd0);
-    assign head[p] = queue[read_pointer];
+    assign head_valid[p] = first_valid;
+    assign head[p] = first;
   end
 
   // --------------------------------------------------------------------------
@@ -331,7 +349,7 @@ module rtm_tracker (
   logic [1:0]                      wheel_count;
 
   finish_entry_t                   finish_entry_held;
-  logic [1:0]                      finish_count;
+  logic                            finish_valid;
 
   spare_state_t                    spare_state;
   logic [7:0]                      spare_slot;
@@ -418,7 +436,6 @@ module rtm_tracker (
   logic              stream_pop;
   logic              wheel_push;
   logic              wheel_pop;
-  logic [2:0]        finish_claimed;
 
   assign last_used = stage1.valid ? (stage1.reads | stage1.writes) : '0;
   assign third_written = stage3.valid ? stage3.writes : '0;
@@ -436,13 +453,15 @@ module rtm_tracker (
                      - 3'(result.valid && result.wheel_need) - 3'(wheel_pop);
     end
   end
-  assign finish_claimed = 3'(finish_count) + 3'(complete_in_flight);
 
   function automatic logic tables_free(input logic [TABLES-1:0] reads, input logic [TABLES-1:0] writes,
                                        input logic [TABLES-1:0] used, input logic [TABLES-1:0] written);
     return (((reads | writes) & used) == '0) && ((reads & written) == '0);
   endfunction
 
+  logic              pass_held;
+  logic [7:0]        pass_held_slot;
+  logic [1:0]        pass_held_replica;
   logic              redirect_wanted;
   logic              complete_wanted;
   logic              new_wanted;
@@ -508,14 +527,14 @@ module rtm_tracker (
   // Wanted: the source holds an operation and the queues it may fill have room
   assign redirect_wanted = (spare_state == SPARE_ANSWERED) && (stream_claimed + 4'd1 <= 4'(STREAM_DEPTH));
   assign complete_wanted = candidate_valid && candidate_checked && candidate_clear && !complete_in_flight
-                        && (finish_claimed < 3'(FINISH_DEPTH)) && (wheel_claimed < 3'(WHEEL_DEPTH));
+                        && !finish_valid && (wheel_claimed < 3'(WHEEL_DEPTH));
   assign new_wanted = new_valid && new_seen && !new_in_flight
                    && (stream_claimed + 4'(new_need) <= 4'(STREAM_DEPTH));
   assign expiry_wanted = expiry_valid && (expiry_seen_write == expiry_write)
                       && !expiry_unlink_waits && !complete_in_flight
                       && (stream_claimed + 4'(expiry_need) <= 4'(STREAM_DEPTH))
                       && (wheel_claimed < 3'(WHEEL_DEPTH));
-  assign pass_wanted = pass_valid && (wheel_claimed < 3'(WHEEL_DEPTH));
+  assign pass_wanted = pass_held && (wheel_claimed < 3'(WHEEL_DEPTH));
 
   for (genvar p = 0; p < 2; p++) begin : g_ack_issue
     assign ack_reads[p] = replica_table(head[p].replica) | (head[p].nak ? TABLES'(1) : '0);
@@ -544,7 +563,8 @@ module rtm_tracker (
       end else if (expiry_wanted) begin
         issue_expiry = tables_free('1, TABLES'(5'b11110), last_used, third_written);
       end else if (pass_wanted) begin
-        issue_pass = tables_free(replica_table(pass_replica), replica_table(pass_replica), last_used, third_written);
+        issue_pass = tables_free(replica_table(pass_held_replica), replica_table(pass_held_replica),
+                                 last_used, third_written);
       end else if (ack_wanted == 2'b11) begin
         issue_ack = ack_turn ? 2'b10 : 2'b01;
       end else begin
@@ -554,8 +574,25 @@ module rtm_tracker (
   end
 
   assign head_take = issue_ack;
-  assign pass_ready = issue_pass;
   assign expiry_ready = issue_expiry;
+
+  // Pass ends wait in a one-entry skid register, so pass_ready is a register
+  // and the scheduler sees no path through the issue priority.
+  assign pass_ready = !pass_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_held <= 1'b0;
+      pass_held_slot <= '0;
+      pass_held_replica <= '0;
+    end else if (pass_valid && pass_ready) begin
+      pass_held <= 1'b1;
+      pass_held_slot <= pass_slot;
+      pass_held_replica <= pass_replica;
+    end else if (issue_pass) begin
+      pass_held <= 1'b0;
+    end
+  end
 
   ack_fields_t taken;
   assign taken = issue_ack[1] ? head[1] : head[0];
@@ -594,10 +631,10 @@ module rtm_tracker (
     end else if (issue_pass) begin
       issue.valid = 1'b1;
       issue.kind = OP_PASS;
-      issue.slot = pass_slot;
-      issue.replica = pass_replica;
-      issue.reads = replica_table(pass_replica);
-      issue.writes = replica_table(pass_replica);
+      issue.slot = pass_held_slot;
+      issue.replica = pass_held_replica;
+      issue.reads = replica_table(pass_held_replica);
+      issue.writes = replica_table(pass_held_replica);
       issue.wheel_need = 1'b1;
     end else if (issue_ack != 2'b00) begin
       issue.valid = 1'b1;
@@ -634,8 +671,10 @@ module rtm_tracker (
   assign new_ready = stage3.valid && (stage3.kind == OP_NEW);
 
   // --------------------------------------------------------------------------
-  // Tables. A read is sampled one cycle after issue and registered the cycle
-  // after; the write-back leaves the modify stage three cycles after issue.
+  // Tables. The macro command comes straight from the stage registers: an
+  // operation reads in stage 1, its entry is registered in stage 2, and the
+  // write-back computed in stage 3 goes to the macro while the operation sits
+  // in the result register.
 
   logic [TABLES-1:0]       table_ce;
   logic [TABLES-1:0]       table_we;
@@ -670,53 +709,34 @@ module rtm_tracker (
   end
 
   for (genvar t = 0; t < TABLES; t++) begin : g_table
-    logic        ce;
-    logic        we;
-    logic [7:0]  addr;
+    logic        write_back;
     logic [63:0] wdata;
     logic [63:0] read;
     logic        last;
     logic [7:0]  last_slot;
 
-    assign table_ce[t] = ce;
-    assign table_we[t] = we;
-    assign table_addr[t] = addr;
+    // Macro command: initialisation walk, write-back, or read of stage 1
+    assign write_back = result.valid && result.writes[t];
+    assign table_ce[t] = !rst && (init_busy || write_back || (stage1.valid && stage1.reads[t]));
+    assign table_we[t] = init_busy || write_back;
+    assign table_addr[t] = init_busy ? init_index : (write_back ? result.slot : stage1.slot);
     assign table_wdata[t] = wdata;
     assign table_read[t] = read;
 
-    // Macro command: initialisation walk, write-back, or read of a new issue
     always_ff @(posedge clk) begin
-      if (rst) begin
-        ce <= 1'b0;
-        we <= 1'b0;
-        addr <= '0;
+      if (held) begin
         last <= 1'b0;
         last_slot <= '0;
-      end else if (init_busy) begin
-        ce <= 1'b1;
-        we <= 1'b1;
-        addr <= init_index;
-        last <= 1'b0;
       end else if (stage3.valid && stage3.writes[t]) begin
-        ce <= 1'b1;
-        we <= 1'b1;
-        addr <= stage3.slot;
         last <= 1'b1;
         last_slot <= stage3.slot;
-      end else if (issue.valid && issue.reads[t]) begin
-        ce <= 1'b1;
-        we <= 1'b0;
-        addr <= issue.slot;
-      end else begin
-        ce <= 1'b0;
-        we <= 1'b0;
       end
     end
 
     // Write data is loaded only by writes, so it doubles as the forwarding
     // source for the last write of the table.
     always_ff @(posedge clk) begin
-      if (init_busy) begin
+      if (held) begin
         wdata <= '0;
       end else if (stage3.valid && stage3.writes[t]) begin
         wdata <= next_entry[t];
@@ -753,6 +773,7 @@ module rtm_tracker (
   logic [7:0]            now_seen;
   logic [7:0]            timeout;
 
+  logic [3:0][23:0]      replica_offset;
   logic [23:0]           offset;
   logic                  in_range;
   logic                  ack_matched;
@@ -768,7 +789,6 @@ module rtm_tracker (
   logic [3:0]            exhausted;
   logic [3:0]            spare_pick;
   logic [3:0]            later;
-  logic [3:0][7:0]       lag;
   logic [3:0][7:0]       distance;
 
   assign write_entry = write_entry_t'(table_read[WRITE_TABLE]);
@@ -794,8 +814,12 @@ module rtm_tracker (
   end
 
   // Ack and NAK checks on the operation's replica
+  // One subtractor per replica, so the replica select comes after the subtract
   assign chosen = entry[stage3.replica];
-  assign offset = stage3.psn - chosen.start_psn;
+  for (genvar r = 0; r < REPLICAS; r++) begin : g_offset
+    assign replica_offset[r] = stage3.psn - entry[r].start_psn;
+  end
+  assign offset = replica_offset[stage3.replica];
   assign in_range = (offset[23:6] == '0) && (offset[5:0] <= chosen.last_segment);
   assign ack_matched = in_range && entry_live[stage3.replica]
                     && (chosen.node == stage3.node) && (chosen.epoch == stage3.epoch);
@@ -812,8 +836,10 @@ module rtm_tracker (
   always_comb begin
     for (int r = 0; r < REPLICAS; r++) begin
       considered[r] = entry_live[r] && !done[r] && entry[r].armed;
-      lag[r] = now_seen - entry[r].deadline;
-      due[r] = considered[r] && !lag[r][7];
+      // Reached when bit 7 of (now - deadline) is clear, written as a compare of
+      // the low bits so that no subtractor sits before the write-back.
+      due[r] = considered[r] && !(now_seen[7] ^ entry[r].deadline[7]
+                                  ^ (now_seen[6:0] < entry[r].deadline[6:0]));
       resend[r] = due[r] && (entry[r].retries != 2'd3);
       exhausted[r] = due[r] && (entry[r].retries == 2'd3);
     end
@@ -916,6 +942,7 @@ module rtm_tracker (
       result.kind <= stage3.kind;
       result.slot <= stage3.slot;
       result.replica <= stage3.replica;
+      result.writes <= stage3.writes;
       result.stream_need <= stage3.stream_need;
       result.wheel_need <= stage3.wheel_need;
       result.spare_reserved <= stage3.spare_reserved;
@@ -931,6 +958,11 @@ module rtm_tracker (
       result.soon <= now_seen + 8'd1;
       result.redirect_matched <= redirect_matched;
       result.redirect_found <= spare_found;
+      result.pass_behind <= (pass_held && pass_held_slot == stage3.slot)
+                         || (pass_valid && pass_ready && pass_slot == stage3.slot)
+                         || (stage1.valid && stage1.kind == OP_PASS && stage1.slot == stage3.slot)
+                         || (stage2.valid && stage2.kind == OP_PASS && stage2.slot == stage3.slot);
+      result.busy <= write_busy[stage3.slot];
       result.outstanding <= outstanding[stage3.slot];
       result.on_wheel <= on_wheel[stage3.slot];
       result.stream_from_zero <= (stage3.kind == OP_NEW) || (stage3.kind == OP_REDIRECT && spare_found);
@@ -981,7 +1013,11 @@ module rtm_tracker (
   assign in_use = (current_outstanding != 3'd0);
   assign read_live = entry_live;
 
-  assign finish_allowed = (current_outstanding == 3'd1) && !write_busy[result.slot]
+  // The busy flag is a cycle old here. A stream request taken since then is
+  // still in the recent slots, and a pass end taken from the scheduler before
+  // its count fell is found behind the completion, which must wait for its
+  // modify stage.
+  assign finish_allowed = (current_outstanding == 3'd1) && !result.busy && !result.pass_behind
                        && !stream_holds(stream_queue, stream_count, stream_read, stream_out.alive,
                                         stream_out.request.slot, result.slot)
                        && !(recent_valid[0] && recent_slot[0] == result.slot)
@@ -1275,7 +1311,7 @@ module rtm_tracker (
   // Completion output register
 
   logic finish_pop;
-  assign complete_valid = (finish_count != 2'd0);
+  assign complete_valid = finish_valid;
   assign complete_data = finish_entry_held.data;
   assign complete_first = finish_entry_held.first;
   assign finish_pop = complete_valid && complete_ready;
@@ -1283,12 +1319,16 @@ module rtm_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       finish_entry_held <= '0;
-      finish_count <= '0;
+      finish_valid <= 1'b0;
     end else begin
       if (finish_push) begin
         finish_entry_held <= finish_entry;
       end
-      finish_count <= finish_count + 2'(finish_push) - 2'(finish_pop);
+      if (finish_push) begin
+        finish_valid <= 1'b1;
+      end else if (finish_pop) begin
+        finish_valid <= 1'b0;
+      end
     end
   end
 
@@ -1392,26 +1432,26 @@ module rtm_tracker (
 
   // Table spacing: one operation per table every two cycles, and a read never
   // meets the write-back of the operation issued three cycles before
-  table_spacing: assert property (@(posedge clk) disable iff (rst)
+  table_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     stage1.valid && stage2.valid |-> ((stage1.reads | stage1.writes) & (stage2.reads | stage2.writes)) == '0);
 
-  table_port: assert property (@(posedge clk) disable iff (rst)
+  table_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue.valid && stage3.valid |-> (issue.reads & stage3.writes) == '0);
 
-  idle_when_held: assert property (@(posedge clk)
-    held |-> !issue.valid && head_take == 2'b00);
+  idle_when_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    init_busy |-> !issue.valid && head_take == 2'b00);
 
-  new_slot_free: assert property (@(posedge clk) disable iff (rst)
+  new_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue_new |-> outstanding[new_slot] == 3'd0 && new_live != 4'd0);
 
-  outstanding_no_underflow: assert property (@(posedge clk) disable iff (rst)
+  outstanding_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     result.valid && result.kind == OP_ACK && in_use && result.ack_matched && !result.nak
     && !result.ack_duplicate && result.ack_finish |-> current_outstanding > 3'd1);
 
-  queues_bounded: assert property (@(posedge clk) disable iff (rst)
-    stream_claimed <= 4'(STREAM_DEPTH) && wheel_claimed <= 3'(WHEEL_DEPTH) && finish_count <= 2'(FINISH_DEPTH));
+  queues_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stream_claimed <= 4'(STREAM_DEPTH) && wheel_claimed <= 3'(WHEEL_DEPTH));
 
-  spare_answer_expected: assert property (@(posedge clk) disable iff (rst)
+  spare_answer_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     spare_rsp_valid |-> spare_state == SPARE_WAIT);
 
 `ifndef SYNTHESIS
@@ -1428,7 +1468,7 @@ module rtm_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && stage3.valid) begin
+    if (rst === 1'b0 && stage3.valid) begin
       for (int t = 0; t < TABLES; t++) begin
         if (stage3.reads[t]) begin
           no_stale_entry: assert (table_read[t] == shadow[t][stage3.slot])
