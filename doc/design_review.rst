@@ -24,9 +24,9 @@ that covers it. The block specification gives the figures behind each fix.
      - high
      - Wheel lists are doubly linked. A completing write is unlinked at once
        and its slot freed. A slot is then held for the round trip only.
-     - ``test=capacity`` runs with a timeout of four round trips and checks
-       that every slot is free after the last completion and before any
-       deadline. ``test=workload`` measures the rate.
+     - ``test=workload`` runs with a timeout of four round trips and measures
+       the rate. Its last part fills every slot and the buffer with 256 writes
+       right after the last completion, long before any deadline.
    * - R2
      - The workload allocates 0.6 segments per cycle, but one release walk
        freed fewer. The free lists drained and intake fell to about 0.5.
@@ -34,30 +34,34 @@ that covers it. The block specification gives the figures behind each fix.
      - Several interleaved release walks, enough to free more than 0.6
        segments per cycle against the link return time. Link memory
        occupancy is in the budget.
-     - ``test=workload`` runs long and reports the smallest free-list depth,
-       which must stay stable.
+     - ``test=workload`` reports the smallest free-segment count seen from the
+       ports in each part of its window, which must stay stable.
    * - R3
      - Replica r0 of slot 5 was acked to PSN 103 of 107, the timer resent r0
        from 104, and a late ack for 107 completed the write. Release then
        overwrote links the resend still read and the slot was reused. The same
        held for a resend queued behind a port that was not ready.
      - high
-     - A per-write count of queued or running streams. A write completes only
-       when every live replica is acked and the count is zero, and an ack that
-       finishes a replica stops its stream at the next link step.
+     - The scheduler's ``write_busy`` flag per write, high while a stream of
+       the write is queued or running. A write completes only when every live
+       replica is acked and the flag is low, and an ack that finishes a
+       replica stops its stream.
      - The message model (no segment freed while a stream reads it), and
-       ``test=protocol`` with a late ack after a resend while egress ready is
-       held low.
+       ``test=backpressure`` with a late final ack after a resend held at
+       egress. The fix is only weakly observable at the ports. A completion
+       that ignored the flag was not caught by any run, since the stop that
+       the final ack sends ends the stream first.
    * - R4
      - The wheel appended write w behind tail x while the tracker updated x
        for an ack. Both read x and the later write-back dropped the other's
        change. Then w fell off the wheel or the ack was lost.
      - high
-     - List links and done masks live in flops. Wheel slot updates are
-       read-modify-writes with the same forwarding as the tracker.
+     - Wheel links and the per-write ``outstanding`` count live in flops.
+       Wheel slot updates are read-modify-writes with the same forwarding as
+       the tracker.
      - The pipeline model with the wheel operations in it, and
-       ``test=protocol`` with acks and expiries on one write in back-to-back
-       cycles.
+       ``test=redirect`` with acks every cycle on one write while its replicas
+       and three other writes expire.
    * - R5
      - Egress ready dropped while grants were still in flight. Six segments
        beyond the one in the output register arrived, and a one- or two-entry
@@ -84,8 +88,9 @@ that covers it. The block specification gives the figures behind each fix.
      - high
      - Every core port stays not ready and the tracker, wheel and release stay
        idle until the walk ends. Acks to unused slots are dropped and counted.
-     - ``test=resets`` sends acks during and right after the walk that
-       follows a core reset in traffic.
+     - ``test=core_reset`` offers acks and a descriptor during the walk that
+       follows a core reset in traffic and checks that they are taken in the
+       first open cycle.
    * - R8
      - The AHB master wrote in the first cycle after HRESETn rose. A reset
        synchroniser kept the slave in reset for two more edges. The slave missed
@@ -95,9 +100,9 @@ that covers it. The block specification gives the figures behind each fix.
      - ``ahb_hresetn`` is the slave's own synchronous reset, without a
        synchroniser, timed as an AHB input. In reset HREADYOUT is high with
        OKAY.
-     - ``test=resets`` writes and reads in the first cycle after
-       ``ahb_hresetn`` rises, with a protocol assertion on HREADYOUT during
-       reset.
+     - ``test=fabric_reset`` writes and reads in the first cycle after
+       ``ahb_hresetn`` rises, after a reset at each cycle of a read, a write
+       and an ERROR, and checks HREADYOUT and HRESP during the reset.
    * - R9
      - BIST started with about 100 writes outstanding. The collars switched
        with the ports open, payload was lost, March data left under valid
@@ -113,10 +118,11 @@ that covers it. The block specification gives the figures behind each fix.
        per cycle. Slice reservations and lane conflicts then left 1.60 to 1.80
        segments per cycle, and 1.43 with a registered link return.
      - high
-     - Per-stream queues of upcoming addresses filled by link reads, and at
-       least four ready streams per lane.
-     - ``test=workload`` measures ``egress_per_cycle`` against 1.8. Placed
-       timing covers the link-to-scheduler path.
+     - Eight stream contexts per lane, each with a two-entry queue of
+       upcoming segments filled by its link reads.
+     - ``test=workload`` measures ``egress_per_cycle`` against 1.8 and
+       reaches 1.984.
+       Placed timing covers the link-to-scheduler path.
    * - R11
      - At four slices the core is about 262 x 219 um, and the spine is too low
        for a row of 42 um macros beside the buses.
@@ -130,11 +136,12 @@ that covers it. The block specification gives the figures behind each fix.
        17 cycles of a single-port table, 2.5 table cycles per cycle at 0.15
        writes per cycle.
      - high
-     - Links and masks in flops, the first address passed from the intake,
-       and a workload of writes of 8 to 64 segments. The specification states
-       the lower sustained rate for short writes.
-     - ``test=workload``, and ``test=short_writes``, which reports its rate
-       against the specification's figure.
+     - Wheel links and per-write counts in flops, the first address passed
+       from the intake, and a workload of writes of 8 to 64 segments. The
+       specification states a separate, lower bound for short writes.
+     - ``test=workload`` and ``test=short``. The short-write rate measured
+       (0.498 egress segments per cycle) is about half the specification's
+       bound, which is an open item of the design.
    * - R13
      - East outputs need data 401 ps after the clock pin's edge, and the clock
        tree from the south edge takes about 335 ps.

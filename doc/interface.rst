@@ -358,44 +358,54 @@ checks each ack or NAK in this order and takes the first class that fits.
 A NAK for PSN *p* acknowledges every segment before *p* and asks for *p* on.
 An ack for PSN *p* acknowledges every segment up to *p*. When ``acked`` reaches
 ``last_segment + 1`` the replica is done, its deadline is dropped and its
-stream is stopped.
+stream is stopped. The stop also cancels a stream request of that replica that
+is still queued or being loaded, and such a stream sends nothing.
 
 A NAK restarts the replica only when it is armed, that is when a pass has
 ended and no stream of the replica is queued or running. The restart is a
 resend from ``acked`` and does not raise the retry count. A NAK that arrives
 while a pass is queued or running only raises ``acked``. That pass continues,
-and the replica is resent when its deadline expires.
+and the replica is resent when its deadline expires. A NAK for a done replica
+counts under ``NAKS`` and requests nothing.
 
-When a pass ends, the replica is armed with ``deadline = now + T`` modulo 256,
-where *T* is the ``TIMEOUT`` value, or 1 when it is 0. The wheel's current slot
-``now`` starts at 0 after a datapath reset and advances every *K* core cycles,
-where *K* is ``TICK``, or 600 when ``TICK`` is below 600. A write rests on the
-list of the first deadline set while it is off the wheel. When that slot comes
-up, the tracker examines each live replica that is armed and not done. A
-deadline counts as reached when ``(now - deadline)`` modulo 256 is below 128.
-A replica whose deadline is not reached puts the write back on the wheel at
-that deadline. A replica whose deadline is reached expires:
+When a pass ends, the replica is armed with ``deadline = now + T`` modulo 256
+unless it is already done, and a done replica is never armed. *T* is the
+``TIMEOUT`` value, 1 when that is 0 and 127 when it is above 127. The wheel's
+current slot ``now`` starts at 0 after a datapath reset and advances every *K*
+core cycles, where *K* is ``TICK``, or 600 when ``TICK`` is below 600. A write
+rests on the list of the first deadline set while it is off the wheel. When
+that slot comes up, the tracker examines each live replica that is armed and
+not done. A deadline counts as reached when ``(now - deadline)`` modulo 256 is
+below 128. A replica whose deadline is not reached puts the write back on the
+wheel at that deadline. A replica whose deadline is reached expires:
 
 * With fewer than 3 retries, it is resent from ``acked``, its retry count rises
   by one, and ``RESENDS`` rises.
 * With 3 retries it is redirected. The tracker asks for a spare, the first node
   after the one chosen last whose valid and spare flags are set and which is
-  not the replica's current node (the search starts at node 0 after a reset).
-  The replica takes the spare as its node and the ``EPOCH`` register as its
-  epoch, ``acked`` and the retry count go to 0, the write's redirected bit for
-  the replica is set, the replica is sent again from segment 0, and
-  ``REDIRECTS`` rises. The spare may already serve another replica of the
+  not the replica's current node (the search starts at node 0 after a core
+  reset or BIST). The replica takes the spare as its node and the ``EPOCH``
+  register as its epoch, ``acked`` and the retry count go to 0, the write's
+  redirected bit for the replica is set, the replica is sent again from
+  segment 0, and ``REDIRECTS`` rises. The spare may already serve another replica of the
   same write.
 * With 3 retries and no spare, ``NO_SPARE`` rises, the retry count stays at 3,
   and the replica is resent to its current node from ``acked``. ``RESENDS``
-  does not rise. The next expiry tries
-  again.
+  does not rise. The next expiry tries again.
+
+Only one spare search runs at a time. A replica that is due for a redirect
+while another search runs, including one for another replica of the same
+write, stays armed and is examined again one slot later.
 
 A pass ends when its last segment is granted, at most 6 cycles before that
 segment leaves a ready port. The tracker acts on an expiry no earlier than
-(*T* - 1) x *K* and no later than *T* x *K* + 600 core cycles after the pass
-ended, and the resent segments then follow as the lanes allow. After a redirect, acks and NAKs from the old node,
-or carrying the old epoch, are stale.
+(*T* - 1) x *K* core cycles after the pass ended. While the wheel's lists are
+short, it acts no later than *T* x *K* + 600 core cycles after the pass ended.
+The wheel hands over at most one write every 2 cycles, or every 4 while the
+tracker also sends it requests, so each write ahead on the same list, or on a
+list the walk still has to pass, can add up to 4 cycles. The resent segments
+then follow as the lanes allow. After a redirect, acks and NAKs from the old
+node, or carrying the old epoch, are stale.
 
 Formats
 =======
@@ -601,7 +611,8 @@ OKAY response, and a read of a write-only register returns 0.
      - ``TIMEOUT``
      - RW
      - 8
-     - [7:0] timeout in wheel slots, 0 acts as 1
+     - [7:0] timeout in wheel slots, 0 acts as 1 and values above 127 as
+       127, read back as written
    * - 0x014
      - ``TICK``
      - RW
@@ -715,9 +726,11 @@ AHB-Lite access
 Only word transfers (``HSIZE`` = ``010``) to the addresses above are served.
 Any other size or address gets the two-cycle ERROR response. IDLE and BUSY
 transfers get a zero-wait OKAY. A served transfer waits while the slave passes
-it to the core domain and back, about 8 fabric cycles, and the next transfer
-waits until the previous handshake has closed. Every transfer completes within
-64 fabric cycles, whatever the core domain is doing.
+it to the core domain and back. At the nominal clocks that is 6 or 7 wait
+states, and 7 in steady back-to-back traffic, since a transfer also waits until
+the previous handshake has closed. The first transfer after a fabric reset has
+about 12. Every transfer completes within 64 fabric cycles, whatever the core
+domain is doing.
 
 ``NODE_COMMAND`` completes when the table access is done. A read loads
 ``NODE_ROUTE`` and ``NODE_FLAGS`` from the entry. When both bits are set, only
@@ -760,7 +773,9 @@ reset.
        its ports are unaffected. A transfer cut short may or may not have taken
        effect.
    * - ``ahb_hresetn`` rises
-     - A transfer in the first cycle after the rise is taken and served.
+     - A transfer in the first cycle after the rise is taken and served, with
+       about 12 wait states, because the slave keeps its request to the core
+       low for 7 fabric cycles after the reset.
    * - BIST start
      - Within 8 core cycles of the start (the ``bist_start`` edge or the
        ``CONTROL`` write reaching the core), the core ports behave as at a
@@ -851,6 +866,10 @@ checker must accept both outcomes.
    * - Completion against a queued or running pass
      - The write completes only after the pass has ended or stopped. Its
        segments and slot stay held until then.
+   * - Final ack against a queued or loading stream request of the replica
+     - The stop cancels the request, and the stream sends nothing. A request
+       already taken by the scheduler starts stopped and leaves without a pass
+       end.
    * - Release against a stream's last read
      - Release starts only after the write's last stream has ended, and the
        freed segment is written again only after that read has sampled the
@@ -867,10 +886,11 @@ checker must accept both outcomes.
        exactly the writes appended and not unlinked.
    * - Unlink against the walk of the same slot
      - A completed write is never resent. The walk either no longer finds it,
-       or hands it over and the tracker finds it not armed.
+       or the unlink withdraws it from the hand-over. The tracker holds back an
+       expiry while a completion or an unlink is on its way.
    * - ``TIMEOUT`` or ``TICK`` written in traffic
      - ``TIMEOUT`` applies to passes that end after the write reaches the core,
-       ``TICK`` from the next advance. After ``TIMEOUT`` is lowered, a replica
+       ``TICK`` from the next slot. After ``TIMEOUT`` is lowered, a replica
        armed while its write rests on a later slot expires when that slot comes
        up.
    * - ``EPOCH`` written in traffic

@@ -1,6 +1,3 @@
-Protocol models
-===============
-
 The replay rules of the tracker and the timer wheel were model-checked in Murphi (rumur) before
 their RTL was written. There are two models in ``model/``. ``messages.m`` follows a replicated write
 message by message, from intake through transmission, acks, NAKs, loss, expiry, resend, redirect,
@@ -60,12 +57,12 @@ in cycle c, its data is registered in c+1, the new value is computed in c+2 and 
 c+3. A table takes a new operation at most every two cycles and never in the cycle that an older
 operation writes it back, so reads and writes alternate on each port. An operation that reads an
 entry while an older operation on it is still in flight takes the older operation's result from
-the write port (the only forwarding that the contract states). The per-write flops (in use, done
+the write port, which is the only forwarding the design uses. The per-write flops (in use, done
 mask, on-wheel flag, waiting requests) and the wheel's previous, next and list flops are read and
 written in the modify stage, so operations see them in issue order.
 
-The tracker issues one operation per cycle, with priority to pass ends, then expiries, then acks,
-then new writes. A new write writes both replica entries. An ack is final (every segment
+The model's tracker issues one operation per cycle, with priority to pass ends, then expiries, then
+acks, then new writes. A new write writes both replica entries. An ack is final (every segment
 acknowledged) and a NAK asks for offset 1 onwards. The wheel takes appends and unlinks from a
 four-entry queue, and walks the list that a tick selects by popping its head until it is empty.
 The tracker holds issue while the queue lacks room for every operation in flight plus two. Each
@@ -83,6 +80,14 @@ and expiries meeting on one write and on one replica back to back. With two writ
 it covers appends, unlinks and pops on one wheel slot back to back, with a list of two writes.
 Redirects and their spare request, the write table, the ack port merge, stale acks and a tick
 arriving during a walk are left out.
+
+The models keep the per-write state of the design they were written for: an in-use bit and a done
+mask per write, a list number per write and a list length per wheel slot. The RTL holds the same
+facts in less space. Its ``outstanding`` count is 0 for a free slot and otherwise 1 plus the live
+replicas not yet done, the live mask sits in the replica tables, and the wheel links carry the
+list number only at the ends of a list. The RTL pipeline also has one more stage and a different
+issue order (section Tracker). The models therefore check the protocol rules and the forwarding
+rule, not the RTL's encoding or its exact timing.
 
 Sizes and results
 -----------------
@@ -117,29 +122,36 @@ Each rule that the models add to the contract can be switched off by a constant 
 model. The run then switches each one off in turn, together with two deliberate faults, and fails
 unless the expected counterexample is found. The whole run takes under three minutes.
 
-Rules the specification must state
-----------------------------------
+Rules the RTL follows
+---------------------
 
-The contract leaves these open. The models take the choice given here, or assume it where the
-item lies outside them (items 5 to 9), and the RTL must follow it.
+The models take the choice given here, or assume it where the item lies outside them (items 5 to
+9). Where the RTL reaches the same end by another route, the item says so.
 
-1. The scheduler holds a stream in the write's busy count until its pass end has been accepted
-   (``pass_valid`` and ``pass_ready``), so the idle event of a write always follows its pass ends.
+1. The scheduler keeps a write busy until the pass end of each of its streams has been accepted
+   (``pass_valid`` and ``pass_ready``), so the write cannot complete between a pass end and its
+   arming. In the RTL this is ``write_busy``, which the tracker reads directly.
 2. An unlink withdraws a write that the wheel has taken off its list for expiry but not yet
-   handed over. An expiry that reaches the tracker's modify stage for a write no longer in use is
-   dropped, because the tracker took it before the unlink.
+   handed over. An expiry that the tracker took before the unlink and that finds the write no
+   longer in use when it is applied is dropped.
 3. A done replica is never armed. A pass end for a done replica leaves it disarmed, and a NAK for a
-   done replica is counted as a duplicate and requests no stream.
+   done replica requests no stream. The RTL counts such a NAK under ``NAKS``.
 4. The tracker sees an idle event two cycles after it arrives, in the modify stage, after every
-   operation issued in the same or an earlier cycle.
-5. ``write_busy`` rises in the cycle in which the scheduler accepts a stream request, so the
-   tracker never sees the write idle between the handshake and the count.
+   operation issued in the same or an earlier cycle. The RTL has no idle events in the tracker. A
+   completion reads ``write_busy`` and checks, at its commit stage, the stream requests in the
+   tracker's queue and those handed over in the last two cycles, a pass end still on its way
+   through the pipeline, and a spare search for the write.
+5. A write never looks idle to the tracker between the acceptance of a stream request and the
+   moment the scheduler counts the stream. In the RTL ``write_busy`` rises in the cycle after the
+   acceptance, and the tracker covers that cycle with its record of the requests handed over.
 6. A stream request takes node and epoch from the replica entry. Only a new write or a redirect
    uses the epoch register.
-7. While a spare request is outstanding the tracker issues nothing, so no operation reads the
-   redirected replica entry before its write-back.
-8. A tick that arrives while the wheel still walks a list is held until the walk ends, and a
-   deadline counts as reached when (now - deadline) mod 256 is below 128.
+7. No operation may act on the redirected replica entry as it was before the redirect. The RTL
+   keeps issuing while a spare search runs, and the redirect reads the entry again and applies only
+   if the replica is still live, not done, not armed and on the node it left.
+8. A deadline counts as reached when (now - deadline) mod 256 is below 128, so ``TIMEOUT`` acts
+   as at most 127. A slot that comes up while the wheel still walks an earlier list is not skipped.
+   The walk trails ``now`` and walks every list in turn.
 9. Two replicas of one write may be redirected to the same spare node. Spare selection excludes
    only the replica's own current node.
 
@@ -147,8 +159,9 @@ Counterexamples
 ---------------
 
 Each scenario below is a failing run of the model with the rule named in its title switched off.
-Every one of them is a directed testbench run. Writes have two segments, PSN s and s+1 (offsets 0
-and 1). Replica 0 sends to node A and replica 1 to node B.
+Not all of them can be provoked from the ports, and the testbench does not run each as a directed
+case (design review, R3). Writes have two segments, PSN s and s+1 (offsets 0 and 1). Replica 0
+sends to node A and replica 1 to node B.
 
 Idle before pass end (rule 1)
   1. Replica 0 sends s and s+1, and its stream ends. Its pass end waits for ``pass_ready``.

@@ -37,11 +37,12 @@ on slice 2.
    slice's free list. Each segment's link entry points to the next segment and
    records slot 5 as its owner and 3 as its reference count.
 2. When the tenth link is written, the intake hands the write to the tracker,
-   which fills the write table and three replica tables and asks the transmit
-   scheduler for three replica streams.
-3. Each stream is bound to one egress lane. It reads the segments in order and
-   sends each with a header that names the node, slot 5, the replica and the
-   PSN ``start_psn + k``.
+   which fills the write table and the four replica tables and asks the
+   transmit scheduler for three replica streams. Replica 3 is not live, so its
+   entry is written with ``acked`` = 127, a count that no live replica reaches.
+3. Each stream takes a stream context on one egress lane. It follows the links
+   of slot 5 in order, and each segment leaves with a header that names the
+   node, slot 5, the replica and the PSN ``start_psn + k``.
 4. When a stream has granted its last segment, its pass ends and the replica
    is armed with a deadline. The first pass to end puts the write on the timer
    wheel at its deadline.
@@ -91,15 +92,15 @@ have wrappers of their own. The macro count is 8 x 5 + 5 + 1 + 1 = 47.
    * - Transmit scheduler
      - ``rtm_tx_sched`` (``u_sched``)
      -
-     - Replica streams, link chasing, lane choice, per-write stream count
+     - Stream contexts, link chasing, lane choice, per-write busy flags
    * - Egress (x2)
      - ``rtm_egress`` (``g_egress[l].u_egress``)
      -
-     - Header, six-entry credit buffer, port register
+     - Six-entry credit buffer, header rebuild, port register
    * - Tracker
      - ``rtm_tracker`` (``u_tracker``)
      - 5 x fakeram_256x64
-     - Write table, four replica tables, acks, NAKs and expiries
+     - Write table, four replica tables, acks, NAKs, expiries and completions
    * - Timer wheel
      - ``rtm_timer_wheel`` (``u_wheel``)
      - 1 x fakeram7_256x32
@@ -130,10 +131,12 @@ when a write completes. The segments of a write are striped across the slices
 in rotation, and each write starts one slice after the start of the previous
 one. Consecutive segments of a stream therefore fall on different slices. Each
 slice keeps its own free list, threaded through the ``next`` field of its link
-memory, with the head held in a register.
+memory, and holds the next few free segments in a four-entry queue whose head
+the intake sees. The intake takes one write at a time.
 
-The link of segment *k* is written when segment *k+1* is allocated, and the
-last segment's link gets ``last`` set. The link also records the owning slot,
+Each segment's link is written in the same cycle as its data, because its
+successor is already known as the head of the next slice's free queue. The last
+segment's link gets ``last`` set. The link also records the owning slot,
 the number of live replicas (``refs``) and ``last_byte`` from the sideband.
 Intake writes are reserved at the arbiter two cycles ahead, which means a read
 that the arbiter has granted is never cancelled. The write goes to the tracker
@@ -195,83 +198,149 @@ uncontended. The pipeline uses five, and the spare cycle is kept as margin.
 Transmit scheduler and egress
 -----------------------------
 
-The scheduler runs one replica stream per (write, replica). A new write starts
-one stream per live replica from segment 0. A resend starts from the replica's
-first unacknowledged segment, and a redirect starts from segment 0. A stream is
-bound to one egress lane for one pass, chosen by lane load, because either
-transport pipeline reaches every node. The node's route is looked up in the
-membership table once, when the stream starts.
+The scheduler runs one replica stream per (write, replica) in a stream context.
+Each lane has eight contexts, and a stream keeps its lane for the whole pass. A
+new write starts one stream per live replica from segment 0. A resend starts
+from the replica's first unacknowledged segment, and a redirect starts from
+segment 0. The lane is chosen when the stream starts, the one with fewer
+running streams first, because either transport pipeline reaches every node.
+The node's route is looked up in the membership table at the same time, and
+the stream sends nothing until the route has come back. At most four lookups
+are outstanding, and the scheduler takes at most one stream request every two
+cycles.
 
 A stream learns the address of its next segment by reading the current
-segment's link, which takes three to four cycles from the far slices. One
-stream can therefore be granted at most once per link return. Each stream
-context keeps a queue of up to four upcoming addresses, filled by its link
-reads, and each lane keeps at least four ready streams. Four streams with an
-average link return of 3.5 cycles offer 1.14 grants per cycle to a lane that
-must carry 0.9, and the queue lets a stream that lost a cycle to a slice
-conflict catch up with back-to-back grants.
+segment's link, which takes three to four cycles from the far slices, and it
+has one link read in flight at a time. Each context keeps the next two
+segments whose links have come back (address, index and ``last_byte``) in a
+small queue. Every cycle the queue heads are sorted by slice into one candidate
+per slice and lane, which the arbiter sees a cycle later. Eight contexts with
+an average link return of 3.5 cycles can offer up to 2.3 grants per cycle to a
+lane that must carry 0.9, and the queue lets a context that lost a cycle to a
+slice conflict catch up with back-to-back grants.
 
-The scheduler counts the queued and running streams of every write and
-reports a write as busy while its count is not zero. When a count returns to
-zero it signals an idle event for that slot. A stop from the tracker ends the
-replica's stream at its next link step without a pass end. A stream that
-grants its last segment ends with a pass end.
+The scheduler raises ``write_busy`` for a write while any context holds a
+stream of it. The flag rises in the cycle after the scheduler accepts the
+stream request, and stays high until that stream's pass end has been taken by
+the tracker or the stream has ended on a stop. A stream that grants its last
+segment offers a pass end from a one-entry register. The scheduler also
+signals an idle event when a write's last stream leaves, but the tracker
+completes from ``write_busy`` and does not use these events.
 
-Each egress lane builds the 96-bit header, holds a six-entry buffer of segment
-and header, and registers both at the port. Six segments are in flight between
-a grant and the return of its credit. The scheduler therefore grants a lane
-only against a free buffer entry, and a port whose ready drops loses nothing.
+A stop from the tracker ends the replica's stream without a pass end. It is
+matched against the running contexts and against the request on offer, and a
+request that the stop hits is still taken but starts stopped. The tracker
+withdraws the replica's requests that still wait in its own queue. A stopped
+context gets no further grants. Segments it was granted before the stop still
+leave the port.
+
+Each egress lane holds a six-entry buffer and the port register. Six segments
+are in flight between a grant and the return of its credit, so the scheduler
+grants a lane only against a free buffer entry, and a port whose ready drops
+loses nothing. An entry holds the segment data and 15 bits besides: the stream
+context number, the segment index and ``last_byte``. The header is rebuilt
+from the stream context as the entry moves into the port register, with
+``psn = start_psn + segment`` and ``last`` set when the segment equals
+``last_segment``. A context is therefore not loaded with a new stream while an
+egress entry or a grant on its way to the buffer still names it.
 
 Tracker
 -------
 
 The tracker holds a write table and four replica tables, one per replica slot,
-each a 256x64 macro indexed by write slot. It serves new writes, pass ends,
-acks from both ports and expiries from the wheel through one
-read-modify-write pipeline. Because each table is single-port, an operation
-reads its entries in one cycle and writes them back in a later one. The pipeline
-issues at most one operation per cycle and at most one per table every two
-cycles. An operation that meets an entry still in flight takes the newer value
-from a forwarding path. Back-to-back operations on one write or replica thus
-lose no update. Acks from the two ports are merged into at most one ack
-operation per cycle, alternating between the ports when both hold one.
+each a 256x64 macro indexed by write slot. New writes, pass ends, acks and NAKs
+from both ports, expiries from the wheel, redirects and completions all run
+through one read-modify-write pipeline. An operation issues in cycle *c*, the
+tables it needs are read in *c+1* and their entries registered in *c+2*, the
+new entries are computed in *c+3*, and in *c+4* they are written back while the
+per-write flops and the outputs (stream requests, stops, wheel requests and
+completions) are updated.
 
-Per write, the tracker keeps in flops the in-use bit, the live mask, the done
-mask, an on-wheel bit and a pending-completion bit. A write completes when its
-done mask equals its live mask, no stream request of it waits in the tracker,
-and the scheduler reports it idle. If the write is done while a stream still
-runs, it completes at the idle event of its slot. Completion unlinks the write
-from the wheel, reads the write table for the completion, clears the in-use bit
-and returns the slot to the intake's free map. The rules for each ack, NAK and
-expiry, as seen at the ports, are given in the interface specification
-(section Acks, expiries and redirects).
+The pipeline issues at most one operation per cycle and uses each table at most
+once every two cycles, and a read never shares a cycle with a write-back of the
+same table. An operation can therefore miss only the write-back of the
+operation issued two cycles before it on the same table, and the read register
+then takes that value from the table's last write data. Back-to-back operations
+on one write or replica thus lose no update. When several sources hold an
+operation, the tracker issues in this order: a redirect, a completion, a new
+write, an expiry, a pass end, and then acks and NAKs, alternating between the
+two ports when both hold one. A source whose tables are busy in that cycle
+holds back every source below it, so an expiry that needs all five tables is
+not starved by a stream of acks.
+
+Each ack port has an edge register and a two-entry queue, and its ready counts
+the beat that may arrive while it is high. Pass ends wait in a one-entry
+register, stream requests in a four-entry queue with an output register, and
+wheel requests in a two-entry queue. An operation issues only when the queues
+it may fill have room for it.
+
+Per write, the tracker keeps two fields in flops. ``outstanding`` (3 bits) is 0
+for a free slot and otherwise 1 plus the number of live replicas that are not
+yet fully acknowledged. ``on_wheel`` is set while the write rests on a wheel
+list or is held by the wheel for an expiry. The live mask is kept in the
+replica tables, since a replica that is not live is written with ``acked`` =
+127. A write can complete once ``outstanding`` is 1 and ``write_busy`` is low.
+A picker looks at 16 slots per cycle in rotation for such a write. The
+completion reads every table, checks again at the commit stage that no stream
+request of the write waits in the tracker's queue, was handed over in the last
+two cycles or waits for a spare, and that no pass end of it is on its way
+through the pipeline. It then unlinks the write from the wheel, sends the
+completion, clears ``outstanding`` and returns the slot to the intake's free
+map. The rules for each ack, NAK and expiry, as seen at the ports, are given in
+the interface specification (section Acks, expiries and redirects).
+
+A redirect waits for the spare search in the membership unit, which runs one
+search at a time, while the tracker keeps issuing. When the answer is back, the
+redirect reads the replica entry again and applies only if the replica is
+still live, not done, not armed and on the node it left.
 
 Timer wheel
 -----------
 
-The wheel has 256 slots. Its current slot ``now`` advances every ``TICK`` core
-cycles, which is 1 us at the reset value. Each slot entry in the 256x32 macro
-holds the head, tail and length of a doubly linked list of write slots. The
-previous and next links (8 bits each) and the list number of every write sit in
-flops, and list operations cost no tracker table cycles. When a replica's pass
-ends, the write is appended to the list of its deadline unless it is already on
-the wheel. When ``now`` advances to slot *n*, the wheel walks list *n*, hands
-each write to the tracker at most once every two cycles and empties the slot.
+The wheel has 256 slots. Its current slot ``now`` starts at 0 after a datapath
+reset and advances every ``TICK`` core cycles, which is 1 us at the reset
+value. Each slot heads a doubly linked list of write slots, and its entry in
+the 256x32 macro is ``{valid, head, tail}``. The previous and next links of
+every write sit in flops, 9 bits each: an end flag and either the neighbour or,
+at an end of the list, the list number. An unlink thus finds its list without
+a list number per write. With the tracker's 4 bits, a write takes 22 bits of
+flops for its state.
 
-The macro has no write mask. Each append and unlink is therefore a whole-entry
-read-modify-write of one slot entry, with the same forwarding rule as the
-tracker. A full list of 256 writes takes 512 cycles to walk, which is why the
-register block raises small ``TICK`` values to a floor above that.
+When a replica's pass ends, the write is appended to the list of its deadline
+unless it is already on the wheel. A deadline that the walk has already passed
+puts the write on the next list to walk. The walk trails ``now`` and walks
+every list in turn until it catches up, so a list that is still being walked
+when ``now`` advances delays the next one but is never skipped. It pops one
+write at a time from the head of the list and hands it to the tracker through a
+two-entry hand-over queue. An unlink of a write that waits in that queue
+withdraws it.
+
+Appends, unlinks and pops issue on every other cycle only, as whole-entry
+read-modify-writes of one slot entry, because the macro has no write mask. An
+operation reads in the cycle after it issues and writes back three cycles after
+that, so reads and write-backs never share a cycle. It can miss only the
+write-back of the operation issued two cycles before it, and the read register
+takes that value instead when both name the same slot entry. The link flops
+are updated the cycle after the modify stage, before the next operation reads
+them. The walk and the tracker's requests take turns, so the walk hands over
+one write every 2 cycles, or one every 4 cycles while the tracker also sends
+requests. A list of 256 writes thus takes at least 512 cycles, and up to 1,024
+while the tracker sends requests. The register block raises ``TICK`` values
+below 600 to 600.
 
 Membership
 ----------
 
 The node table holds 256 entries of ``{valid, spare, route}``. Software writes
-and reads it indirectly through the node registers. The valid and spare bits
-are mirrored in 512 flops, and spare selection needs no macro read. It picks
-valid spare nodes in round-robin order and skips the node being replaced. Route
-lookups from the scheduler read the macro and answer in request order. The
-``valid`` bit is used only for spare selection and does not gate traffic.
+and reads it indirectly through the node registers. The macro serves one access
+per cycle, register accesses ahead of route lookups from the scheduler, and
+both a register read and a lookup answer 3 cycles after they are accepted. The
+valid and spare bits are mirrored in 512 flops, so spare selection needs no
+macro read. It picks valid spare nodes in round-robin order from the node
+picked last and skips the node being replaced. The search looks at 16 nodes
+per cycle and answers 2 to 18 cycles after the request is accepted. After every
+datapath reset it starts at node 0. The ``valid`` bit is used only for spare
+selection and does not gate traffic.
 
 Completion and release
 ----------------------
@@ -284,10 +353,10 @@ free list. A mismatch stops the walk and counts a sideband error.
 
 Release must keep up with the 0.6 segments per cycle that the intake allocates
 on the workload. A walk step waits for one link read of three to four cycles,
-so one walk frees 0.25 to 0.33 segments per cycle. We run three interleaved
-walks, which free 0.75 to 1.0 segments per cycle. Two walks would free 0.50 to
-0.67, and at the average return of 3.5 cycles (0.57) the free lists would
-drain slowly.
+so one walk frees 0.25 to 0.33 segments per cycle. We run four interleaved
+walks, which free 1.0 to 1.33 segments per cycle, from a queue of four
+completed writes. Two walks would free 0.50 to 0.67, and at the average return
+of 3.5 cycles (0.57) the free lists would drain slowly.
 
 Registers and AHB-Lite slave
 ----------------------------
@@ -295,9 +364,11 @@ Registers and AHB-Lite slave
 The AHB-Lite slave is the only logic on the fabric clock. It passes each access
 to the register block through a four-phase request and acknowledge handshake
 with two-stage synchronisers at both ends, and holds ``HREADYOUT`` low until
-the answer returns. The register block lies outside the datapath reset, so
-configuration, counters and BIST results survive a BIST run. The register map
-is in the interface specification.
+the answer returns. At the nominal clocks this costs 6 or 7 wait states, and 7
+in steady back-to-back traffic, because a new request also waits until the
+previous acknowledge has fallen. The register block lies outside the datapath
+reset, so configuration, counters and BIST results survive a BIST run. The
+register map is in the interface specification.
 
 BIST controller and collars
 ---------------------------
@@ -337,13 +408,23 @@ and for reading waveforms. Fields are listed from the most significant bit.
      - 64
      - armed [63], deadline [62:55], retries [54:53], last_segment [52:47],
        acked [46:40], start_psn [39:16], epoch [15:8], node [7:0]
+   * - Wheel slot (256x32)
+     - 32
+     - reserved [31:17], valid [16], head [15:8], tail [7:0]
+   * - Wheel link (flops, two per write)
+     - 9
+     - end [8], neighbour or list number [7:0]
+   * - Egress buffer entry (flops)
+     - 527
+     - Stream context number (3 bits), segment index (6), last_byte (6) and
+       the segment data (512), held in separate registers
    * - Node table (256x34)
      - 34
      - valid [33], spare [32], route [31:0]
 
-``acked`` counts the segments acknowledged, 0 to 64. ``armed`` means that a
-pass has ended and ``deadline`` holds a valid wheel slot. For a free segment
-only ``next`` is meaningful.
+``acked`` counts the segments acknowledged, 0 to 64, and 127 marks a replica
+that is not live. ``armed`` means that a pass has ended and ``deadline`` holds
+a valid wheel slot. For a free segment only ``next`` is meaningful.
 
 Clocks, resets and modes
 ========================
@@ -424,15 +505,14 @@ for at least 7 cycles. That is long enough for everything the reset must clear:
 * Every core flop clears at the first edge at which its reset is high, so one
   cycle of ``dp_rst`` empties every pipeline, including the read pipeline, the
   egress buffers and the tracker, because each stage has a reset valid bit.
-* The register handshake must be closed before the core leaves reset. Otherwise
-  the core would find an abandoned request still raised and answer it. The
-  core-reset indication reaches the fabric slave within 3 fabric cycles
-  (sampling and two stages, 3,750 ps), the slave drops its request at the next
-  fabric edge, and the core's two-stage synchroniser sees the drop within
-  2 core cycles. The worst case is 3,750 + 1,702 = 5,452 ps, or 6.4 core
-  cycles, inside the 7 cycles (5,957 ps) of ``core_rst``.
-* The core-reset indication is high for at least 5,957 ps, several fabric
-  periods, which the fabric synchroniser cannot miss.
+* The register handshake recovers by itself. The register block leaves reset
+  waiting for the request to be low and takes no access before that, so an
+  access that the reset abandoned is never answered. The slave
+  drops that request and ends the access with ERROR once its synchroniser has
+  seen the core-reset indication, within 3 fabric cycles (3,750 ps).
+* The core-reset indication is high for at least 7 cycles (5,957 ps), several
+  fabric periods, which the fabric synchroniser cannot miss. A shorter pulse
+  could leave the slave waiting for an acknowledge that never comes.
 
 Fabric reset
 ------------
@@ -443,13 +523,16 @@ input. The slave can then take a transfer in the first cycle after the reset
 ends. In reset the slave drives ``HREADYOUT`` high with an OKAY response.
 
 ``ahb_hresetn`` must stay low for at least 2 fabric cycles. Every fabric flop
-clears at the first edge. The second cycle keeps the request to the core low
-for at least 2,500 ps, almost three core periods. The core's synchroniser sees
-it fall with margin and lowers its acknowledge. After a reset the slave
-raises no new request until it sees the acknowledge low, which keeps the
-handshake clean whatever state the reset interrupted. The reset need not cover
-the acknowledge's return, because the first access after reset simply waits
-for it.
+clears at the first edge, which drops the request to the core. The register
+block drops an access whose request falls before it has answered, without an
+acknowledge. It may still have raised one just before its synchroniser showed
+the request low (up to 3 core cycles, 2,553 ps), and that acknowledge then
+takes up to 3 fabric cycles (3,750 ps) to show in the slave's synchroniser. The
+slave therefore keeps its request low for 7 fabric cycles after the reset ends,
+which with the reset itself is at least 11,250 ps, and then raises no new
+request until it sees the acknowledge low. This keeps the handshake clean
+whatever state the reset interrupted. A transfer in the first cycle after the
+reset is taken and has about 12 wait states instead of 6 or 7.
 
 A reset of one domain alone
 ---------------------------
@@ -525,8 +608,12 @@ A lane loses a cycle when every one of its ready streams waits for a slice that
 is reserved for an intake write (7.5% of slice cycles) or taken by the other
 lane (1 in 8). With one candidate per lane that happens in about 20% of cycles,
 which would cap the rate near 1.6. With four candidates it falls to about 0.2%,
-so the chase rate computed in Transmit scheduler and egress is the limit, and
-it leaves the required margin.
+and a lane has up to eight, so the chase rate computed in Transmit scheduler and
+egress is the limit, and it leaves the required margin.
+
+The testbench run ``test=workload`` measures ``egress_per_cycle`` 1.984 over a
+window of 7,371 cycles. It sets ``TICK`` to 1,000, so its timeout of 8 slots is
+four round trips, and no replica expires.
 
 Tracker and wheel cycles
 ------------------------
@@ -570,9 +657,10 @@ Short writes
 Short writes are limited by per-write costs, not by the ports. The tracker
 issues 5 + 3a operations per write at one per cycle, and 256 write slots held
 for a round trip of about 2,050 cycles allow 0.125 writes per cycle. Both limits
-meet near 0.125 writes per cycle for writes of up to 4 segments.
+meet near 0.125 writes per cycle for writes of up to 4 segments. The table
+gives the design's bound from these two limits alone.
 
-.. list-table:: Sustained rate for short three-way writes
+.. list-table:: Bound for short three-way writes
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -610,8 +698,29 @@ meet near 0.125 writes per cycle for writes of up to 4 segments.
      - port limited, 1.8 required
 
 The short-write workload is the three-way fan-out workload with every write 4
-segments long. Its sustained rate is 1.5 egress segments per cycle, and the
-block must reach at least 1.35, the same 10% allowance as the main target.
+segments long. By the table its bound is 1.5 egress segments per cycle, and
+the target is at least 1.35, the same 10% allowance as the main target.
+
+The RTL does not reach this bound, which is an open item of the design. The
+testbench run ``test=short`` draws writes of 1 to 4 segments (7.5 egress
+segments per write on average) with a round trip of 500 cycles. There the
+bound is 0.125 writes or 0.94 segments per cycle. The run measures
+``short_egress_per_cycle`` 0.498, which is 0.066 writes per cycle and about
+half of the bound, and ``desc_ready`` is low in 93% of its measurement window.
+The 4-segment workload itself is not run, so the 1.35 target is not met.
+
+The cost lies in the per-write path between the intake and the scheduler, as
+far as it is known. The intake takes one write at a time and hands it to the
+tracker only after the previous one has been taken. A new write needs all five
+tracker tables in one issue slot and room for its three stream requests, and
+the scheduler takes one stream request every two cycles at most and only into
+a free stream context. In the same ``test=short`` run, observed on internal
+signals, the new-write request waits for the tracker in almost every cycle of
+the window, the scheduler has no free context in 58% of it, and a pass end
+waits for the tracker in 62%. Contexts thus stay occupied until the tracker
+takes their pass ends. Lane 1 carried only 285 of the run's 2,925 segments,
+which suggests that the scheduler offering pass ends lowest context first
+leaves lane 1's contexts waiting longest.
 
 Write slots and retention buffer
 --------------------------------
@@ -621,7 +730,8 @@ cycles of intake, up to 160 cycles of transmission while its streams share the
 lanes, and the 2,000-cycle round trip, about 2,200 cycles in all. On the
 workload that is 0.0167 x 2,200 = 37 slots of 256 and 0.6 x 2,200 = 1,320
 segments of 2,048 (65%). Because slots are freed at completion and not at a
-deadline, a long timeout costs no slots.
+deadline, a long timeout costs no slots. The testbench run ``test=workload``
+sees at most 51 slots busy at once.
 
 With four slices the buffer holds 1,024 segments, which the same hold time
 fills at 0.47 segments per cycle. Four slices thus sustain about 1.4 to 1.5
@@ -641,18 +751,18 @@ The flop count is an estimate until trial synthesis measures it.
      - Flops
    * - Slice read registers, 8 x 512
      - 4,096
-   * - Egress buffers, 2 x 6 x 608
-     - 7,296
+   * - Egress buffers, 2 x 6 x 527
+     - 6,324
    * - Egress port registers, 2 x 609
      - 1,218
    * - Rail registers, 2 x 512 with tags
      - 1,060
-   * - Per-write state (links 16, list 8, live 4, done 4, three flags) x 256
-     - 8,960
-   * - Stream counts, free slot map, node valid and spare mirrors
-     - 1,536
-   * - Stream contexts and their address queues
-     - about 2,400
+   * - Per-write state (wheel links 18, outstanding 3, on_wheel 1) x 256
+     - 5,632
+   * - Write busy flags, free slot map, node valid and spare mirrors
+     - 1,024
+   * - Stream contexts (16) and their address queues
+     - about 3,000
    * - West and ack port registers
      - 870
    * - Intake, tracker and completion pipelines
@@ -662,15 +772,16 @@ The flop count is an estimate until trial synthesis measures it.
    * - AHB slave (fabric domain)
      - about 150
    * - Total
-     - about 31,000
+     - about 27,000
 
 Scan needs 32 chains of at most 1,000 flops. The fabric flops take one chain of
-their own, which leaves the core domain 31 chains and room for 31,000 flops. The
-estimate is at that limit, which is about 3,000 flops above the planning
-figure, because the design keeps the list number, live mask and flags of every
-write in flops as well as the links and done mask. The flop count is
-therefore reported from the first synthesis, and the stream contexts are the
-first place to trim if it runs over.
+their own, which leaves the core domain 31 chains and room for 31,000 flops.
+The estimate leaves about 4,000 of that free. Two choices keep it there. The
+egress buffers hold a context number and the segment fields instead of a
+96-bit header, and the per-write state is a 3-bit ``outstanding`` count, an
+on-wheel bit and two 9-bit wheel links, with the live mask kept in the replica
+tables. The stream contexts are the first place to trim if synthesis finds
+more.
 
 BIST cycles
 -----------
@@ -680,8 +791,10 @@ and a checkerboard background, 20 operations per word. With one address
 generator for all 256-word macros that is 5,120 cycles. The start synchroniser,
 the 16-cycle idle wait, select and clear, the compare pipeline and the
 hand-back add about 30 cycles. BIST takes about 5,150 core cycles from
-``bist_start`` to ``bist_done``, against the limit of 25,000. The
-initialisation walk then takes 256 more cycles before traffic resumes.
+``bist_start`` to ``bist_done``, against the limit of 25,000. The testbench run
+``test=bist`` measures 5,149 cycles from the ``bist_start`` edge and 5,143 from the end
+of the AHB transfer that writes ``CONTROL``. The initialisation walk then takes 256 more cycles
+before traffic resumes.
 
 Macro power
 -----------
