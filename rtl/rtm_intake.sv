@@ -249,6 +249,7 @@ module rtm_intake
   logic start_write_ok;
   logic start_drop_ok;
   logic finish_done;
+  logic start_next;
 
   assign miss = ready_stage.valid & ~pay_valid;
   assign hit = ready_stage.valid & pay_valid;
@@ -284,16 +285,17 @@ module rtm_intake
   assign start_drop = (phase == PHASE_IDLE) & start_drop_ok;
   assign desc_take = start_write | start_drop;
   assign slot_take = start_write;
-  assign finish_done = (phase == PHASE_FINISH) & (~new_valid | new_ready);
+  assign finish_done = ((phase == PHASE_FINISH) | ((phase == PHASE_ACTIVE) & last_taken)) & (~new_valid | new_ready);
+  assign start_next = ((phase == PHASE_IDLE) & ~desc_take) | finish_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_write_ok <= 1'b0;
       start_drop_ok <= 1'b0;
     end else begin
-      start_write_ok <= (phase == PHASE_IDLE) & ~desc_take & desc_q_valid & ~desc_error & candidate_valid
-                        & (candidate_settle == 2'b00) & free_valid[start_slice];
-      start_drop_ok <= (phase == PHASE_IDLE) & ~desc_take & desc_q_valid & desc_error;
+      start_write_ok <= start_next & desc_q_valid & ~desc_error & candidate_valid & (candidate_settle == 2'b00)
+                        & free_valid[start_slice];
+      start_drop_ok <= start_next & desc_q_valid & desc_error;
     end
   end
 
@@ -313,7 +315,9 @@ module rtm_intake
           end
         end
         PHASE_ACTIVE: begin
-          if (last_taken) begin
+          if (finish_done) begin
+            phase <= PHASE_IDLE;
+          end else if (last_taken) begin
             phase <= PHASE_FINISH;
           end
         end

@@ -90,7 +90,7 @@ module rtm_tracker (
   // Queue depths
   localparam int ACK_DEPTH = 2;
   localparam int STREAM_DEPTH = 4;
-  localparam int WHEEL_DEPTH = 2;
+  localparam int WHEEL_DEPTH = 4;
 
   // acked of a replica that is not live
   localparam logic [6:0] NOT_LIVE = 7'h7F;
@@ -170,6 +170,10 @@ module rtm_tracker (
     logic               busy;
     logic [2:0]         outstanding;
     logic               on_wheel;
+    logic [3:0]         live;
+    logic [3:0]         redirected;
+    seg_addr_t          first;
+    logic [15:0]        write_id;
   } result_t;
 
   // Per-write state written by the commit stage one cycle earlier
@@ -346,7 +350,7 @@ module rtm_tracker (
   logic [1:0]                      stream_write;
 
   wheel_entry_t [WHEEL_DEPTH-1:0]  wheel_queue;
-  logic [1:0]                      wheel_count;
+  logic [2:0]                      wheel_count;
 
   finish_entry_t                   finish_entry_held;
   logic                            finish_valid;
@@ -454,9 +458,12 @@ module rtm_tracker (
     end
   end
 
+  // The operation issued in the last cycle blocks only its own slot. Another slot's entry in the same table
+  // is read before that operation writes back, so nothing needs forwarding from it.
   function automatic logic tables_free(input logic [TABLES-1:0] reads, input logic [TABLES-1:0] writes,
-                                       input logic [TABLES-1:0] used, input logic [TABLES-1:0] written);
-    return (((reads | writes) & used) == '0) && ((reads & written) == '0);
+                                       input logic [7:0] slot, input logic [TABLES-1:0] used,
+                                       input logic [TABLES-1:0] written);
+    return ((stage1.slot != slot) || (((reads | writes) & used) == '0)) && ((reads & written) == '0);
   endfunction
 
   logic              pass_held;
@@ -518,7 +525,7 @@ module rtm_tracker (
   always_comb begin
     expiry_unlink_waits = 1'b0;
     for (int i = 0; i < WHEEL_DEPTH; i++) begin
-      if (2'(i) < wheel_count && wheel_queue[i].unlink) begin
+      if (3'(i) < wheel_count && wheel_queue[i].unlink) begin
         expiry_unlink_waits = 1'b1;
       end
     end
@@ -540,7 +547,7 @@ module rtm_tracker (
     assign ack_reads[p] = replica_table(head[p].replica) | (head[p].nak ? TABLES'(1) : '0);
     assign ack_writes[p] = replica_table(head[p].replica);
     assign ack_wanted[p] = head_valid[p] && (!head[p].nak || stream_claimed + 4'd1 <= 4'(STREAM_DEPTH))
-                        && tables_free(ack_reads[p], ack_writes[p], last_used, third_written);
+                        && tables_free(ack_reads[p], ack_writes[p], head[p].slot, last_used, third_written);
   end
 
   // Fixed priority. A wanted operation whose tables are busy holds back every
@@ -555,16 +562,16 @@ module rtm_tracker (
     issue_ack = 2'b00;
     if (!held) begin
       if (redirect_wanted) begin
-        issue_redirect = tables_free(redirect_tables, redirect_tables, last_used, third_written);
+        issue_redirect = tables_free(redirect_tables, redirect_tables, spare_slot, last_used, third_written);
       end else if (complete_wanted) begin
-        issue_complete = tables_free('1, '0, last_used, third_written);
+        issue_complete = tables_free('1, '0, candidate_slot, last_used, third_written);
       end else if (new_wanted) begin
-        issue_new = tables_free('0, new_tables, last_used, third_written);
+        issue_new = tables_free('0, new_tables, new_slot, last_used, third_written);
       end else if (expiry_wanted) begin
-        issue_expiry = tables_free('1, TABLES'(5'b11110), last_used, third_written);
+        issue_expiry = tables_free('1, TABLES'(5'b11110), expiry_write, last_used, third_written);
       end else if (pass_wanted) begin
         issue_pass = tables_free(replica_table(pass_held_replica), replica_table(pass_held_replica),
-                                 last_used, third_written);
+                                 pass_held_slot, last_used, third_written);
       end else if (ack_wanted == 2'b11) begin
         issue_ack = ack_turn ? 2'b10 : 2'b01;
       end else begin
@@ -965,6 +972,10 @@ module rtm_tracker (
       result.busy <= write_busy[stage3.slot];
       result.outstanding <= outstanding[stage3.slot];
       result.on_wheel <= on_wheel[stage3.slot];
+      result.live <= entry_live;
+      result.redirected <= write_entry.redirected;
+      result.first <= write_entry.first;
+      result.write_id <= write_entry.write_id;
       result.stream_from_zero <= (stage3.kind == OP_NEW) || (stage3.kind == OP_REDIRECT && spare_found);
       result.stream_retransmit <= (stage3.kind != OP_NEW);
       result.stream_resend <= (stage3.kind == OP_EXPIRY);
@@ -1011,7 +1022,7 @@ module rtm_tracker (
   assign current_outstanding = (commit.valid && commit.slot == result.slot) ? commit.outstanding : result.outstanding;
   assign current_on_wheel = (commit.valid && commit.slot == result.slot) ? commit.on_wheel : result.on_wheel;
   assign in_use = (current_outstanding != 3'd0);
-  assign read_live = entry_live;
+  assign read_live = result.live;
 
   // The busy flag is a cycle old here. A stream request taken since then is
   // still in the recent slots, and a pass end taken from the scheduler before
@@ -1041,7 +1052,7 @@ module rtm_tracker (
   // Stream requests built from the entries just written back
   assign request_first = (result.kind == OP_NEW || result.kind == OP_REDIRECT)
                        ? write_written.first
-                       : write_entry.first;
+                       : result.first;
 
   always_comb begin
     for (int r = 0; r < REPLICAS; r++) begin
@@ -1145,9 +1156,9 @@ module rtm_tracker (
         OP_COMPLETE: begin
           if (finish_allowed) begin
             finish_push = 1'b1;
-            finish_entry.data = '{live: read_live, redirected: write_entry.redirected,
-                                  slot: result.slot, write_id: write_entry.write_id};
-            finish_entry.first = write_entry.first;
+            finish_entry.data = '{live: read_live, redirected: result.redirected,
+                                  slot: result.slot, write_id: result.write_id};
+            finish_entry.first = result.first;
             free_now = 1'b1;
             if (current_on_wheel) begin
               wheel_push = 1'b1;
@@ -1282,14 +1293,14 @@ module rtm_tracker (
   // --------------------------------------------------------------------------
   // Wheel request queue
 
-  logic wheel_fill;
+  logic [1:0] wheel_fill;
 
-  assign wheel_valid = (wheel_count != 2'd0);
+  assign wheel_valid = (wheel_count != 3'd0);
   assign wheel_unlink = wheel_queue[0].unlink;
   assign wheel_write = wheel_queue[0].write;
   assign wheel_when = wheel_queue[0].when;
   assign wheel_pop = wheel_valid && wheel_ready;
-  assign wheel_fill = 1'(wheel_count - 2'(wheel_pop));
+  assign wheel_fill = 2'(wheel_count - 3'(wheel_pop));
 
   // Head in entry 0, so the wheel sees its request straight from a register
   always_ff @(posedge clk) begin
@@ -1298,12 +1309,14 @@ module rtm_tracker (
       wheel_count <= '0;
     end else begin
       if (wheel_pop) begin
-        wheel_queue[0] <= wheel_queue[1];
+        for (int i = 0; i < WHEEL_DEPTH - 1; i++) begin
+          wheel_queue[i] <= wheel_queue[i + 1];
+        end
       end
       if (wheel_push) begin
         wheel_queue[wheel_fill] <= wheel_entry;
       end
-      wheel_count <= wheel_count + 2'(wheel_push) - 2'(wheel_pop);
+      wheel_count <= wheel_count + 3'(wheel_push) - 3'(wheel_pop);
     end
   end
 
@@ -1430,10 +1443,11 @@ module rtm_tracker (
   // --------------------------------------------------------------------------
   // Checks
 
-  // Table spacing: one operation per table every two cycles, and a read never
-  // meets the write-back of the operation issued three cycles before
+  // Table spacing: one operation per table entry every two cycles, and a read
+  // never meets the write-back of the operation issued three cycles before
   table_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    stage1.valid && stage2.valid |-> ((stage1.reads | stage1.writes) & (stage2.reads | stage2.writes)) == '0);
+    stage1.valid && stage2.valid && stage1.slot == stage2.slot
+    |-> ((stage1.reads | stage1.writes) & (stage2.reads | stage2.writes)) == '0);
 
   table_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue.valid && stage3.valid |-> (issue.reads & stage3.writes) == '0);

@@ -6,7 +6,8 @@ module rtm_tx_sched
   parameter int CONTEXTS = 8,
   parameter int TAG_BITS = 4,
   parameter int QUEUE_DEPTH = 2,
-  parameter int CREDITS = 6
+  parameter int CREDITS = 6,
+  parameter int PASS_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -134,7 +135,6 @@ module rtm_tx_sched
   logic [TOTAL-1:0] stopped;
   logic [TOTAL-1:0] stop_settled;
   logic [TOTAL-1:0] ending;
-  logic [TOTAL-1:0] passing;
   logic [TOTAL-1:0] chase_wait;
   logic [TOTAL-1:0] chase_busy;
   stream_info_t [TOTAL-1:0] info;
@@ -174,8 +174,8 @@ module rtm_tx_sched
   end
 
   // Stream intake and lane choice
-  // The context for the next stream is chosen a cycle ahead. After a load the choice is stale for one
-  // cycle, so stream_ready drops for that cycle.
+  // The context for the next stream is chosen a cycle ahead. The current choice is left out whenever a
+  // request is on offer, so a stream can be taken in every cycle without stream_ready in that path.
   logic [1:0][CONTEXTS-1:0] lane_free;
   logic [1:0][CONTEXT_BITS:0] lane_load;
   logic load_lane;
@@ -197,7 +197,8 @@ module rtm_tx_sched
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lane_free[l] = ~active[l*CONTEXTS +: CONTEXTS] & ~context_held[l] & ~sent_pick[l];
+      lane_free[l] = ~active[l*CONTEXTS +: CONTEXTS] & ~context_held[l] & ~sent_pick[l]
+                     & ~(load_target[l*CONTEXTS +: CONTEXTS] & {CONTEXTS{stream_valid}});
       lane_lowest[l] = lowest_context(lane_free[l]);
       lane_load[l] = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -229,7 +230,7 @@ module rtm_tx_sched
     end
   end
 
-  assign stream_ready = ~init_busy & target_valid & ~loaded_valid & (route_count != 3'(ROUTE_DEPTH));
+  assign stream_ready = ~init_busy & target_valid & (route_count != 3'(ROUTE_DEPTH));
   assign stream_take = stream_valid & stream_ready;
   assign load = {TOTAL{stream_take}} & load_target;
 
@@ -500,51 +501,81 @@ module rtm_tx_sched
     end
   end
 
-  // Contexts leaving after a pass end or a stop, at most one of each per cycle
+  // Pass ends and stops
+  // A context that has granted its last segment pushes its pass end into a short queue and leaves at once, so
+  // it can take a new stream while the tracker is busy. Contexts push in rotation, so neither lane waits on
+  // the other. write_busy covers the queued pass ends until the tracker takes them.
+  typedef struct packed {
+    logic [7:0] slot;
+    logic [1:0] replica;
+  } pass_entry_t;
+
+  pass_entry_t [PASS_DEPTH-1:0] pass_queue;
+  logic [PASS_DEPTH-1:0] pass_queue_valid;
   logic [TOTAL-1:0] pass_candidate;
   logic [TOTAL-1:0] pass_pick;
-  logic [TOTAL-1:0] pass_context;
-  logic pass_load;
+  logic [TOTAL-1:0] pass_mask;
+  logic pass_push;
   logic pass_leave;
+  pass_entry_t pass_new;
+  logic [PASS_DEPTH-1:0] pass_shifted;
   logic [TOTAL-1:0] stop_candidate;
   logic [TOTAL-1:0] stop_leave;
   logic [TOTAL-1:0] leave;
 
-  assign pass_candidate = active & ending & ~passing & ~stopped;
-  assign pass_pick = lowest_total(pass_candidate);
-  // A pass end is offered only from an empty pass register, so pass_ready reaches no wide enable
-  assign pass_load = ~pass_valid & (pass_candidate != '0);
+  assign pass_candidate = active & ending & ~stopped;
+  assign pass_pick = (|(pass_candidate & pass_mask)) ? lowest_total(pass_candidate & pass_mask)
+                                                      : lowest_total(pass_candidate);
+  assign pass_push = (pass_candidate != '0) & ~pass_queue_valid[PASS_DEPTH-1];
+  assign pass_valid = pass_queue_valid[0];
+  assign pass_slot = pass_queue[0].slot;
+  assign pass_replica = pass_queue[0].replica;
   assign pass_leave = pass_valid & pass_ready;
-  assign stop_candidate = active & stop_settled & route_ok & ~chase_busy & ~passing & ~pop;
+  assign stop_candidate = active & stop_settled & route_ok & ~chase_busy & ~pop;
   assign stop_leave = lowest_total(stop_candidate);
+  assign leave = stop_leave | (pass_pick & {TOTAL{pass_push}});
 
   always_comb begin
-    leave = stop_leave | (pass_context & {TOTAL{pass_leave}});
+    pass_new = '0;
+    for (int c = 0; c < TOTAL; c++) begin
+      pass_new.slot = pass_new.slot | (info[c].slot & {8{pass_pick[c]}});
+      pass_new.replica = pass_new.replica | (info[c].replica & {2{pass_pick[c]}});
+    end
+    pass_shifted = pass_leave ? (pass_queue_valid >> 1) : pass_queue_valid;
   end
 
+  // The rotation restarts above the context that pushed last
   always_ff @(posedge clk) begin
     if (rst) begin
-      pass_valid <= 1'b0;
-    end else if (pass_load) begin
-      pass_valid <= 1'b1;
-    end else if (pass_ready) begin
-      pass_valid <= 1'b0;
+      pass_mask <= '1;
+    end else if (pass_push) begin
+      logic seen;
+      seen = 1'b0;
+      for (int c = 0; c < TOTAL; c++) begin
+        pass_mask[c] <= seen;
+        seen = seen | pass_pick[c];
+      end
+    end
+  end
+
+  // The queue shifts toward entry 0, which drives the pass outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_queue_valid <= '0;
+    end else begin
+      for (int k = 0; k < PASS_DEPTH; k++) begin
+        pass_queue_valid[k] <= pass_shifted[k] | (pass_push & ((k == 0) | pass_shifted[(k == 0) ? 0 : k - 1]));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass_load) begin
-      logic [7:0] slot;
-      logic [1:0] replica;
-      slot = '0;
-      replica = '0;
-      for (int c = 0; c < TOTAL; c++) begin
-        slot = slot | (info[c].slot & {8{pass_pick[c]}});
-        replica = replica | (info[c].replica & {2{pass_pick[c]}});
+    for (int k = 0; k < PASS_DEPTH; k++) begin
+      if (pass_push & ~pass_shifted[k] & ((k == 0) | pass_shifted[(k == 0) ? 0 : k - 1])) begin
+        pass_queue[k] <= pass_new;
+      end else if (pass_leave) begin
+        pass_queue[k] <= pass_queue[(k == PASS_DEPTH - 1) ? k : k + 1];
       end
-      pass_context <= pass_pick;
-      pass_slot <= slot;
-      pass_replica <= replica;
     end
   end
 
@@ -556,7 +587,6 @@ module rtm_tx_sched
       stopped <= '0;
       stop_settled <= '0;
       ending <= '0;
-      passing <= '0;
       chase_wait <= '0;
       chase_busy <= '0;
     end else begin
@@ -567,7 +597,6 @@ module rtm_tx_sched
           stopped[c] <= 1'b0;
           stop_settled[c] <= 1'b0;
           ending[c] <= 1'b0;
-          passing[c] <= 1'b0;
           chase_wait[c] <= 1'b1;
           chase_busy[c] <= 1'b0;
         end else if (leave[c]) begin
@@ -576,7 +605,6 @@ module rtm_tx_sched
           stopped[c] <= 1'b0;
           stop_settled[c] <= 1'b0;
           ending[c] <= 1'b0;
-          passing[c] <= 1'b0;
           chase_wait[c] <= 1'b0;
           chase_busy[c] <= 1'b0;
         end else begin
@@ -589,9 +617,6 @@ module rtm_tx_sched
           stop_settled[c] <= stopped[c];
           if (pop[c] && head[c].segment == info[c].last_segment) begin
             ending[c] <= 1'b1;
-          end
-          if (pass_load && pass_pick[c]) begin
-            passing[c] <= 1'b1;
           end
           if (chase_issue[c]) begin
             chase_wait[c] <= 1'b0;
@@ -667,6 +692,9 @@ module rtm_tx_sched
         for (int c = 0; c < TOTAL; c++) begin
           any = any | (active[c] & (info[c].slot == 8'(w)));
         end
+        for (int k = 0; k < PASS_DEPTH; k++) begin
+          any = any | (pass_queue_valid[k] & (pass_queue[k].slot == 8'(w)));
+        end
         busy_register[w] <= any;
       end
       loaded_valid <= stream_take;
@@ -689,6 +717,9 @@ module rtm_tx_sched
       for (int c = 0; c < TOTAL; c++) begin
         still_busy[k] = still_busy[k] | (active[c] & (info[c].slot == left_slot[k]));
       end
+      for (int q = 0; q < PASS_DEPTH; q++) begin
+        still_busy[k] = still_busy[k] | (pass_queue_valid[q] & (pass_queue[q].slot == left_slot[k]));
+      end
     end
     write_busy = busy_register;
     if (loaded_valid) begin
@@ -702,7 +733,20 @@ module rtm_tx_sched
     a_credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(credit_return[l] && !granted[l] && credit_count[l] == CREDIT_BITS'(CREDITS)));
   end
-  a_busy_until_pass_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_valid |-> write_busy[pass_slot]);
+
+  // write_busy must not drop for a single cycle while a stream or its pass end is still here, since the
+  // tracker may complete the write in that cycle
+  for (genvar c = 0; c < TOTAL; c++) begin : g_busy_context
+    a_busy_while_active : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      active[c] |-> write_busy[info[c].slot]);
+  end
+  for (genvar k = 0; k < PASS_DEPTH; k++) begin : g_busy_pass
+    a_busy_until_pass_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      pass_queue_valid[k] |-> write_busy[pass_queue[k].slot]);
+  end
+  a_busy_after_take : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stream_take |=> write_busy[$past(stream_req.slot)]);
+
   a_held_not_loaded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (load & {context_held[1], context_held[0]}) == '0);
   a_grant_after_stop : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & stopped & stop_settled) == '0);
