@@ -32,6 +32,17 @@ module rtm_tb;
   localparam int BUFFER_SEGMENTS = 2048;
   localparam int INIT_CYCLES = 256;
 
+  // From the edge that first samples bist_start high to the first edge that sees bist_done: synchroniser 2,
+  // idle wait 16, select and clear 2, March C- 5,120, compare pipeline 4, capture 1, hand-back 2, done and
+  // its pin register 2
+  localparam int BIST_PIN_CYCLES = 5149;
+
+  // Final ack to completion, with no pass of the write left and the completion port ready
+  localparam int COMPLETION_CYCLES = 64;
+
+  // Enough parked writes to reach the upper half of the slots
+  localparam int PARKED_WRITES = 200;
+
   // Ports
   logic         core_clk = 0;
   logic         core_rst_n = 0;
@@ -137,6 +148,7 @@ module rtm_tb;
   real core_period = 0.851;
   real fabric_period = 1.25;
   int watchdog_cycles = 200000;
+  bit nominal_clocks = 1;
 
   rtm_ref model = new();
   int errors = 0;
@@ -442,9 +454,15 @@ module rtm_tb;
     peer_receive(serial, header_bits);
   endfunction
 
+  // Cycle of the ack that left no live replica of a write unacknowledged
+  int final_ack_at [int];
+  bit completion_watch = 0;
+  int completion_latency_max = 0;
+
   function automatic void on_ack(int port, logic [63:0] data);
     int serial;
     int kind;
+    bit all_done;
     ack_t a;
     a = data;
     kind = model.ack(data, serial);
@@ -452,14 +470,32 @@ module rtm_tb;
       fail($sformatf("bench: ack %h on port %0d meant as class %0d, model gives %0d", data, port, ack_current[port].expect_class, kind));
     if (serial >= 0 && model.replica_done(serial, int'(a.replica)))
       peer_final[serial * 4 + int'(a.replica)] = 1;
+    if (serial >= 0 && !final_ack_at.exists(serial)) begin
+      all_done = 1;
+      for (int r = 0; r < 4; r++)
+        if (model.get(serial).live[r] && !model.replica_done(serial, r))
+          all_done = 0;
+      if (all_done)
+        final_ack_at[serial] = cycle;
+    end
   endfunction
 
   function automatic void on_completion(logic [31:0] data);
     string message;
+    completion_t c;
+    int serial;
+    c = data;
+    serial = model.slot_owner[c.slot];
     message = model.completion(data);
     if (message != "") begin
       fail(message);
       return;
+    end
+    if (final_ack_at.exists(serial) && completion_watch) begin
+      if (cycle - final_ack_at[serial] > completion_latency_max)
+        completion_latency_max = cycle - final_ack_at[serial];
+      if (cycle - final_ack_at[serial] > COMPLETION_CYCLES)
+        fail($sformatf("write %0d in slot %0d completed %0d cycles after its final ack", serial, c.slot, cycle - final_ack_at[serial]));
     end
     completion_total++;
     if (first_completion_cycle == 0)
@@ -791,6 +827,14 @@ module rtm_tb;
     end
   endfunction
 
+  // At the nominal clocks a served transfer waits at least 6 cycles for the two synchronisers and the
+  // core's access
+  function automatic void check_waits(int index);
+    if (nominal_clocks && ahb_list_response[index] == RESP_OKAY && ahb_list_waits[index] < 6)
+      fail($sformatf("AHB %s of %h took %0d wait states", ahb_list_write[index] ? "write" : "read",
+                     ahb_list_address[index], ahb_list_waits[index]));
+  endfunction
+
   // Runs transfers 0..count-1 back to back; reset_at > 0 asserts the fabric reset after that many edges,
   // whether or not the transfers have finished by then
   task automatic ahb_execute(int count, int reset_at);
@@ -822,6 +866,8 @@ module rtm_tb;
           ahb_list_response[in_data] = ahb_hresp ? RESP_ERROR : RESP_OKAY;
           ahb_list_waits[in_data] = waits;
           finished++;
+          if (ahb_list_trans[in_data][1])
+            check_waits(in_data);
           // IDLE and BUSY get a zero-wait OKAY
           if (ahb_list_trans[in_data][1] == 0 && (waits != 0 || ahb_hresp))
             fail($sformatf("IDLE or BUSY transfer answered after %0d waits, HRESP %b", waits, ahb_hresp));
@@ -1297,6 +1343,43 @@ module rtm_tb;
     round_trip = 100;
     wait_idle(6000, "full buffer");
     check_counters("full buffer");
+
+    // Completions go out while every stream context holds a pass of another write
+    configure(120, 1175);
+    model.settle();
+    peer_manual = 1;
+    first = next_serial;
+    for (int i = 0; i < PARKED_WRITES; i++)
+      plan_write(1, 4'b0001, {24'b0, 8'(1 + i % 15)}, pick_psn());
+    for (int s = first; s < first + PARKED_WRITES; s++)
+      wait_passes(s, 0, 1, 4000, "parked writes");
+    extra = next_serial;
+    for (int i = 0; i < 4; i++)
+      plan_write(64, 4'b1111, pick_nodes(1, 15), pick_psn());
+    for (int s = extra; s < extra + 4; s++)
+      for (int r = 0; r < 4; r++)
+        wait_pass_start(s, r, 1, 2000, "streams in every context");
+    egress_ready_mode = '{2, 2};
+    completion_watch = 1;
+    for (int s = first; s < first + PARKED_WRITES; s++) begin
+      send_replica_ack(s, 0, 1, 0, ACK_ACCEPTED);
+      wait_cycles(32);
+    end
+    wait_cycles(COMPLETION_CYCLES);
+    for (int s = first; s < first + PARKED_WRITES; s++)
+      if (model.get(s).state != STATE_COMPLETE)
+        fail($sformatf("write %0d in slot %0d not completed while other streams run", s, model.get(s).slot));
+    $display("FIGURE completion_latency_max %0d", completion_latency_max);
+    completion_watch = 0;
+    egress_ready_mode = '{0, 0};
+    for (int s = extra; s < extra + 4; s++)
+      for (int r = 0; r < 4; r++)
+        wait_passes(s, r, 1, 3000, "streams in every context");
+    for (int s = extra; s < extra + 4; s++)
+      for (int r = 0; r < 4; r++)
+        send_replica_ack(s, r, 64, 0, ACK_ACCEPTED);
+    peer_manual = 0;
+    wait_idle(3000, "streams in every context");
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -1353,8 +1436,8 @@ module rtm_tb;
     wait_bist_done(start, 30000);
     pin_cycles = bist_done_edge - bist_pin_edge;
     $display("FIGURE bist_cycles %0d", pin_cycles);
-    if (pin_cycles > 25000)
-      fail($sformatf("BIST took %0d cycles", pin_cycles));
+    if (pin_cycles != BIST_PIN_CYCLES)
+      fail($sformatf("BIST took %0d cycles from the pin edge, the schedule gives %0d", pin_cycles, BIST_PIN_CYCLES));
     check_bist_result('0);
     wait_open();
 
@@ -1382,7 +1465,7 @@ module rtm_tb;
     wait_bist_done(start, 30000);
     register_cycles = bist_done_edge - start;
     $display("FIGURE bist_register_cycles %0d", register_cycles);
-    if (register_cycles > 25000 || register_cycles < pin_cycles - 60 || register_cycles > pin_cycles + 60)
+    if (register_cycles < BIST_PIN_CYCLES - 12 || register_cycles >= BIST_PIN_CYCLES)
       fail($sformatf("register BIST took %0d cycles, pin BIST %0d", register_cycles, pin_cycles));
     check_bist_result('0);
     wait_open();
@@ -1736,6 +1819,23 @@ module rtm_tb;
     model.settle();
     plan_write(2, 4'b0001, {24'b0, 8'd1}, pick_psn());
     wait_idle(2000, "route change");
+
+    // A route change while a pass runs: the pass keeps the route it started with
+    ahb_write(REG_NODE_INDEX, 32'd2);
+    ahb_write(REG_NODE_ROUTE, 32'hCAFE_0002);
+    ahb_write(REG_NODE_FLAGS, 32'h1);
+    plan_write(64, 4'b0001, {24'b0, 8'd2}, pick_psn());
+    s = next_serial - 1;
+    wait_pass_start(s, 0, 1, 2000, "route change in a pass");
+    wait_cycles(4);
+    egress_ready_mode = '{2, 2};
+    ahb_write(REG_NODE_COMMAND, 32'h1);
+    model.node_write(2, 1, 0, 32'hCAFE_0002);
+    if (!model.get(s).pass_open[0])
+      fail("bench: the pass ended before the route change");
+    wait_cycles(30);
+    egress_ready_mode = '{0, 0};
+    wait_idle(2000, "route change in a pass");
 
     check_counters("protocol");
   endtask
@@ -2091,6 +2191,9 @@ module rtm_tb;
     void'($value$plusargs("writes=%d", write_count));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     stimulus = new(seed);
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period));
+    nominal_clocks = core_period > 0.85 && core_period < 0.852 && fabric_period > 1.249 && fabric_period < 1.251;
     foreach (node_ack_cap[n])
       node_ack_cap[n] = 1000;
     foreach (counter_below[i]) begin
