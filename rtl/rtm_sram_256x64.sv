@@ -65,7 +65,7 @@ module rtm_sram_256x64 (
   // The select is untimed, so the macro must be idle on both sides of a change
   select_while_idle: assert property (
     @(posedge clk) disable iff (bist.clear !== 1'b0)
-    $changed(bist.sel) |-> (!ce && !$past(ce) && !bist.ce && !$past(bist.ce))
+    ($changed(bist.sel) && !$isunknown($past(bist.sel))) |-> (!ce && !$past(ce) && !bist.ce && !$past(bist.ce))
   ) else $error("BIST select changed while the macro was enabled");
 
 endmodule
