@@ -54,10 +54,10 @@ scan-check: $(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/good/scan_flops.svh $(CH
 	@grep -q "^chain  3: .*shift FAIL" $(CHECK_DIR)/scan/broken/run.log \
 	  && grep -q "^chain 20: .*shift FAIL" $(CHECK_DIR)/scan/broken/run.log \
 	  && grep -q "^chain  1: .*shift PASS" $(CHECK_DIR)/scan/broken/run.log \
-	  && grep -q "^flops checked in place: 2 wrong" $(CHECK_DIR)/scan/broken/run.log \
+	  && grep -q "^flops checked in place: 1 wrong" $(CHECK_DIR)/scan/broken/run.log \
 	  && grep -q "scan shift: FAIL" $(CHECK_DIR)/scan/broken/run.log \
 	  || { echo "scan-check: the broken chain file was not caught"; exit 1; }
-	@echo "scan-check: broken chain file caught (chains 3 and 20 in shift, two flops of chain 1 in place)"
+	@echo "scan-check: broken chain file caught (chains 3 and 20 in shift, one flop of chain 1 in place)"
 	$(call simulate_cells,$<,scan_shift_tb,$(CHECK_DIR)/scan/good,+chains=$(CHECK_DIR)/scan/good/chains) \
 	  > $(CHECK_DIR)/scan/good/run.log 2>&1; status=$$?; \
 	  grep -E "^chain|^flops checked|scan shift|longer than" $(CHECK_DIR)/scan/good/run.log; \

@@ -1,5 +1,7 @@
 # Broken copy of a chain file: chain 3 loses its last flop, the scan_out line of
-# chain 20 has the wrong polarity, and flops 10 and 11 of chain 1 trade places.
+# chain 20 has the wrong polarity, and flop 10 of chain 1 has the wrong polarity.
+# A polarity error is caught whatever the shifted data, where a swap of two flops
+# is seen only when they happen to hold different bits.
 
 /^#/ {
   print
@@ -26,14 +28,7 @@ $1 == 20 && $3 ~ /^scan_out/ {
 }
 
 $1 == 1 && $2 == 10 {
-  swapped = $3
-  swapped_inverting = $4
-  next
-}
-
-$1 == 1 && $2 == 11 {
-  print $1, 10, $3, swapped_inverting
-  print $1, 11, swapped, $4
+  print $1, $2, $3, 1 - $4
   next
 }
 

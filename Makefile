@@ -1,0 +1,150 @@
+# Build of the rtm block: synthesis, floorplan and placement, with their checks
+#
+# A stage runs again only when the content of one of its inputs changes: each stage
+# keeps a stamp with the hash of its inputs, settings and tool versions, and the stamp
+# file is rewritten only when that hash moves.
+
+DESIGN_NAME := rtm
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 4
+BUILD ?= build/flow
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE := constraints/rtm_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_LEAK_PRICE ?= 0.04
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN_NAME)_floorplan.odb
+PLACE_DB := $(PLACE_DIR)/$(DESIGN_NAME)_placed.odb
+PLACE_DEF := $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(DESIGN_NAME)_cts.odb
+FINAL_DIR := $(BUILD)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
+PICTURE := doc/images/$(DESIGN_NAME)_placed.png
+
+SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macro_placement.tcl flow/pdn.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
+CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/report_timing.tcl
+
+export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
+export QT_QPA_PLATFORM := offscreen
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route picture check early bench test FORCE
+
+all: place
+
+# Stamp of a stage: $(1) settings, $(2) input files
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_LEAK_PRICE),$(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	DESIGN_TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) \
+	  SYNTH_THREADS=$(NUM_CORES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.txt
+
+synth: $(NETLIST)
+
+# Floorplan: outline, macros, bands, pins, taps and power grid
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
+	@mkdir -p $(FLOORPLAN_DIR) $(REPORTS) $(LOGS)
+	NETLIST=$(NETLIST) RESULTS_DIR=$(FLOORPLAN_DIR) REPORTS_DIR=$(REPORTS) \
+	  $(PNR) $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -n 20 $(LOGS)/floorplan.log; exit 1; }
+
+floorplan: $(FLOORPLAN_DB)
+
+# Placement: scan swap, global placement, scan chains, repair
+$(STAMPS)/place: $(FLOORPLAN_DB) FORCE
+	$(call stamp,place,$(FLOORPLAN_DB) $(SDC_FILES) $(PLACE_SCRIPTS))
+
+$(PLACE_DB): $(STAMPS)/place
+	@mkdir -p $(PLACE_DIR) $(REPORTS) $(LOGS)
+	DB_IN=$(FLOORPLAN_DB) RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(REPORTS) \
+	  $(PNR) $(LOGS)/place.log flow/place.tcl > /dev/null || { tail -n 20 $(LOGS)/place.log; exit 1; }
+	@cat $(REPORTS)/place_summary.txt
+
+place: $(PLACE_DB)
+
+# Clock tree, with setup and hold repair on propagated clocks
+$(STAMPS)/cts: $(PLACE_DB) FORCE
+	$(call stamp,cts,$(PLACE_DB) $(SDC_FILES) $(CTS_SCRIPTS))
+
+$(CTS_DB): $(STAMPS)/cts
+	@mkdir -p $(CTS_DIR) $(REPORTS) $(LOGS)
+	DB_IN=$(PLACE_DB) RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(REPORTS) \
+	  $(PNR) $(LOGS)/cts.log flow/cts.tcl > /dev/null || { tail -n 20 $(LOGS)/cts.log; exit 1; }
+	@cat $(REPORTS)/cts_summary.txt
+
+cts: $(CTS_DB)
+
+# Global and detailed routing, fill
+$(STAMPS)/route: $(CTS_DB) FORCE
+	$(call stamp,route,$(CTS_DB) $(SDC_FILES) $(ROUTE_SCRIPTS))
+
+$(FINAL_DB): $(STAMPS)/route
+	@mkdir -p $(FINAL_DIR) $(REPORTS) $(LOGS)
+	DB_IN=$(CTS_DB) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(REPORTS) \
+	  $(PNR) $(LOGS)/route.log flow/route.tcl > /dev/null || { tail -n 20 $(LOGS)/route.log; exit 1; }
+	@cat $(REPORTS)/route_summary.txt
+
+route: $(FINAL_DB)
+
+# Layout picture for the documents
+picture: $(PLACE_DB)
+	DEF_IN=$(PLACE_DEF) IMAGE=$(PICTURE) CONGESTION_IMAGE=$(REPORTS)/place_congestion.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Floorplan and scan targets on the placed design, then on a bad case that must fail
+check: $(PLACE_DB)
+	DEF_IN=$(PLACE_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
+	  openroad -exit -no_splash flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -E "^(PASS|OPEN|FAIL)"
+	@grep -q "^check_floorplan: PASS" $(REPORTS)/check_floorplan.txt
+	DEF_IN=tests/cases/bad_floorplan.def SYNTH_COUNTS=tests/cases/bad_floorplan_counts.txt PENDING=/dev/null \
+	  openroad -exit -no_splash flow/check_floorplan.tcl > $(REPORTS)/check_bad_case.txt 2>&1 || true
+	@grep -q "^check_floorplan: FAIL" $(REPORTS)/check_bad_case.txt \
+	  || { echo "the bad floorplan case was not caught"; exit 1; }
+	@echo "bad floorplan case fails as it must:"; grep "^FAIL" $(REPORTS)/check_bad_case.txt
+
+# Constraints and taps on the placed design
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
+
+# Lock, design, testbench and mutants on the RTL
+bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
+
+# Scan shift through the placed chains, and control outputs known after reset
+SCAN_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME)_placed.v
+SCAN_CHAINS := $(PLACE_DIR)/$(DESIGN_NAME).scan_chains
+CHECK_DIR := $(BUILD)/checks
+include tests/checks.mk
+
+$(SCAN_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
+
+test: check early scan-check x-check bench

@@ -1,0 +1,28 @@
+# Settings of the rtm layout, by stage
+
+# Floorplan
+set core_utilisation 0.63
+set aspect_ratio 1.2
+set die_margin 1.08
+set macro_halo 1.0
+set west_channel 8.0
+set east_channel 10.0
+set link_gap 10.8
+set tracker_gap 8.1
+set tracker_channel 5.0
+set tap_distance 25
+
+# Pins
+set side_layers {M4 M6}
+set edge_layers {M5}
+
+# Top-level tracks on M7: bands of 3.2 um every 9.6 um, a third of the tracks
+set band_width 3.2
+set band_pitch 9.6
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.55
