@@ -13,7 +13,7 @@ BUILD ?= build/flow
 include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILE := constraints/rtm_func.sdc
+SDC_FILE := constraints/rtm_layout.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_LEAK_PRICE ?= 0.04
 
@@ -117,8 +117,9 @@ route: $(FINAL_DB)
 
 # Layout picture for the documents
 picture: $(PLACE_DB)
-	DEF_IN=$(PLACE_DEF) IMAGE=$(PICTURE) CONGESTION_IMAGE=$(REPORTS)/place_congestion.png \
+	DEF_IN=$(PLACE_DEF) IMAGE=$(REPORTS)/place_layout.png CONGESTION_IMAGE=$(REPORTS)/place_congestion.png \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(REPORTS)/place_layout.png -resize 800x -colors 64 $(PICTURE)
 
 # Floorplan and scan targets on the placed design, then on a bad case that must fail
 check: $(PLACE_DB)
