@@ -44,7 +44,7 @@ export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route picture check early bench test FORCE
+.PHONY: all synth floorplan place cts route picture check early bench test model FORCE
 
 all: place
 
@@ -149,3 +149,7 @@ include tests/checks.mk
 $(SCAN_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
 
 test: check early scan-check x-check bench
+
+# Protocol models, outside CI (Debian package rumur)
+model:
+	MODEL_BUILD=$(BUILD)/model model/run.sh

@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in the functional mode with 5% OCV (10% on the SRAMs) and 25 ps of
+setup uncertainty, unless the row says otherwise. The record of each run, under the title named in the first column,
+gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 8 8 10 12 8 16
+
+   * - Run
+     - Stage reached
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - Trial synthesis
+     - synthesis
+     - before 6db7ee4
+     - -79 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,583
+   * - Placement of the full design
+     - placement
+     - 98aa7b6
+     - +47.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,298
+   * - BIST pattern paths
+     - placement
+     - 98aa7b6
+     - +7.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,297
+   * - First routes (second route)
+     - detailed route
+     - 98aa7b6
+     - +3.0
+     - 0
+     - not reported
+     - not recorded
+     - 0
+     - 22,065
+   * - First routes (third route)
+     - detailed route
+     - 98aa7b6
+     - -95.9
+     - -685.2
+     - not reported
+     - not recorded
+     - 0
+     - 22,269
+   * - First routes (first route)
+     - detailed route
+     - before 2ea990a
+     - +26.7 (after the tree)
+     - 0
+     - +5 (after the tree)
+     - 1,414 tracks (at placement)
+     - 42
+     - n/a
