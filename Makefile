@@ -44,7 +44,7 @@ export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route picture check early bench test model FORCE
+.PHONY: all synth floorplan place cts route picture check timing-check early bench test model FORCE
 
 all: place
 
@@ -148,7 +148,19 @@ include tests/checks.mk
 
 $(SCAN_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
 
-test: check early scan-check x-check bench
+# Placed setup slack within 5% of the core period, then on a bad case that must fail
+PLACE_SLACK_FLOOR_PS := -42.5
+
+timing-check: $(PLACE_DB)
+	awk -v floor=$(PLACE_SLACK_FLOOR_PS) '$$1 == "wns_ps" { found = 1; if ($$2 < floor) bad = 1 } \
+	  END { if (!found || bad) exit 1 }' $(REPORTS)/place_summary.txt \
+	  || { echo "timing-check: placed WNS below $(PLACE_SLACK_FLOOR_PS) ps"; exit 1; }
+	@! awk -v floor=$(PLACE_SLACK_FLOOR_PS) '$$1 == "wns_ps" { found = 1; if ($$2 < floor) bad = 1 } \
+	  END { if (!found || bad) exit 1 }' tests/cases/bad_place_summary.txt \
+	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
+	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
+
+test: check timing-check early scan-check x-check bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:
