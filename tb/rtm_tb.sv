@@ -40,6 +40,9 @@ module rtm_tb;
   // Final ack to completion, with no pass of the write left and the completion port ready
   localparam int COMPLETION_CYCLES = 64;
 
+  // Pass end to resend at the port for TIMEOUT 1 and TICK 600: T x K + 600, and a margin for the resend to reach the port
+  localparam int QUIET_EXPIRY_CYCLES = 1200 + 600 + 60;
+
   // Enough parked writes to reach the upper half of the slots
   localparam int PARKED_WRITES = 200;
 
@@ -1408,6 +1411,71 @@ module rtm_tb;
     if (window_cycles < 1000)
       fail($sformatf("steady window only %0d cycles long", window_cycles));
     check_counters("short writes");
+    quiet_expiries();
+  endtask
+
+  // Restarted passes, a walk that puts every write back on the wheel and completions during that walk, then
+  // one write on dead nodes whose expiry must still come within T x K + 600 of its pass end.
+  task automatic quiet_expiries();
+    int s;
+    int first;
+    int ended;
+    int retransmit_before;
+    int restarts;
+    model.exact_once = 0;
+    restarts = 0;
+    retransmit_before = model.retransmit_passes;
+    round_trip = 1;
+    for (int n = 20; n <= 22; n++)
+      node_dead[n] = 1;
+    for (int round = 0; round < 3; round++) begin
+      configure(3, 100);
+      model.settle();
+      peer_manual = 1;
+      first = next_serial;
+      for (int i = 0; i < 64; i++)
+        plan_write(1, 4'b0001, {24'b0, 8'(1 + i % 15)}, pick_psn());
+      for (int w = first; w < first + 64; w++)
+        wait_passes(w, 0, 1, 4000, "expiry burst");
+
+      // Restarted passes move every deadline past the list the writes rest on
+      configure(30, 100);
+      model.settle();
+      for (int w = first; w < first + 64; w++)
+        send_replica_ack(w, 0, 0, 1, ACK_NAK);
+      for (int w = first; w < first + 64; w++)
+        wait_passes(w, 0, 2, 4000, "expiry burst");
+      restarts += 64;
+      for (int w = first; w < first + 64; w++) begin
+        send_replica_ack(w, 0, 1, 0, ACK_ACCEPTED);
+        wait_cycles(24);
+      end
+      peer_manual = 0;
+      wait_idle(8000, "expiry burst");
+
+      // One write on dead nodes
+      configure(1, 100);
+      model.settle();
+      plan_write(2, 4'b0111, {8'd0, 8'd22, 8'd21, 8'd20}, pick_psn());
+      s = next_serial - 1;
+      for (int r = 0; r < 3; r++)
+        wait_passes(s, r, 1, 2000, "quiet expiry");
+      ended = cycle;
+      while (!(model.get(s).passes[0] >= 2 && model.get(s).passes[1] >= 2 && model.get(s).passes[2] >= 2)) begin
+        @(posedge core_clk);
+        if (cycle - ended > QUIET_EXPIRY_CYCLES) begin
+          fail($sformatf("quiet expiry: write %0d not resent %0d cycles after its passes ended", s, cycle - ended));
+          break;
+        end
+      end
+      for (int r = 0; r < 3; r++)
+        send_replica_ack(s, r, 2, 0, ACK_ACCEPTED);
+      wait_idle(3000, "quiet expiry");
+    end
+    model.expected[COUNT_RESENDS] += model.retransmit_passes - retransmit_before - restarts;
+    for (int n = 20; n <= 22; n++)
+      node_dead[n] = 0;
+    check_counters("quiet expiries");
   endtask
 
   // ------------------------------------------------------------------
