@@ -16,33 +16,37 @@ for slew.
 
 Fix. The flow now reads a layout constraint file that sources the shared at-speed constraints
 and leaves the collar selects free, so repair sees the functional and the BIST paths at once.
-Sign-off still times each mode apart with its own case analysis. The placement below is the
-run ``make place`` in a clean clone on the RTL of 98aa7b6, at 4 threads.
+Sign-off still times each mode apart with its own case analysis. The placement below is
+``make test`` in a clean clone at commit 91b34d5 (RTL of e64e997, which differs from 98aa7b6 only
+in assertions), at 4 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure, slow corner, ideal clocks
-     - Functional constraints
+     - Functional constraints (first placement)
      - Functional and BIST paths together
-   * - WNS, TNS
+   * - WNS between registers, TNS
      - +47.3 ps, 0
-     - +7.3 ps, 0
-   * - BIST pattern paths into the macros
-     - not timed by the flow
-     - +128.0 ps (``u_mbist.strip_cmd[94]`` to slice 2)
+     - +48.1 ps, 0
+   * - Worst input-port path
+     - not recorded
+     - +13.6 ps (``pay_data`` into the intake's payload register)
    * - Paths into the macros, worst
-     - +119.4 ps
-     - +121.8 ps
+     - +119.4 ps, functional only
+     - +123.4 ps, a BIST pattern path (``u_mbist.strip_cmd[29]`` to slice 7)
    * - Paths out of the macros, worst
      - +55.7 ps
-     - +25.7 ps, macro read data into the collar's compare and fail flag
-   * - Placed cells, area, SLVT
-     - 138,571, 21,298 um2, 7.8%
-     - 138,015, 21,297 um2, 7.6%
+     - +74.5 ps, macro read data into the collar's compare and fail flag
+   * - Synthesised cells, placed cells, area, SLVT
+     - 113,156, 138,571, 21,298 um2, 7.8%
+     - 112,587, 138,387, 21,315 um2, 7.2%
 
-The worst paths at +7.3 ps now run in the scheduler (``u_sched.stopped`` to ``chase_wait``) and
-in the tracker's modify stage. The worst path out of a macro is a BIST path, the read data
+A trial of the same change on a working copy of the flow scripts, before they were committed,
+placed at +7.3 ps with the BIST pattern paths at +128 ps.
+
+The worst register paths now run from the slices' link returns into the scheduler's address
+queues (``g_slice[3].u_slice.link_return_kind`` to ``u_sched.queue``). The worst path out of a macro is a BIST path, the read data
 compared in the collar, so the 30 ps target of the functional macro paths is not judged by this
 figure. The report does not yet separate the functional macro output paths, and the BIST mode has
 not been timed again at sign-off on a routed database with this change.

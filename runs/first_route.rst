@@ -40,7 +40,7 @@ that stopped extraction.
 
 Second route. It routed clean and met setup by 3.0 ps in the functional mode. Its macro input
 paths kept only +11.8 ps, short of the 30 ps target, and it left the BIST pattern paths untimed
-(runs/bist_paths).
+(record "BIST pattern paths and the layout constraints").
 
 Third route. With the BIST paths repaired alongside the functional ones, routing is clean but
 setup misses by 95.9 ps on the read rails, from the slice read registers of slice 5 to the rail

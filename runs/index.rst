@@ -40,13 +40,13 @@ gives the cause and the fix.
      - 21,298
    * - BIST pattern paths
      - placement
-     - 98aa7b6
-     - +7.3
+     - e64e997
+     - +48.1
      - 0
      - n/a
      - n/a
      - n/a
-     - 21,297
+     - 21,315
    * - First routes (second route)
      - detailed route
      - 98aa7b6

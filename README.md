@@ -34,11 +34,11 @@ check (`make test`) on the RTL of commit e64e997; layout figures from the runs r
 | Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20), **open** | sign-off mutants, e64e997 |
 | Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die, 63.0% | Placement of the full design |
 | Scan | 32 chains of at most 1,000 flops | 32 chains, longest 955, fabric chain 87 | Placement of the full design |
-| M7 left to the top level | a third of the tracks | 38 bands of 3.2 um every 9.6 um, 33.2% | Placement of the full design |
+| M7 left to the top level | a third of the tracks | 38 bands of 3.2 um every 9.6 um, 33.2% to 33.3% | Placement of the full design |
 | Signal layers | M1 to M7 | M2 to M7 | Placement of the full design |
-| SLVT share | at most 35% of cells | 7.6% | BIST pattern paths |
-| Placed setup slack, func and BIST paths, SS | within 5% of 851 ps | +7.3 ps WNS, BIST pattern paths +128 ps (estimate) | BIST pattern paths |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +121.8 ps in; out not yet separated from BIST compare paths (+25.7 ps) | BIST pattern paths |
+| SLVT share | at most 35% of cells | 7.2% | BIST pattern paths |
+| Placed setup slack, func and BIST paths, SS | within 5% of 851 ps | +48.1 ps between registers, +13.6 ps on input ports (estimate) | BIST pattern paths |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +123.4 ps in, +74.5 ps out, worst of functional and BIST paths together | BIST pattern paths |
 | Routed design | no router DRC, no negative slack | 0 DRC; +3.0 ps with functional repair, -95.9 ps on the read rails once BIST paths are repaired too, **open** | First routes |
 | Sign-off in func, bist and shift | SIGNOFF PASS | not run as a whole | |
 | Static IR drop, BIST with all macros active | 3% per rail | not run | |
