@@ -1,4 +1,4 @@
-# Build of the rtm block: synthesis, floorplan and placement, with their checks
+# Build of the rtm block: synthesis, floorplan, placement, clock tree and routing, with their checks
 #
 # A stage runs again only when the content of one of its inputs changes: each stage
 # keeps a stamp with the hash of its inputs, settings and tool versions, and the stamp
@@ -30,6 +30,8 @@ PLACE_DB := $(PLACE_DIR)/$(DESIGN_NAME)_placed.odb
 PLACE_DEF := $(PLACE_DIR)/$(DESIGN_NAME)_placed.def
 CTS_DIR := $(BUILD)/cts
 CTS_DB := $(CTS_DIR)/$(DESIGN_NAME)_cts.odb
+ROUTE_DIR := $(BUILD)/route
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_NAME)_routed.odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
 PICTURE := doc/images/$(DESIGN_NAME)_placed.png
@@ -39,14 +41,15 @@ FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macro_placement.tc
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
 CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/report_timing.tcl
+ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/report_timing.tcl
 
 export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route picture check timing-check early bench test model FORCE
+.PHONY: all synth floorplan place cts route final picture check timing-check check-final early bench test model FORCE
 
-all: place
+all: final
 
 # Stamp of a stage: $(1) settings, $(2) input files
 define stamp
@@ -107,13 +110,25 @@ cts: $(CTS_DB)
 $(STAMPS)/route: $(CTS_DB) FORCE
 	$(call stamp,route,$(CTS_DB) $(SDC_FILES) $(ROUTE_SCRIPTS))
 
-$(FINAL_DB): $(STAMPS)/route
-	@mkdir -p $(FINAL_DIR) $(REPORTS) $(LOGS)
-	DB_IN=$(CTS_DB) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(REPORTS) \
+$(ROUTE_DB): $(STAMPS)/route
+	@mkdir -p $(ROUTE_DIR) $(REPORTS) $(LOGS)
+	DB_IN=$(CTS_DB) RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(REPORTS) \
 	  $(PNR) $(LOGS)/route.log flow/route.tcl > /dev/null || { tail -n 20 $(LOGS)/route.log; exit 1; }
 	@cat $(REPORTS)/route_summary.txt
 
-route: $(FINAL_DB)
+route: $(ROUTE_DB)
+
+# Repair on extracted parasitics, with the routes it touches: the final layout
+$(STAMPS)/eco: $(ROUTE_DB) FORCE
+	$(call stamp,eco,$(ROUTE_DB) $(SDC_FILES) $(ECO_SCRIPTS))
+
+$(FINAL_DB): $(STAMPS)/eco
+	@mkdir -p $(FINAL_DIR) $(REPORTS) $(LOGS)
+	DB_IN=$(ROUTE_DB) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(REPORTS) \
+	  $(PNR) $(LOGS)/eco.log flow/eco.tcl > /dev/null || { tail -n 20 $(LOGS)/eco.log; exit 1; }
+	@cat $(REPORTS)/eco_summary.txt
+
+final: $(FINAL_DB)
 
 # Layout picture for the documents
 picture: $(PLACE_DB)
@@ -131,6 +146,12 @@ check: $(PLACE_DB)
 	@grep -q "^check_floorplan: FAIL" $(REPORTS)/check_bad_case.txt \
 	  || { echo "the bad floorplan case was not caught"; exit 1; }
 	@echo "bad floorplan case fails as it must:"; grep "^FAIL" $(REPORTS)/check_bad_case.txt
+
+# The same targets on the routed design, with its wires
+check-final: $(FINAL_DB)
+	DEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.def SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
+	  openroad -exit -no_splash flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.txt | grep -E "^(OPEN|FAIL)|check_floorplan"
+	@grep -q "^check_floorplan: PASS" $(REPORTS)/check_final.txt
 
 # Constraints and taps on the placed design
 early: $(PLACE_DB)
@@ -160,7 +181,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check early scan-check x-check bench
+test: check timing-check check-final early scan-check x-check bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:

@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[regexp {^(DFF|SDF)} [$master getName]]} {
@@ -363,7 +363,9 @@ judge supply_mesh [expr {[llength $supply_faults] == 0}] \
 # Signal wires of the routed stages: none above M7, none on M7 in a band
 set high_wires 0
 set band_wires 0
-set shape [odb::dbShape]
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -372,17 +374,19 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set walker [odb::dbWireShapeItr]
   $walker begin $wire
-  while {[$walker next $shape]} {
-    if {[$shape isVia]} {
-      continue
-    }
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_signal_layer} {
-      incr high_wires
-    } elseif {$layer eq $m7 && [band_hit [$shape xMin] [$shape xMax]]} {
-      incr band_wires
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $top_signal_layer} {
+        incr high_wires
+      } elseif {$layer eq $m7 && [band_hit [$shape xMin] [$shape xMax]]} {
+        incr band_wires
+      }
     }
   }
 }

@@ -46,9 +46,8 @@ filler_placement $fillers
 global_connect
 check_placement
 
-write_db $results/${design}_final.odb
-write_def $results/${design}_final.def
-write_verilog $results/${design}_final.v
+write_db $results/${design}_routed.odb
+write_def $results/${design}_routed.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set stage route

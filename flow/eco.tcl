@@ -1,0 +1,40 @@
+# Timing repair of the routed rtm on extracted parasitics, and the routes it touches
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Repair within an incremental routing session, so that only the nets it touches are
+# routed again. The fill goes first, to leave room for new buffers.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]]
+detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
+
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $results/${design}_final.odb
+write_def $results/${design}_final.def
+write_verilog $results/${design}_final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set stage eco
+source $flow_dir/report_timing.tcl
