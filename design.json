@@ -55,7 +55,9 @@
       "tb/rtm_ref.sv",
       "tb/rtm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -2253,6 +2253,10 @@ module rtm_tb;
     end
   end
 
+  // Directed cases of the tracker rules and of the plan review
+  `include "rtm_cases_tracker.svh"
+  `include "rtm_cases_plan.svh"
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2271,7 +2275,7 @@ module rtm_tb;
     $display("test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
 
     if (!(test_name inside {"workload", "short", "bist", "bist_fault", "core_reset", "fabric_reset", "protocol",
-                            "redirect", "backpressure", "random"}))
+                            "redirect", "backpressure", "random"}) && !tracker_case(test_name) && !plan_case(test_name))
       fail($sformatf("unknown test %s", test_name));
     else begin
       run_started = 1;

@@ -1,0 +1,5 @@
+// Directed cases: plan
+
+  function automatic bit plan_case(string name);
+    return 0;
+  endfunction

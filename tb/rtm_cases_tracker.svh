@@ -1,0 +1,5 @@
+// Directed cases: tracker
+
+  function automatic bit tracker_case(string name);
+    return 0;
+  endfunction
