@@ -8,6 +8,7 @@ DESIGN_NAME := rtm
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
+SIGNOFF_JOBS ?= 2
 BUILD ?= build/flow
 
 include tools/tools.mk
@@ -34,6 +35,8 @@ ROUTE_DIR := $(BUILD)/route
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN_NAME)_routed.odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME)_final.def
+GDS := $(FINAL_DIR)/$(DESIGN_NAME)_final.gds
 PICTURE := doc/images/$(DESIGN_NAME)_placed.png
 
 SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
@@ -47,9 +50,9 @@ export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final picture check timing-check check-final early bench test model FORCE
+.PHONY: all synth floorplan place cts route final gds signoff picture check timing-check check-final early bench test model FORCE
 
-all: final
+all: gds
 
 # Stamp of a stage: $(1) settings, $(2) input files
 define stamp
@@ -129,6 +132,28 @@ $(FINAL_DB): $(STAMPS)/eco
 	@cat $(REPORTS)/eco_summary.txt
 
 final: $(FINAL_DB)
+
+# Stream-out: cell layouts merged under the final DEF. The SRAM abstracts have no
+# layout in the kit, so they stay empty cells. The technology file names its LEFs
+# relative to the DEF's folder, so it is written there.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(GDS): $(FINAL_DB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL_DIR)/$(DESIGN_NAME).lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$(FINAL_DIR)/partial_$(DESIGN_NAME).gds -rd tech_file=$(FINAL_DIR)/$(DESIGN_NAME).lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -n 20 $(LOGS)/gds.log; exit 1; }
+	mv $(FINAL_DIR)/partial_$(DESIGN_NAME).gds $@
+
+gds: $(GDS)
+
+# Whole sign-off of the level, from the sources to GDS
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS)
 
 # Layout picture for the documents
 picture: $(PLACE_DB)
