@@ -71,7 +71,8 @@
       "+test=redirect",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=late_ack"
     ]
   },
   "spec": "doc/spec.rst",

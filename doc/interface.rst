@@ -306,6 +306,11 @@ interleave freely on both lanes, and a later pass may use the other lane.
   sideband.
 * ``route`` is the node table's route for ``node`` when the pass starts. The
   node's valid flag does not gate traffic.
+* ``generation`` is the generation of the write's slot, the same on every pass
+  of every replica of the write, resends and redirects included. Each slot's
+  generation is 0 after a datapath reset (a core reset or BIST) and rises by
+  one, modulo 256, when a new write takes the slot. The first write in a slot
+  after a reset thus carries 1, the next write in that slot 2, and so on.
 
 A pass whose replica becomes fully acknowledged is stopped. Segments of it that
 were granted before the stop reached the stream still leave the port. These
@@ -324,12 +329,14 @@ the order the writes complete, not in descriptor order.
 Acks, expiries and redirects
 ============================
 
-Each ack or NAK is matched to a replica by slot, replica number, node, epoch
-and PSN range only. The host must therefore not reuse a PSN range for a node
-while acks of an earlier write to that node may still arrive, since such an ack
-cannot be told apart from one for the write that now holds the slot. The
-offset of an ack is ``psn - start_psn`` modulo 2\ :sup:`24`. The tracker
-checks each ack or NAK in this order and takes the first class that fits.
+Each ack or NAK is matched to a replica by slot, generation, replica number,
+node, epoch and PSN range. The generation tells a late ack of an earlier write
+in the slot from one for the write that holds the slot now, even when both
+writes went to the same node under the same epoch with the same PSNs. It fails
+only if the slot has been taken by exactly a multiple of 256 writes since the
+acknowledged header was sent. The offset of an ack is ``psn - start_psn``
+modulo 2\ :sup:`24`. The tracker checks each ack or NAK in this order and
+takes the first class that fits.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +348,8 @@ checks each ack or NAK in this order and takes the first class that fits.
    * - Slot not in use
      - None
      - ``UNUSED``
-   * - Replica not live, node or epoch differs from the replica's, or offset
-       above ``last_segment``
+   * - Generation differs from the slot's, replica not live, node or epoch
+       differs from the replica's, or offset above ``last_segment``
      - None
      - ``STALE``
    * - Ack with ``offset + 1 <= acked``
@@ -383,19 +390,29 @@ wheel at that deadline. A replica whose deadline is reached expires:
   by one, and ``RESENDS`` rises.
 * With 3 retries it is redirected. The tracker asks for a spare, the first node
   after the one chosen last whose valid and spare flags are set and which is
-  not the replica's current node (the search starts at node 0 after a core
-  reset or BIST). The replica takes the spare as its node and the ``EPOCH``
-  register as its epoch, ``acked`` and the retry count go to 0, the write's
-  redirected bit for the replica is set, the replica is sent again from
-  segment 0, and ``REDIRECTS`` rises. The spare may already serve another replica of the
-  same write.
+  not the current node of any live replica of the write, the expiring one
+  included (the search starts at node 0 after a core reset or BIST). Done
+  replicas count as live here, since their node holds a copy. The replica
+  takes the spare as its node and the ``EPOCH`` register as its epoch,
+  ``acked`` and the retry count go to 0, the write's redirected bit for the
+  replica is set, the replica is sent again from segment 0, and ``REDIRECTS``
+  rises. Two live replicas of one write are thus never on the same node
+  through a redirect.
 * With 3 retries and no spare, ``NO_SPARE`` rises, the retry count stays at 3,
   and the replica is resent to its current node from ``acked``. ``RESENDS``
   does not rise. The next expiry tries again.
 
 Only one spare search runs at a time. A replica that is due for a redirect
 while another search runs, including one for another replica of the same
-write, stays armed and is examined again one slot later.
+write, stays armed and is examined again one slot later. When several
+replicas of one write are due for a redirect in the same visit, the lowest
+replica number searches first, and each of the others searches in a later
+slot and sees the nodes that the earlier ones moved to. For example, replicas
+0 and 1 of a write on nodes 4 and 5, with replica 2 on node 41, reach their
+fourth expiry together while nodes 40, 41 and 42 are valid spares. Replica 0
+moves to node 40, and one slot later replica 1 moves to node 42. With node 40
+as the only spare, replica 1 instead counts ``NO_SPARE`` and is resent to
+node 5.
 
 A pass ends when its last segment is granted, at most 6 cycles before that
 segment leaves a ready port. The tracker acts on an expiry no earlier than
@@ -483,9 +500,12 @@ Ack
    * - Bits
      - Field
      - Meaning
-   * - 63:51
+   * - 63:59
      - reserved
      -
+   * - 58:51
+     - ``generation``
+     - Generation from the header being acknowledged
    * - 50:43
      - ``epoch``
      - Epoch from the header being acknowledged
@@ -539,7 +559,10 @@ Replica header
    * - 47:40
      - ``epoch``
      - Epoch of the replica
-   * - 39:8
+   * - 39:32
+     - ``generation``
+     - Generation of the write's slot
+   * - 31:8
      - ``route``
      - Route of the node from the node table
    * - 7:0
@@ -627,7 +650,8 @@ OKAY response, and a read of a write-only register returns 0.
      - ``NODE_ROUTE``
      - RW
      - 0
-     - [31:0] route to write, or the route read
+     - [23:0] route to write, or the route read. Bits [31:24] read 0 and
+       writes to them are ignored
    * - 0x028
      - ``NODE_FLAGS``
      - RW
@@ -854,6 +878,9 @@ checker must accept both outcomes.
        depends on the order. For two replicas, both are accepted.
    * - Stale and duplicate acks
      - Counted and otherwise ignored, as the ack table says.
+   * - Late ack of an earlier write against the write that now holds the slot
+     - The generations differ, so the ack counts under ``STALE`` and changes
+       nothing, whatever its node, epoch and PSN.
    * - A NAK while the replica's stream is queued or running
      - ``acked`` rises to the NAK's offset if that is higher, and the pass
        continues. The resend comes at the deadline.
@@ -862,7 +889,12 @@ checker must accept both outcomes.
        count.
    * - A redirect with no spare
      - Counted under ``NO_SPARE``, resent to the current node from ``acked``,
-       retry count kept at 3.
+       retry count kept at 3. A spare on which a live replica of the same
+       write already is does not count.
+   * - Two replicas of one write due for a redirect in one visit
+     - The lower replica number searches first, and the other searches one
+       slot later and leaves out the node that the first moved to. No
+       redirect puts two live replicas of the write on one node.
    * - Completion against a queued or running pass
      - The write completes only after the pass has ended or stopped. Its
        segments and slot stay held until then.

@@ -43,9 +43,9 @@ Left out of the message model:
 * The epoch. With one spare and the current node excluded from spare selection, a replica never
   returns to a node it has left, so the node check alone separates its passes. Streams take the
   node and epoch from the replica entry, never from the epoch register.
-* Late acks of an earlier write in the same slot. The intake reuses a slot only when the network
-  holds nothing of its previous write, because the PSN range check rejects such acks as long as
-  the host never gives a slot a start PSN range that overlaps one whose acks can still arrive.
+* Late acks of an earlier write in the same slot. Every header carries the slot's generation and
+  every ack returns it, so such an ack is stale whatever its PSN (``test=late_ack``). The model
+  has one write per slot and no generation.
 * A second spare, node table changes other than "no spare found", lanes, credits and the
   egress buffer, and the read latency of a granted segment (a granted read counts as done).
 
@@ -152,8 +152,9 @@ The models take the choice given here, or assume it where the item lies outside 
 8. A deadline counts as reached when (now - deadline) mod 256 is below 128, so ``TIMEOUT`` acts
    as at most 127. A slot that comes up while the wheel still walks an earlier list is not skipped.
    The walk trails ``now`` and walks every list in turn.
-9. Two replicas of one write may be redirected to the same spare node. Spare selection excludes
-   only the replica's own current node.
+9. Spare selection excludes every node that a live replica of the write has, so two replicas of
+   one write never share a spare (``test=spare_pair``). The message model has one spare and cannot
+   show this.
 
 Counterexamples
 ---------------

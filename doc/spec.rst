@@ -289,10 +289,28 @@ completion, clears ``outstanding`` and returns the slot to the intake's free
 map. The rules for each ack, NAK and expiry, as seen at the ports, are given in
 the interface specification (section Acks, expiries and redirects).
 
+The write table entry holds the slot's ``generation`` (8 bits), which counts
+the writes that have taken the slot since the datapath reset. A new write reads
+the old entry and writes it back with the generation raised by one, so the
+initialisation walk's zero entry gives the first write generation 1. The
+stream requests carry it into the stream context, from which every header of
+the write is built. Every ack and NAK reads the write table beside its replica
+table, and one whose generation differs is stale. This is what keeps a late ack
+of a resent copy from completing the next write in the slot. Connections have
+PSN spaces of their own, so that next write can go to the same node, under the
+same epoch, with the same PSNs. Two acks of one write always share a table,
+so the second issues at least two cycles after the first.
+
 A redirect waits for the spare search in the membership unit, which runs one
-search at a time, while the tracker keeps issuing. When the answer is back, the
-redirect reads the replica entry again and applies only if the replica is
-still live, not done, not armed and on the node it left.
+search at a time, while the tracker keeps issuing. The request carries the
+nodes of all live replicas of the write, taken from the entries that the
+expiry writes back, and the search picks none of them. Only a redirect changes
+a replica's node, and redirects go through the search one at a time, so that
+list is still right when the answer comes back. An expiry that finds two
+replicas due for a redirect sends the lower one and puts the write back on the
+next slot, where the other sees its sibling's new node. When the answer is
+back, the redirect reads the replica entry again and applies only if the
+replica is still live, not done, not armed and on the node it left.
 
 Timer wheel
 -----------
@@ -331,14 +349,15 @@ below 600 to 600.
 Membership
 ----------
 
-The node table holds 256 entries of ``{valid, spare, route}``. Software writes
-and reads it indirectly through the node registers. The macro serves one access
-per cycle, register accesses ahead of route lookups from the scheduler, and
-both a register read and a lookup answer 3 cycles after they are accepted. The
-valid and spare bits are mirrored in 512 flops, so spare selection needs no
-macro read. It picks valid spare nodes in round-robin order from the node
-picked last and skips the node being replaced. The search looks at 16 nodes
-per cycle and answers 2 to 18 cycles after the request is accepted. After every
+The node table holds 256 entries of ``{valid, spare, route}``, with a 24-bit
+route. Software writes and reads it indirectly through the node registers. The
+macro serves one access per cycle, register accesses ahead of route lookups
+from the scheduler, and both a register read and a lookup answer 3 cycles after
+they are accepted. The valid and spare bits are mirrored in 512 flops, so spare
+selection needs no macro read. It picks valid spare nodes in round-robin order
+from the node picked last and skips the nodes of the write's live replicas, up
+to four, which come with the request. The search looks at 16 nodes per cycle
+and answers 2 to 18 cycles after the request is accepted. After every
 datapath reset it starts at node 0. The ``valid`` bit is used only for spare
 selection and does not gate traffic.
 
@@ -403,7 +422,7 @@ and for reading waveforms. Fields are listed from the most significant bit.
    * - Write table (256x64)
      - 64
      - redirected [63:60], reserved [59:57], first [56:46],
-       last_segment [45:40], start_psn [39:16], write_id [15:0]
+       generation [45:38], reserved [37:16], write_id [15:0]
    * - Replica table (256x64)
      - 64
      - armed [63], deadline [62:55], retries [54:53], last_segment [52:47],
@@ -420,7 +439,7 @@ and for reading waveforms. Fields are listed from the most significant bit.
        the segment data (512), held in separate registers
    * - Node table (256x34)
      - 34
-     - valid [33], spare [32], route [31:0]
+     - valid [33], spare [32], reserved [31:24] (written 0), route [23:0]
 
 ``acked`` counts the segments acknowledged, 0 to 64, and 127 marks a replica
 that is not live. ``armed`` means that a pass has ended and ``deadline`` holds
@@ -776,12 +795,12 @@ The flop count is an estimate until trial synthesis measures it.
 
 Scan needs 32 chains of at most 1,000 flops. The fabric flops take one chain of
 their own, which leaves the core domain 31 chains and room for 31,000 flops.
-The estimate leaves about 4,000 of that free. Two choices keep it there. The
-egress buffers hold a context number and the segment fields instead of a
-96-bit header, and the per-write state is a 3-bit ``outstanding`` count, an
-on-wheel bit and two 9-bit wheel links, with the live mask kept in the replica
-tables. The stream contexts are the first place to trim if synthesis finds
-more.
+The estimate leaves about 4,000 of that free. Three choices keep it there. The
+egress buffers hold a context number and the segment fields instead of a 96-bit
+header, the per-write state is a 3-bit ``outstanding`` count, an on-wheel bit
+and two 9-bit wheel links, with the live mask kept in the replica tables, and
+the slot generation sits in the write table. The stream contexts
+are the first place to trim if synthesis finds more.
 
 BIST cycles
 -----------

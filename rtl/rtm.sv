@@ -283,14 +283,15 @@ module rtm
   logic route_req_ready;
   logic [7:0] route_req_node;
   logic route_rsp_valid;
-  logic [31:0] route_rsp_route;
+  logic [23:0] route_rsp_route;
   logic [1:0] entry_valid;
   logic [1:0][$clog2(CONTEXTS)-1:0] entry_context;
   logic [1:0][5:0] entry_segment;
   logic [1:0][5:0] entry_last_byte;
   logic [1:0][CONTEXTS-1:0][7:0] context_node;
-  logic [1:0][CONTEXTS-1:0][31:0] context_route;
+  logic [1:0][CONTEXTS-1:0][23:0] context_route;
   logic [1:0][CONTEXTS-1:0][7:0] context_epoch;
+  logic [1:0][CONTEXTS-1:0][7:0] context_generation;
   logic [1:0][CONTEXTS-1:0][23:0] context_start_psn;
   logic [1:0][CONTEXTS-1:0][7:0] context_slot;
   logic [1:0][CONTEXTS-1:0][1:0] context_replica;
@@ -343,6 +344,7 @@ module rtm
     .context_node(context_node),
     .context_route(context_route),
     .context_epoch(context_epoch),
+    .context_generation(context_generation),
     .context_start_psn(context_start_psn),
     .context_slot(context_slot),
     .context_replica(context_replica),
@@ -381,6 +383,7 @@ module rtm
       .context_node(context_node[l]),
       .context_route(context_route[l]),
       .context_epoch(context_epoch[l]),
+      .context_generation(context_generation[l]),
       .context_start_psn(context_start_psn[l]),
       .context_slot(context_slot[l]),
       .context_replica(context_replica[l]),
@@ -445,7 +448,8 @@ module rtm
   logic expiry_ready;
   logic [7:0] expiry_write;
   logic spare_req_valid;
-  logic [7:0] spare_req_exclude;
+  logic [3:0][7:0] spare_req_nodes;
+  logic [3:0] spare_req_live;
   logic spare_req_ready;
   logic spare_rsp_valid;
   logic spare_rsp_found;
@@ -512,7 +516,8 @@ module rtm
     .expiry_ready(expiry_ready),
     .expiry_write(expiry_write),
     .spare_req_valid(spare_req_valid),
-    .spare_req_exclude(spare_req_exclude),
+    .spare_req_nodes(spare_req_nodes),
+    .spare_req_live(spare_req_live),
     .spare_req_ready(spare_req_ready),
     .spare_rsp_valid(spare_rsp_valid),
     .spare_rsp_found(spare_rsp_found),
@@ -574,7 +579,8 @@ module rtm
     .route_rsp_valid(route_rsp_valid),
     .route_rsp_route(route_rsp_route),
     .spare_req_valid(spare_req_valid),
-    .spare_req_exclude(spare_req_exclude),
+    .spare_req_nodes(spare_req_nodes),
+    .spare_req_live(spare_req_live),
     .spare_req_ready(spare_req_ready),
     .spare_rsp_valid(spare_rsp_valid),
     .spare_rsp_found(spare_rsp_found),

@@ -15,8 +15,9 @@ module rtm_egress
   input  logic [5:0] entry_segment,
   input  logic [5:0] entry_last_byte,
   input  logic [CONTEXTS-1:0][7:0] context_node,
-  input  logic [CONTEXTS-1:0][31:0] context_route,
+  input  logic [CONTEXTS-1:0][23:0] context_route,
   input  logic [CONTEXTS-1:0][7:0] context_epoch,
+  input  logic [CONTEXTS-1:0][7:0] context_generation,
   input  logic [CONTEXTS-1:0][23:0] context_start_psn,
   input  logic [CONTEXTS-1:0][7:0] context_slot,
   input  logic [CONTEXTS-1:0][1:0] context_replica,
@@ -141,6 +142,7 @@ module rtm_egress
         head_header.replica = head_header.replica | context_replica[c];
         head_header.slot = head_header.slot | context_slot[c];
         head_header.epoch = head_header.epoch | context_epoch[c];
+        head_header.generation = head_header.generation | context_generation[c];
         head_header.route = head_header.route | context_route[c];
         head_header.node = head_header.node | context_node[c];
         start_psn = start_psn | context_start_psn[c];

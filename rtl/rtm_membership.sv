@@ -4,8 +4,9 @@
 // access per cycle: register reads and writes first, then route lookups, each
 // answered three cycles after it is taken. The valid and spare bits are mirrored
 // in flops, so a spare search never reads the macro. It runs round robin from the
-// node picked last and looks at one group of sixteen nodes per cycle, one stage
-// fetching a group's flags and the next picking from them.
+// node picked last, skips the nodes of the write's live replicas, and looks at
+// one group of sixteen nodes per cycle, one stage fetching a group's flags and
+// the next picking from them.
 module rtm_membership (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,9 +24,10 @@ module rtm_membership (
   input  logic [7:0]            route_req_node,
   output logic                  route_req_ready,
   output logic                  route_rsp_valid,
-  output logic [31:0]           route_rsp_route,
+  output logic [23:0]           route_rsp_route,
   input  logic                  spare_req_valid,
-  input  logic [7:0]            spare_req_exclude,
+  input  logic [3:0][7:0]       spare_req_nodes,
+  input  logic [3:0]            spare_req_live,
   output logic                  spare_req_ready,
   output logic                  spare_rsp_valid,
   output logic                  spare_rsp_found,
@@ -160,7 +162,8 @@ module rtm_membership (
   logic        searching;
   logic [4:0]  visit;
   logic [3:0]  visit_group;
-  logic [7:0]  exclude;
+  logic [3:0][7:0] exclude;
+  logic [3:0]  exclude_live;
   logic [7:0]  pointer;
   logic [15:0] visit_bits;
   logic        check_valid;
@@ -171,11 +174,13 @@ module rtm_membership (
 
   assign spare_req_ready = !held && !searching && !spare_rsp_valid;
 
-  // Fetch: the group's valid spare nodes, less the excluded one
+  // Fetch: the group's valid spare nodes, less those of the write
   always_comb begin
     visit_bits = node_valid[16*visit_group +: 16] & node_spare[16*visit_group +: 16];
-    if (exclude[7:4] == visit_group) begin
-      visit_bits[exclude[3:0]] = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (exclude_live[r] && exclude[r][7:4] == visit_group) begin
+        visit_bits[exclude[r][3:0]] = 1'b0;
+      end
     end
     if (visit == 5'd0) begin
       visit_bits = visit_bits & ~((16'd2 << pointer[3:0]) - 16'd1);
@@ -190,6 +195,7 @@ module rtm_membership (
       visit <= '0;
       visit_group <= '0;
       exclude <= '0;
+      exclude_live <= '0;
       pointer <= 8'd255;
       check_valid <= 1'b0;
       check_last <= 1'b0;
@@ -207,7 +213,8 @@ module rtm_membership (
           searching <= 1'b1;
           visit <= '0;
           visit_group <= pointer[7:4];
-          exclude <= spare_req_exclude;
+          exclude <= spare_req_nodes;
+          exclude_live <= spare_req_live;
         end
       end else if (check_found || (check_valid && check_last)) begin
         // Pick
@@ -236,7 +243,12 @@ module rtm_membership (
     !(node_take && route_take));
 
   spare_is_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
-    spare_rsp_valid && spare_rsp_found |-> node_valid[spare_rsp_node] && node_spare[spare_rsp_node]
-                                           && spare_rsp_node != exclude);
+    spare_rsp_valid && spare_rsp_found |-> node_valid[spare_rsp_node] && node_spare[spare_rsp_node]);
+
+  spare_is_new: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
+    spare_rsp_valid && spare_rsp_found |-> !(exclude_live[0] && spare_rsp_node == exclude[0])
+                                           && !(exclude_live[1] && spare_rsp_node == exclude[1])
+                                           && !(exclude_live[2] && spare_rsp_node == exclude[2])
+                                           && !(exclude_live[3] && spare_rsp_node == exclude[3]));
 
 endmodule

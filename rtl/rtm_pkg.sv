@@ -38,7 +38,8 @@ package rtm_pkg;
 
   // Ack or NAK on ack0_data and ack1_data
   typedef struct packed {
-    logic [12:0] reserved;
+    logic [4:0]  reserved;
+    logic [7:0]  generation;
     logic [7:0]  epoch;
     logic [7:0]  node;
     logic [23:0] psn;
@@ -65,7 +66,8 @@ package rtm_pkg;
     logic [7:0]  slot;
     logic [23:0] psn;
     logic [7:0]  epoch;
-    logic [31:0] route;
+    logic [7:0]  generation;
+    logic [23:0] route;
     logic [7:0]  node;
   } header_t;
 
@@ -79,7 +81,17 @@ package rtm_pkg;
     seg_addr_t   next;
   } link_t;
 
-  // Write table entry
+  // Write table record
+  typedef struct packed {
+    logic [3:0]  redirected;
+    logic [2:0]  reserved;
+    seg_addr_t   first;
+    logic [7:0]  generation;
+    logic [21:0] unused;
+    logic [15:0] write_id;
+  } write_record_t;
+
+  // New write from the intake
   typedef struct packed {
     logic [3:0]  redirected;
     logic [2:0]  reserved;
@@ -105,7 +117,8 @@ package rtm_pkg;
   typedef struct packed {
     logic        valid;
     logic        spare;
-    logic [31:0] route;
+    logic [7:0]  reserved;
+    logic [23:0] route;
   } node_entry_t;
 
   // Stream request from the tracker to the transmit scheduler
@@ -116,6 +129,7 @@ package rtm_pkg;
     logic [5:0]  last_segment;
     logic [23:0] start_psn;
     logic [7:0]  epoch;
+    logic [7:0]  generation;
     logic [7:0]  node;
     logic [1:0]  replica;
     logic [7:0]  slot;

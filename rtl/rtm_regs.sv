@@ -81,7 +81,7 @@ module rtm_regs (
   logic [7:0]            timeout;
   logic [15:0]           tick;
   logic [7:0]            node_index;
-  logic [31:0]           node_route;
+  logic [23:0]           node_route;
   logic [1:0]            node_flags;
   logic [COUNTERS-1:0]   event_pulse;
   logic [COUNTERS-1:0]   event_seen;
@@ -119,7 +119,7 @@ module rtm_regs (
       ADDRESS_TIMEOUT: read_data = {24'd0, timeout};
       ADDRESS_TICK: read_data = {16'd0, tick};
       ADDRESS_NODE_INDEX: read_data = {24'd0, node_index};
-      ADDRESS_NODE_ROUTE: read_data = node_route;
+      ADDRESS_NODE_ROUTE: read_data = {8'd0, node_route};
       ADDRESS_NODE_FLAGS: read_data = {30'd0, node_flags};
       ADDRESS_NODE_COMMAND: read_data = '0;
       ADDRESS_BIST_FAIL_LOW: read_data = bist_fail[31:0];
@@ -252,7 +252,7 @@ module rtm_regs (
   // Node table request
   assign node_req_valid = (state == NODE_REQUEST);
   assign node_req_index = node_index;
-  assign node_req_wdata = '{valid: node_flags[0], spare: node_flags[1], route: node_route};
+  assign node_req_wdata = '{valid: node_flags[0], spare: node_flags[1], reserved: 8'd0, route: node_route};
 
   // Configuration and node registers
   always_ff @(posedge clk) begin
@@ -273,7 +273,7 @@ module rtm_regs (
           ADDRESS_TIMEOUT: timeout <= access_wdata[7:0];
           ADDRESS_TICK: tick <= access_wdata[15:0];
           ADDRESS_NODE_INDEX: node_index <= access_wdata[7:0];
-          ADDRESS_NODE_ROUTE: node_route <= access_wdata;
+          ADDRESS_NODE_ROUTE: node_route <= access_wdata[23:0];
           ADDRESS_NODE_FLAGS: node_flags <= access_wdata[1:0];
           default: begin
           end

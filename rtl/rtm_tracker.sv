@@ -9,7 +9,9 @@
 // write-back of the operation issued two cycles before it, and the read
 // register takes that value from the last write of the table instead. The live
 // mask is kept in the replica tables themselves: a replica that is not live
-// holds an acked count that no live replica can reach.
+// holds an acked count that no live replica can reach. The write table also
+// keeps the slot's generation, raised when a new write takes the slot, which
+// every header carries and every ack must bring back.
 module rtm_tracker (
   input  logic                       clk,
   input  logic                       rst,
@@ -53,7 +55,8 @@ module rtm_tracker (
   output logic                       expiry_ready,
   input  logic [7:0]                 expiry_write,
   output logic                       spare_req_valid,
-  output logic [7:0]                 spare_req_exclude,
+  output logic [3:0][7:0]            spare_req_nodes,
+  output logic [3:0]                 spare_req_live,
   input  logic                       spare_req_ready,
   input  logic                       spare_rsp_valid,
   input  logic                       spare_rsp_found,
@@ -121,6 +124,7 @@ module rtm_tracker (
     logic [23:0] psn;
     logic [7:0]  node;
     logic [7:0]  epoch;
+    logic [7:0]  generation;
   } ack_fields_t;
 
   // Operation in the issue, read and read-register stages
@@ -138,6 +142,7 @@ module rtm_tracker (
     logic [23:0]        psn;
     logic [7:0]         node;
     logic [7:0]         epoch;
+    logic [7:0]         generation;
   } operation_t;
 
   // Operation in the commit stage, with what the modify stage found
@@ -170,6 +175,7 @@ module rtm_tracker (
     logic               busy;
     logic [2:0]         outstanding;
     logic               on_wheel;
+    logic [7:0]         generation;
     logic [3:0]         live;
     logic [3:0]         redirected;
     seg_addr_t          first;
@@ -290,7 +296,7 @@ module rtm_tracker (
         edge_valid <= port_valid[p] && ready;
         if (port_valid[p] && ready) begin
           edge_fields <= '{slot: raw.slot, replica: raw.replica, nak: raw.nak, psn: raw.psn,
-                           node: raw.node, epoch: raw.epoch};
+                           node: raw.node, epoch: raw.epoch, generation: raw.generation};
         end
       end
     end
@@ -358,7 +364,9 @@ module rtm_tracker (
   spare_state_t                    spare_state;
   logic [7:0]                      spare_slot;
   logic [1:0]                      spare_replica;
-  logic [7:0]                      spare_exclude;
+  logic [7:0]                      spare_old_node;
+  logic [3:0][7:0]                 spare_nodes;
+  logic [3:0]                      spare_live;
   logic                            spare_found;
   logic [7:0]                      spare_node;
 
@@ -544,7 +552,7 @@ module rtm_tracker (
   assign pass_wanted = pass_held && (wheel_claimed < 3'(WHEEL_DEPTH));
 
   for (genvar p = 0; p < 2; p++) begin : g_ack_issue
-    assign ack_reads[p] = replica_table(head[p].replica) | (head[p].nak ? TABLES'(1) : '0);
+    assign ack_reads[p] = replica_table(head[p].replica) | TABLES'(1);
     assign ack_writes[p] = replica_table(head[p].replica);
     assign ack_wanted[p] = head_valid[p] && (!head[p].nak || stream_claimed + 4'd1 <= 4'(STREAM_DEPTH))
                         && tables_free(ack_reads[p], ack_writes[p], head[p].slot, last_used, third_written);
@@ -566,7 +574,7 @@ module rtm_tracker (
       end else if (complete_wanted) begin
         issue_complete = tables_free('1, '0, candidate_slot, last_used, third_written);
       end else if (new_wanted) begin
-        issue_new = tables_free('0, new_tables, new_slot, last_used, third_written);
+        issue_new = tables_free(TABLES'(1), new_tables, new_slot, last_used, third_written);
       end else if (expiry_wanted) begin
         issue_expiry = tables_free('1, TABLES'(5'b11110), expiry_write, last_used, third_written);
       end else if (pass_wanted) begin
@@ -624,6 +632,7 @@ module rtm_tracker (
       issue.valid = 1'b1;
       issue.kind = OP_NEW;
       issue.slot = new_slot;
+      issue.reads = TABLES'(1);
       issue.writes = new_tables;
       issue.stream_need = new_need;
     end else if (issue_expiry) begin
@@ -655,6 +664,7 @@ module rtm_tracker (
       issue.psn = taken.psn;
       issue.node = taken.node;
       issue.epoch = taken.epoch;
+      issue.generation = taken.generation;
     end
   end
 
@@ -765,12 +775,12 @@ module rtm_tracker (
   // --------------------------------------------------------------------------
   // Modify
 
-  write_entry_t          write_entry;
-  write_entry_t          write_next;
+  write_record_t         write_entry;
+  write_record_t         write_next;
   replica_entry_t [3:0]  entry;
   replica_entry_t [3:0]  written;
   /* verilator lint_off UNUSEDSIGNAL */
-  write_entry_t          write_written;
+  write_record_t         write_written;
   replica_entry_t        chosen;
   /* verilator lint_on UNUSEDSIGNAL */
   replica_entry_t [3:0]  replica_next;
@@ -783,6 +793,8 @@ module rtm_tracker (
   logic [3:0][23:0]      replica_offset;
   logic [23:0]           offset;
   logic                  in_range;
+  logic [7:0]            slot_generation;
+  logic                  generation_matched;
   logic                  ack_matched;
   logic                  ack_duplicate;
   logic                  ack_finish;
@@ -798,8 +810,8 @@ module rtm_tracker (
   logic [3:0]            later;
   logic [3:0][7:0]       distance;
 
-  assign write_entry = write_entry_t'(table_read[WRITE_TABLE]);
-  assign write_written = write_entry_t'(table_wdata[WRITE_TABLE]);
+  assign write_entry = write_record_t'(table_read[WRITE_TABLE]);
+  assign write_written = write_record_t'(table_wdata[WRITE_TABLE]);
   for (genvar r = 0; r < REPLICAS; r++) begin : g_entry
     assign entry[r] = replica_entry_t'(table_read[r+1]);
     assign written[r] = replica_entry_t'(table_wdata[r+1]);
@@ -820,6 +832,10 @@ module rtm_tracker (
     end
   end
 
+  // Every ack and NAK reads the write table for the slot's generation
+  assign slot_generation = write_entry.generation;
+  assign generation_matched = (write_entry.generation == stage3.generation);
+
   // Ack and NAK checks on the operation's replica
   // One subtractor per replica, so the replica select comes after the subtract
   assign chosen = entry[stage3.replica];
@@ -828,7 +844,7 @@ module rtm_tracker (
   end
   assign offset = replica_offset[stage3.replica];
   assign in_range = (offset[23:6] == '0) && (offset[5:0] <= chosen.last_segment);
-  assign ack_matched = in_range && entry_live[stage3.replica]
+  assign ack_matched = in_range && entry_live[stage3.replica] && generation_matched
                     && (chosen.node == stage3.node) && (chosen.epoch == stage3.epoch);
   assign ack_duplicate = ({1'b0, offset[5:0]} < chosen.acked);
   assign ack_finish = (offset[5:0] == chosen.last_segment);
@@ -837,7 +853,7 @@ module rtm_tracker (
 
   // A redirect applies only if the replica still waits for it on its old node
   assign redirect_matched = entry_live[stage3.replica] && !done[stage3.replica] && !chosen.armed
-                         && (chosen.node == spare_exclude);
+                         && (chosen.node == spare_old_node);
 
   // Expiry: due replicas resend or ask for a spare; the rest put the write back
   always_comb begin
@@ -926,8 +942,9 @@ module rtm_tracker (
 
     write_next = write_entry;
     if (stage3.kind == OP_NEW) begin
-      write_next = new_write;
-      write_next.redirected = '0;
+      write_next = '{redirected: 4'd0, reserved: 3'd0, first: new_write.first,
+                     generation: write_entry.generation + 8'd1, unused: 22'd0,
+                     write_id: new_write.write_id};
     end else if (stage3.kind == OP_REDIRECT && redirect_matched && spare_found) begin
       write_next.redirected[stage3.replica] = 1'b1;
     end
@@ -972,6 +989,7 @@ module rtm_tracker (
       result.busy <= write_busy[stage3.slot];
       result.outstanding <= outstanding[stage3.slot];
       result.on_wheel <= on_wheel[stage3.slot];
+      result.generation <= slot_generation + 8'(stage3.kind == OP_NEW);
       result.live <= entry_live;
       result.redirected <= write_entry.redirected;
       result.first <= write_entry.first;
@@ -1062,6 +1080,7 @@ module rtm_tracker (
       request[r].last_segment = written[r].last_segment;
       request[r].start_psn = written[r].start_psn;
       request[r].epoch = written[r].epoch;
+      request[r].generation = result.generation;
       request[r].node = written[r].node;
       request[r].replica = 2'(r);
       request[r].slot = result.slot;
@@ -1375,17 +1394,23 @@ module rtm_tracker (
   end
 
   // --------------------------------------------------------------------------
-  // Spare channel: one request at a time, reserved by the expiry that may use it
+  // Spare channel: one request at a time, reserved by the expiry that may use it. The request carries
+  // the node of every live replica of the write, and the search picks none of them. Only a redirect
+  // moves a replica, and redirects pass through this channel one at a time, so the list is still
+  // current when the answer is applied.
 
   assign spare_req_valid = (spare_state == SPARE_REQUEST);
-  assign spare_req_exclude = spare_exclude;
+  assign spare_req_nodes = spare_nodes;
+  assign spare_req_live = spare_live;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spare_state <= SPARE_IDLE;
       spare_slot <= '0;
       spare_replica <= '0;
-      spare_exclude <= '0;
+      spare_old_node <= '0;
+      spare_nodes <= '0;
+      spare_live <= '0;
       spare_found <= 1'b0;
       spare_node <= '0;
     end else begin
@@ -1401,7 +1426,11 @@ module rtm_tracker (
             spare_state <= SPARE_REQUEST;
             spare_slot <= result.slot;
             spare_replica <= one_index(result.spare_pick);
-            spare_exclude <= written[one_index(result.spare_pick)].node;
+            spare_old_node <= written[one_index(result.spare_pick)].node;
+            for (int r = 0; r < REPLICAS; r++) begin
+              spare_nodes[r] <= written[r].node;
+              spare_live[r] <= (written[r].acked != NOT_LIVE);
+            end
           end else if (spare_release) begin
             spare_state <= SPARE_IDLE;
           end

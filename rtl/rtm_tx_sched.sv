@@ -31,7 +31,7 @@ module rtm_tx_sched
   input  logic route_req_ready,
   output logic [7:0] route_req_node,
   input  logic route_rsp_valid,
-  input  logic [31:0] route_rsp_route,
+  input  logic [23:0] route_rsp_route,
 
   input  logic [SLICES-1:0] reserve,
   output logic [SLICES-1:0] chase_valid,
@@ -51,8 +51,9 @@ module rtm_tx_sched
   output logic [1:0][5:0] entry_segment,
   output logic [1:0][5:0] entry_last_byte,
   output logic [1:0][CONTEXTS-1:0][7:0] context_node,
-  output logic [1:0][CONTEXTS-1:0][31:0] context_route,
+  output logic [1:0][CONTEXTS-1:0][23:0] context_route,
   output logic [1:0][CONTEXTS-1:0][7:0] context_epoch,
+  output logic [1:0][CONTEXTS-1:0][7:0] context_generation,
   output logic [1:0][CONTEXTS-1:0][23:0] context_start_psn,
   output logic [1:0][CONTEXTS-1:0][7:0] context_slot,
   output logic [1:0][CONTEXTS-1:0][1:0] context_replica,
@@ -82,6 +83,7 @@ module rtm_tx_sched
     logic [5:0]  last_segment;
     logic [23:0] start_psn;
     logic [7:0]  epoch;
+    logic [7:0]  generation;
     logic [7:0]  node;
     logic [1:0]  replica;
     logic [7:0]  slot;
@@ -138,7 +140,7 @@ module rtm_tx_sched
   logic [TOTAL-1:0] chase_wait;
   logic [TOTAL-1:0] chase_busy;
   stream_info_t [TOTAL-1:0] info;
-  logic [TOTAL-1:0][31:0] route;
+  logic [TOTAL-1:0][23:0] route;
   seg_addr_t [TOTAL-1:0] frontier;
   logic [TOTAL-1:0][5:0] chase_segment;
   entry_t [TOTAL-1:0][QUEUE_DEPTH-1:0] queue;
@@ -164,6 +166,7 @@ module rtm_tx_sched
         context_node[l][c] = info[l*CONTEXTS + c].node;
         context_route[l][c] = route[l*CONTEXTS + c];
         context_epoch[l][c] = info[l*CONTEXTS + c].epoch;
+        context_generation[l][c] = info[l*CONTEXTS + c].generation;
         context_start_psn[l][c] = info[l*CONTEXTS + c].start_psn;
         context_slot[l][c] = info[l*CONTEXTS + c].slot;
         context_replica[l][c] = info[l*CONTEXTS + c].replica;
@@ -640,6 +643,7 @@ module rtm_tx_sched
         info[c].last_segment <= stream_req.last_segment;
         info[c].start_psn <= stream_req.start_psn;
         info[c].epoch <= stream_req.epoch;
+        info[c].generation <= stream_req.generation;
         info[c].node <= stream_req.node;
         info[c].replica <= stream_req.replica;
         info[c].slot <= stream_req.slot;

@@ -73,13 +73,10 @@ reason = "read data and error are held behind the acknowledge until the request 
 [[allow]]
 what = "unread_input"
 names = [
-  "ack0_data[51]", "ack0_data[52]", "ack0_data[53]", "ack0_data[54]", "ack0_data[55]", "ack0_data[56]",
-  "ack0_data[57]", "ack0_data[58]", "ack0_data[59]", "ack0_data[60]", "ack0_data[61]", "ack0_data[62]",
-  "ack0_data[63]", "ack1_data[51]", "ack1_data[52]", "ack1_data[53]", "ack1_data[54]", "ack1_data[55]",
-  "ack1_data[56]", "ack1_data[57]", "ack1_data[58]", "ack1_data[59]", "ack1_data[60]", "ack1_data[61]",
-  "ack1_data[62]", "ack1_data[63]",
+  "ack0_data[59]", "ack0_data[60]", "ack0_data[61]", "ack0_data[62]", "ack0_data[63]",
+  "ack1_data[59]", "ack1_data[60]", "ack1_data[61]", "ack1_data[62]", "ack1_data[63]",
 ]
-reason = "reserved bits 63 to 51 of the ack format"
+reason = "reserved bits 63 to 59 of the ack format"
 
 [[allow]]
 what = "unread_input"

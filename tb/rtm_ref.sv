@@ -59,12 +59,13 @@ package rtm_ref_pkg;
     logic [3:0]      pass_retransmit;
     logic [3:0]      pass_lane;
     logic [3:0][6:0] late_segments;
-    logic [3:0][31:0] pass_route;
+    logic [3:0][23:0] pass_route;
     logic [3:0][7:0] passes;
     logic [3:0][6:0] pass_start;
     logic [6:0]      beats;
     logic            bound;
     logic [7:0]      slot;
+    logic [7:0]      generation;
     logic [2:0]      state;
     logic            sideband_bad;
   } write_t;
@@ -79,10 +80,13 @@ package rtm_ref_pkg;
     int segment_seen [int];
     int slot_owner [256];
 
+    // Writes that took each slot since the datapath reset, modulo 256
+    logic [7:0] slot_generation [256];
+
     // Membership table as programmed, and the configured epoch
     logic node_valid [256];
     logic node_spare [256];
-    logic [31:0] node_route [256];
+    logic [23:0] node_route [256];
     logic [7:0] epoch;
     logic [7:0] epoch_alternate;
 
@@ -92,7 +96,7 @@ package rtm_ref_pkg;
     int now;
     logic [7:0] epoch_before;
     int epoch_changed_at;
-    logic [31:0] route_before [256];
+    logic [23:0] route_before [256];
     int route_changed_at [256];
 
     // Predicted counters, exact unless a test widens them
@@ -107,12 +111,13 @@ package rtm_ref_pkg;
     // No segment may be sent twice while set
     bit exact_once;
 
-    // Spare search: the first valid spare after the one chosen last
+    // Spare search: the first valid spare after the one chosen last that no live replica of the write has
     int spare_next;
     bit spare_order_exact;
 
     function new();
       foreach (slot_owner[i]) slot_owner[i] = -1;
+      foreach (slot_generation[i]) slot_generation[i] = '0;
       foreach (node_valid[i]) begin
         node_valid[i] = 0;
         node_spare[i] = 0;
@@ -149,6 +154,7 @@ package rtm_ref_pkg;
       end
       intake_order.delete();
       foreach (slot_owner[i]) slot_owner[i] = -1;
+      foreach (slot_generation[i]) slot_generation[i] = '0;
       foreach (node_valid[i]) begin
         node_valid[i] = 0;
         node_spare[i] = 0;
@@ -190,12 +196,13 @@ package rtm_ref_pkg;
       return value == epoch || value == epoch_alternate || (value == epoch_before && now - epoch_changed_at < CHANGE_GRACE);
     endfunction
 
+    // The node table keeps 24 bits of route
     function void node_write(int index, logic valid, logic spare, logic [31:0] route);
       route_before[index] = node_route[index];
       route_changed_at[index] = now;
       node_valid[index] = valid;
       node_spare[index] = spare;
-      node_route[index] = route;
+      node_route[index] = route[23:0];
     endfunction
 
     // Record of a write, or an empty one in state NONE. Reading a missing key through a member select
@@ -231,11 +238,19 @@ package rtm_ref_pkg;
       return w.state != STATE_NONE && w.acked[replica] == w.last_segment + 1;
     endfunction
 
-    function int next_spare(int current);
+    // A node that a live replica of the write is sent to, the expiring one included
+    function bit serves_write(write_t w, int node);
+      for (int r = 0; r < 4; r++)
+        if (w.live[r] && int'(w.node[r]) == node)
+          return 1;
+      return 0;
+    endfunction
+
+    function int next_spare(write_t w);
       for (int i = 0; i < 256; i++) begin
         int n;
         n = (spare_next + i) % 256;
-        if (node_valid[n] && node_spare[n] && n != current)
+        if (node_valid[n] && node_spare[n] && !serves_write(w, n))
           return n;
       end
       return -1;
@@ -345,18 +360,24 @@ package rtm_ref_pkg;
         w.bound = 1;
         w.slot = h.slot;
         slot_owner[h.slot] = serial;
+        slot_generation[h.slot]++;
+        w.generation = slot_generation[h.slot];
       end else if (h.slot != w.slot)
         problem = first_problem(problem, $sformatf("lane %0d: write %0d segment %0d in slot %0d, write holds slot %0d", lane, serial, segment, h.slot, w.slot));
+      if (h.generation != w.generation)
+        problem = first_problem(problem, $sformatf("lane %0d: write %0d segment %0d generation %0d, slot %0d is at %0d", lane, serial, segment, h.generation, w.slot, w.generation));
 
       // Destination, and redirect to a spare
       redirect = 0;
       if (h.node != w.node[replica]) begin
         if (w.pass_open[replica] || w.passes[replica] == 0)
           problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d sent to node %0d inside a pass to node %0d", lane, serial, replica, h.node, w.node[replica]));
-        if (!node_valid[h.node] || !node_spare[h.node] || h.node == w.node[replica])
+        if (!node_valid[h.node] || !node_spare[h.node])
           problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d redirected to node %0d, which is no valid spare", lane, serial, replica, h.node));
-        else if (spare_order_exact && int'(h.node) != next_spare(int'(w.node[replica])))
-          problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d redirected to node %0d, the spare search gives node %0d", lane, serial, replica, h.node, next_spare(int'(w.node[replica]))));
+        else if (serves_write(w, int'(h.node)))
+          problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d redirected to node %0d, which a live replica of the write already has", lane, serial, replica, h.node));
+        else if (spare_order_exact && int'(h.node) != next_spare(w))
+          problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d redirected to node %0d, the spare search gives node %0d", lane, serial, replica, h.node, next_spare(w)));
         spare_next = (int'(h.node) + 1) % 256;
         if (!epoch_acceptable(h.epoch))
           problem = first_problem(problem, $sformatf("lane %0d: write %0d replica %0d redirected under epoch %0d, current %0d", lane, serial, replica, h.epoch, epoch));
@@ -454,7 +475,7 @@ package rtm_ref_pkg;
       w = writes[serial];
       replica = int'(a.replica);
       offset = int'(24'(a.psn - w.start_psn));
-      if (!w.live[replica] || a.node != w.node[replica] || offset > w.last_segment
+      if (!w.live[replica] || a.generation != w.generation || a.node != w.node[replica] || offset > w.last_segment
           || a.epoch != (w.epoch_known[replica] ? w.epoch[replica] : w.epoch_at_intake)) begin
         expected[COUNT_STALE]++;
         return ACK_STALE;

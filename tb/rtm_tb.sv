@@ -298,16 +298,19 @@ module rtm_tb;
   int loss_permille = 0;
   int ack_drop_permille = 0;
 
-  function automatic logic [63:0] make_ack(logic [7:0] slot, int replica, bit nak, logic [23:0] psn, logic [7:0] node, logic [7:0] epoch);
+  // A generation below 0 takes the one of the write that the model has in the slot
+  function automatic logic [63:0] make_ack(logic [7:0] slot, int replica, bit nak, logic [23:0] psn, logic [7:0] node, logic [7:0] epoch,
+                                           int generation = -1);
     ack_t a;
     a = '0;
-    a.reserved = 13'(random32());
+    a.reserved = 5'(random32());
     a.slot = slot;
     a.replica = 2'(replica);
     a.nak = nak;
     a.psn = psn;
     a.node = node;
     a.epoch = epoch;
+    a.generation = generation < 0 ? model.slot_generation[slot] : 8'(generation);
     return a;
   endfunction
 
@@ -323,8 +326,8 @@ module rtm_tb;
 
   // Directed ack from a test, presented at once
   function automatic void send_ack(int port, logic [7:0] slot, int replica, bit nak, logic [23:0] psn,
-                                   logic [7:0] node, logic [7:0] epoch, int expect_class);
-    queue_ack(port, make_ack(slot, replica, nak, psn, node, epoch), cycle, -1, 0, expect_class);
+                                   logic [7:0] node, logic [7:0] epoch, int expect_class, int generation = -1);
+    queue_ack(port, make_ack(slot, replica, nak, psn, node, epoch, generation), cycle, -1, 0, expect_class);
   endfunction
 
   function automatic void peer_send(int key, header_t h, int last_segment, bit nak);
@@ -338,7 +341,7 @@ module rtm_tb;
     if (ack_drop_permille > 0 && chance(ack_drop_permille))
       return;
     port = int'(h.slot[0] ^ h.replica[0]);
-    queue_ack(port, make_ack(h.slot, h.replica, nak, psn, h.node, h.epoch),
+    queue_ack(port, make_ack(h.slot, h.replica, nak, psn, h.node, h.epoch, int'(h.generation)),
               cycle + round_trip, key,
               !nak && count == last_segment + 1, -1);
   endfunction
@@ -1260,7 +1263,7 @@ module rtm_tb;
       if (w.state == STATE_ACTIVE && w.bound)
         for (int r = 0; r < 4; r++)
           if (w.live[r] && w.epoch_known[r] && w.acked[r] != w.last_segment + 1)
-            return make_ack(w.slot, r, 0, w.start_psn + 24'(w.last_segment), w.node[r], w.epoch[r]);
+            return make_ack(w.slot, r, 0, w.start_psn + 24'(w.last_segment), w.node[r], w.epoch[r], int'(w.generation));
     end
     return make_ack(8'd9, 0, 0, 24'h0, 8'd1, 8'd0);
   endfunction
@@ -1274,7 +1277,8 @@ module rtm_tb;
     write_t w;
     w = model.get(serial);
     send_ack(ack_port(serial, replica), w.slot, replica, nak, w.start_psn + 24'(nak ? count : count - 1),
-             node < 0 ? w.node[replica] : 8'(node), epoch < 0 ? w.epoch[replica] : 8'(epoch), expect_class);
+             node < 0 ? w.node[replica] : 8'(node), epoch < 0 ? w.epoch[replica] : 8'(epoch), expect_class,
+             int'(w.generation));
   endfunction
 
   // ------------------------------------------------------------------
