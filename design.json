@@ -72,7 +72,7 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=late_ack"
+      "+test=plan"
     ]
   },
   "spec": "doc/spec.rst",

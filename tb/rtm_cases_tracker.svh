@@ -106,7 +106,7 @@
   endtask
 
   task automatic test_late_ack();
-    bring_up();
+    plan_start();
 
     // A timeout of 2 slots of 600 cycles resends soon, and the acks come from the test alone
     configure(2, 100);
@@ -145,7 +145,7 @@
     int s;
     int started [2];
     write_t w;
-    bring_up();
+    plan_start();
 
     // Ticks below 600 act as 600, so every expiry comes 600 to 1,800 cycles after its pass
     configure(2, 100);
