@@ -140,8 +140,8 @@ that covers it. The block specification gives the figures behind each fix.
        from the intake, and a workload of writes of 8 to 64 segments. The
        specification states a separate, lower bound for short writes.
      - ``test=workload`` and ``test=short``. The short-write rate measured
-       (0.498 egress segments per cycle) is about half the specification's
-       bound, which is an open item of the design.
+       (0.779 egress segments per cycle) is 83% of the specification's bound,
+       which is an open item of the design.
    * - R13
      - East outputs need data 401 ps after the clock pin's edge, and the clock
        tree from the south edge takes about 335 ps.
@@ -163,3 +163,77 @@ that covers it. The block specification gives the figures behind each fix.
      - The M9 straps are the block's supply pins and the analysis feeds each
        net over them, because the drop above them is the top level's share.
      - Sign-off's IR check at 3% per rail.
+
+Second review
+=============
+
+A second reading of the plan against the requirements gave six more cases.
+Each was run on the design as it then stood, as a directed case of
+``test=plan``, and two of them changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A write is resent, completes on the first ack, and its slot goes to a
+       new write to the same node and epoch. The ack of the resent copy then
+       arrives. With the new write on another PSN range the range check drops
+       it, but connections have their own PSN spaces, and on the same range the
+       ack completed the new write's replica.
+     - high
+     - Each slot has an 8-bit generation, raised when a write takes it, kept
+       in the write table and carried in every header and ack. An ack of
+       another generation is stale. The route field is 24 bits to make room in
+       the header, and an ack now reads the write table beside its replica
+       table.
+     - ``late_ack`` in ``test=plan``, which failed on the earlier design with
+       both writes on PSN 1000.
+   * - S2
+     - Two replicas of one write end their passes a slot apart. The write
+       rests on the earlier deadline, that replica is acknowledged, and the
+       other's last segment is lost.
+     - high
+     - None needed. A visit that finds an unexpired replica puts the write
+       back on the wheel at that replica's deadline.
+     - ``later_deadline`` in ``test=plan``, resend within the expiry bound.
+   * - S3
+     - Two failed replicas of one write reach their fourth expiry in the same
+       visit, and spare selection skipped only the replica's own node, so both
+       could move to the same spare, or to a node that already held the write.
+     - high
+     - The spare search leaves out the current node of every live replica of
+       the write. A second redirect of the same visit searches a slot later and
+       sees the first one's new node. With no such spare the replica counts
+       ``NO_SPARE`` and is resent to its node.
+     - ``spare_pair`` in ``test=plan``, which failed on the earlier design.
+   * - S4
+     - The 64-bit payload sideband looked unused, so a host field such as the
+       valid bytes of a partial last beat would be lost on every pass.
+     - medium
+     - None needed. The sideband's fields are ``last`` and ``last_byte``. The
+       link entry keeps ``last_byte`` and every header carries it, and the
+       other 57 bits are reserved.
+     - ``last_byte`` in ``test=plan``, on first passes, resends and redirects.
+   * - S5
+     - Two release walks at four cycles a step free 0.5 segments per cycle
+       against 0.6 allocated, which a short run does not show.
+     - high
+     - None needed. Four interleaved walks run, as the specification states.
+     - ``recycle`` in ``test=plan`` allocates and frees every segment four
+       times and measures 1.99 segments per cycle after two full recyclings.
+   * - S6
+     - A fabric reset during a register write cleared the request's address
+       and data while the core synchroniser had already caught the request,
+       so the core could write 0 to register 0.
+     - high
+     - None needed. The request's address, direction and data have no reset
+       and are held while the request is high, so the access is done as
+       requested or not at all.
+     - ``fabric_cut`` in ``test=plan``, a reset at each cycle of a write to
+       every RW register.

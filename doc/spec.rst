@@ -724,22 +724,14 @@ The RTL does not reach this bound, which is an open item of the design. The
 testbench run ``test=short`` draws writes of 1 to 4 segments (7.5 egress
 segments per write on average) with a round trip of 500 cycles. There the
 bound is 0.125 writes or 0.94 segments per cycle. The run measures
-``short_egress_per_cycle`` 0.498, which is 0.066 writes per cycle and about
-half of the bound, and ``desc_ready`` is low in 93% of its measurement window.
-The 4-segment workload itself is not run, so the 1.35 target is not met.
+``short_egress_per_cycle`` 0.779, which is 0.104 writes per cycle and 83% of
+the bound (bench of the RTL at RTL freeze). The 4-segment workload itself is
+not run, so the 1.35 target is not shown.
 
-The cost lies in the per-write path between the intake and the scheduler, as
-far as it is known. The intake takes one write at a time and hands it to the
-tracker only after the previous one has been taken. A new write needs all five
-tracker tables in one issue slot and room for its three stream requests, and
-the scheduler takes one stream request every two cycles at most and only into
-a free stream context. In the same ``test=short`` run, observed on internal
-signals, the new-write request waits for the tracker in almost every cycle of
-the window, the scheduler has no free context in 58% of it, and a pass end
-waits for the tracker in 62%. Contexts thus stay occupied until the tracker
-takes their pass ends. Lane 1 carried only 285 of the run's 2,925 segments,
-which suggests that the scheduler offering pass ends lowest context first
-leaves lane 1's contexts waiting longest.
+The cost lies in the per-write path between the intake and the scheduler. A
+new write needs all five tracker tables in one issue slot and room for its
+stream requests, and the scheduler takes one stream request every two cycles
+at most, and only into a free stream context.
 
 Write slots and retention buffer
 --------------------------------
