@@ -12,3 +12,6 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 
 # Layout: OpenROAD scripts run in the place-and-route tool, one log per stage.
 PNR = laypnr -exit -no_splash -threads $(NUM_CORES) -log
+
+# Equivalence of the final netlist with the RTL
+include tools/equiv.mk
