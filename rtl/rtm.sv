@@ -164,7 +164,7 @@ module rtm
   logic [SLICES-1:0][1:0][7:0] read_index;
   logic [SLICES-1:0][1:0] read_lanes;
   logic [SLICES-1:0][511:0] slice_data;
-  logic [SLICES-1:0][1:0] slice_select;
+  logic [SLICES-1:0][1:0][15:0] slice_select;
   logic [SLICES-1:0] chase_valid;
   logic [SLICES-1:0][7:0] chase_index;
   logic [SLICES-1:0][TAG_BITS-1:0] chase_tag;

@@ -5,7 +5,8 @@ module rtm_bank_slice
   parameter int SLICE = 0,
   parameter int TAG_BITS = 4,
   parameter int TARGETS = 16,
-  parameter int WALK_BITS = 2
+  parameter int WALK_BITS = 2,
+  parameter int SELECT_GROUPS = 16
 ) (
   input  logic clk,
   input  logic rst,
@@ -28,7 +29,7 @@ module rtm_bank_slice
   input  logic [1:0][7:0] read_index,
   input  logic [1:0] read_lanes,
   output logic [511:0] read_data,
-  output logic [1:0] read_select,
+  output logic [1:0][SELECT_GROUPS-1:0] read_select,
 
   input  logic chase_valid,
   input  logic [7:0] chase_index,
@@ -128,7 +129,8 @@ module rtm_bank_slice
     );
   end
 
-  // Slice read register
+  // Slice read register. The lane select is kept in one register for each group of 32 data bits,
+  // because a single select driving all 512 gates of the rails took 180 ps of buffering.
   logic read_pending;
   logic [1:0] read_pending_lanes;
   logic read_clock;
@@ -141,7 +143,9 @@ module rtm_bank_slice
     end else begin
       read_pending <= command_valid;
       read_pending_lanes <= command_lanes;
-      read_select <= read_pending_lanes;
+      for (int l = 0; l < 2; l++) begin
+        read_select[l] <= {SELECT_GROUPS{read_pending_lanes[l]}};
+      end
     end
   end
 

@@ -1,12 +1,13 @@
 // Two gather rails from the slice read registers to the egress lanes
 module rtm_read_rails #(
-  parameter int SLICES = 8
+  parameter int SLICES = 8,
+  parameter int SELECT_GROUPS = 16
 ) (
   input  logic clk,
   input  logic rst,
   input  logic test_en,
   input  logic [SLICES-1:0][511:0] slice_data,
-  input  logic [SLICES-1:0][1:0] slice_select,
+  input  logic [SLICES-1:0][1:0][SELECT_GROUPS-1:0] slice_select,
   output logic [1:0] rail_valid,
   output logic [1:0][511:0] rail_data
 );
@@ -22,8 +23,11 @@ module rtm_read_rails #(
       gathered = '0;
       any_select = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
-        lane_select[s] = slice_select[s][l];
-        gathered = gathered | (slice_data[s] & {512{lane_select[s]}});
+        lane_select[s] = slice_select[s][l][0];
+        for (int g = 0; g < SELECT_GROUPS; g++) begin
+          gathered[32*g +: 32] = gathered[32*g +: 32]
+            | (slice_data[s][32*g +: 32] & {32{slice_select[s][l][g]}});
+        end
       end
       any_select = |lane_select;
     end
