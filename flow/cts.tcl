@@ -1,7 +1,25 @@
-# Clock tree of rtm, then setup and hold repair on the propagated clocks
+# Clock trees of rtm, scan buffers, then setup and hold repair on the propagated clocks
 
+# Hold is repaired at the fast corner from the clock tree on, so both corners are loaded.
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+source $flow_dir/scan_buffers.tcl
+
+# SRAM clock pins off the tree
+# The tree builder gives the SRAMs a branch of their own, which clocked them about 47 ps
+# ahead of the registers around them. Their clock pins are taken off here and hung on the
+# register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend macro_pins $pin
+  }
+}
 
 # Clock wires are routed on M5 and up, not at the platform's average layer.
 set_wire_rc -clock -layer M5
@@ -13,11 +31,74 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 30
 
+# Leaf nets of the core tree: nets behind tree buffers that reach register clock pins
+set leaves {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set registers 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend queue [[[$term getInst] findITerm Y] getNet]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers > 0 && $driver ne "NULL"} {
+    lappend leaves [$driver getInst]
+  }
+}
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a twin of the leaf buffer nearest to its clock pin, fed from the same net
+# and placed in the pin channel beside the pin, so it sees the arrival of the registers
+# that launch its address and take its data.
+set offset [expr {round(1.5 * $dbu)}]
+set index 0
+foreach pin $macro_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  if {[[$pin getInst] getOrient] eq "R0"} {
+    $buffer setLocation [expr {$pin_x - $offset}] $pin_y
+  } else {
+    $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  incr index
+}
+puts "SRAM clock pins: $index hung on leaf buffers of [llength $leaves]"
+set_dont_touch [get_cells macro_clock_buffer_*]
+detailed_placement
+
 # The constraints propagate the clocks and refer the port delays to the mean arrival
 # once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Hold is repaired with a margin here, while cells can still move, so that post-route
+# repair has few buffers left to fit between routed wires.
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 5
@@ -30,3 +111,4 @@ write_def $results/${design}_cts.def
 set stage cts
 source $flow_dir/report_timing.tcl
 report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency >> $reports/cts_skew.rpt

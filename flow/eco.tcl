@@ -1,17 +1,21 @@
 # Timing repair of the routed rtm on extracted parasitics, and the routes it touches
 
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/parasitics.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $results/${design}_routed.spef
 
 # Repair within an incremental routing session, so that only the nets it touches are
-# routed again. The fill goes first, to leave room for new buffers.
+# routed again. The fill goes first, to leave room for new buffers. Hold keeps a margin
+# at the fast corner for the gap between this extraction and sign-off's.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -35,6 +39,6 @@ write_db $results/${design}_final.odb
 write_def $results/${design}_final.def
 write_verilog $results/${design}_final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $results/${design}_final.spef
 set stage eco
 source $flow_dir/report_timing.tcl

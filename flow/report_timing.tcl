@@ -4,7 +4,9 @@
 set report $reports/${stage}_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+foreach corner $corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Macro paths: into the macros' pins, and out of their clock-to-output arcs
@@ -22,7 +24,28 @@ proc path_slack {args} {
   return $worst
 }
 
+# Worst and total negative slack of one side at one corner, over every endpoint that misses
+proc corner_slack {side corner} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path_end slack]}]
+  }
+  list $worst $total
+}
+
 set lines {}
+foreach corner $corners {
+  foreach {side label} {max setup min hold} {
+    lassign [corner_slack $side $corner] worst total
+    lappend lines [format "${label}_wns_${corner}_ps %.1f" $worst]
+    lappend lines [format "${label}_tns_${corner}_ps %.1f" $total]
+  }
+}
 lappend lines [format "wns_ps %.1f" [sta::worst_slack -max]]
 lappend lines [format "tns_ps %.1f" [sta::total_negative_slack -max]]
 lappend lines [format "macro_in_slack_ps %.1f" [path_slack -to $macro_inputs]]

@@ -1,6 +1,8 @@
 # Routing of rtm: global route, repair on its parasitics, detailed route, fill
 
+set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/parasitics.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -49,6 +51,6 @@ check_placement
 write_db $results/${design}_routed.odb
 write_def $results/${design}_routed.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $results/${design}_routed.spef
 set stage route
 source $flow_dir/report_timing.tcl

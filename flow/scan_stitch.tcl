@@ -111,17 +111,24 @@ proc edges_last {units} {
 }
 
 # A synchroniser's first stage must never be the first or last flop of a chain, so
-# a synchroniser at either end trades places with its inner neighbour.
+# a synchroniser at either end trades places with the nearest unit inside that is not
+# one. Two synchronisers can lie side by side, as in the AHB slave.
 proc guard_ends {units} {
   set last [expr {[llength $units] - 1}]
   if {$last < 2} {
     return $units
   }
-  foreach {end inner} [list 0 1 $last [expr {$last - 1}]] {
-    if {[lindex $units $end 2]} {
-      set moved [lindex $units $end]
-      set units [lreplace $units $end $end [lindex $units $inner]]
-      set units [lreplace $units $inner $inner $moved]
+  foreach {end step} [list 0 1 $last -1] {
+    if {![lindex $units $end 2]} {
+      continue
+    }
+    for {set inner [expr {$end + $step}]} {$inner >= 0 && $inner <= $last} {incr inner $step} {
+      if {![lindex $units $inner 2]} {
+        set moved [lindex $units $end]
+        set units [lreplace $units $end $end [lindex $units $inner]]
+        set units [lreplace $units $inner $inner $moved]
+        break
+      }
     }
   }
   return $units

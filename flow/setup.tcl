@@ -1,4 +1,4 @@
-# Libraries, design and constraints of rtm at the slow corner
+# Libraries, design and constraints of rtm
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -22,15 +22,24 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Timing views: cells at SS, macros at their only (typical) view
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Timing views: cells at SS, and at FF too where the stage names the fast corner. The
+# macros have only a typical view, which serves both corners with the SDC's derates.
+if {![info exists corners]} {
+  set corners slow
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+define_corners {*}$corners
+set corner_tags {slow SS fast FF}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
 }
 
 # Design: the netlist for the floorplan, else the previous stage's database
