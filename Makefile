@@ -42,15 +42,15 @@ PICTURE := doc/images/$(DESIGN_NAME)_placed.png
 SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macro_placement.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
-CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/report_timing.tcl
-ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/report_timing.tcl
+CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/scan_buffers.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/parasitics.tcl flow/report_timing.tcl
+ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl
 
 export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds signoff picture check timing-check check-final early bench test model FORCE
+.PHONY: all synth floorplan place cts route final gds signoff picture check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
 
 all: gds
 
@@ -172,27 +172,78 @@ check: $(PLACE_DB)
 	  || { echo "the bad floorplan case was not caught"; exit 1; }
 	@echo "bad floorplan case fails as it must:"; grep "^FAIL" $(REPORTS)/check_bad_case.txt
 
-# The same targets on the routed design, with its wires
+# The same targets on the routed design, with its wires,
+# and the router's and timing reports of the last stage; a placed DEF with bad reports must fail.
 check-final: $(FINAL_DB)
-	DEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.def SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
+	DEF_IN=$(FINAL_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
+	  ROUTE_DRC=$(REPORTS)/eco_drc.rpt ROUTE_SUMMARY=$(REPORTS)/eco_summary.txt \
 	  openroad -exit -no_splash flow/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_final.txt | grep -E "^(OPEN|FAIL)|check_floorplan"
 	@grep -q "^check_floorplan: PASS" $(REPORTS)/check_final.txt
+	DEF_IN=tests/cases/bad_floorplan.def SYNTH_COUNTS=tests/cases/bad_floorplan_counts.txt PENDING=/dev/null \
+	  ROUTE_DRC=tests/cases/bad_route_drc.rpt ROUTE_SUMMARY=tests/cases/bad_route_summary.txt \
+	  openroad -exit -no_splash flow/check_floorplan.tcl > $(REPORTS)/check_final_bad_case.txt 2>&1 || true
+	@for item in nets_routed router_drc setup_slack hold_slack; do \
+	  grep -q "^FAIL $$item:" $(REPORTS)/check_final_bad_case.txt || { echo "check-final: bad case not caught on $$item"; exit 1; }; \
+	done
+	@echo "check-final: bad routed case fails as it must:"; grep -E "^FAIL (nets_routed|router_drc|setup_slack|hold_slack)" $(REPORTS)/check_final_bad_case.txt
+
+# Clock insertion, skew and port registers within 30 ps of their clock's mean arrival on the
+# routed design, then a late port register that must fail
+check-clocks: $(FINAL_DB)
+	DEF_IN=$(FINAL_DEF) SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef \
+	  openroad -exit -no_splash flow/check_clocks.tcl 2>&1 | tee $(REPORTS)/check_clocks.txt | grep -E "^(INFO|PASS|FAIL)|check_clocks"
+	@grep -q "^check_clocks: PASS" $(REPORTS)/check_clocks.txt
+	DEF_IN=$(FINAL_DEF) CASE_TCL=tests/cases/late_port_register.tcl \
+	  openroad -exit -no_splash flow/check_clocks.tcl > $(REPORTS)/check_clocks_bad.txt 2>&1 || true
+	@grep -q "^check_clocks: FAIL" $(REPORTS)/check_clocks_bad.txt || { echo "check-clocks: the late port register case was not caught"; exit 1; }
+	@echo "check-clocks: late port register caught:"; grep "^FAIL" $(REPORTS)/check_clocks_bad.txt | head -n 3
+
+# Static IR drop in BIST mode on the final layout, then tenfold macro power that must fail
+IR_DIR := $(BUILD)/ir
+IR_CHECK = DB_IN=$(FINAL_DB) SDC_FILE=constraints/rtm_bist.sdc $(PNR)
+
+ir-check: $(FINAL_DB)
+	@mkdir -p $(IR_DIR)/bad
+	IR_LIMITS=signoff/$(DESIGN_NAME).limits.toml RESULTS_DIR=$(IR_DIR) REPORTS_DIR=$(IR_DIR) \
+	  $(IR_CHECK) $(IR_DIR)/check_ir.log flow/check_ir.tcl > $(IR_DIR)/check_ir.txt 2>&1; status=$$?; \
+	  grep -E "^(macros|power|PASS|FAIL)|^check_ir" $(IR_DIR)/check_ir.txt; \
+	  test $$status -eq 0 && grep -q "^check_ir: PASS" $(IR_DIR)/check_ir.txt
+	-IR_LIMITS=tests/cases/bad_ir_limits.toml RESULTS_DIR=$(IR_DIR)/bad REPORTS_DIR=$(IR_DIR)/bad \
+	  $(IR_CHECK) $(IR_DIR)/bad/check_ir.log flow/check_ir.tcl > $(IR_DIR)/bad/check_ir.txt 2>&1
+	@grep -q "^FAIL ir_bist" $(IR_DIR)/bad/check_ir.txt && grep -q "^check_ir: FAIL" $(IR_DIR)/bad/check_ir.txt \
+	  || { echo "ir-check: the tenfold macro power was not caught"; exit 1; }
+	@echo "ir-check: tenfold macro power caught:"; grep "^FAIL ir_bist" $(IR_DIR)/bad/check_ir.txt
+
+# Final netlist against the RTL, then a copy with one gate changed, which must fail
+EQUIV_DIR := $(BUILD)/equiv
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
+
+equiv: $(FINAL_DB)
+	@mkdir -p $(EQUIV_DIR)
+	cp $(FINAL_NETLIST) $(EQUIV_DIR)/$(DESIGN_NAME)_final.v
+	@$(EQUIV) $(EQUIV_DIR)/final $(EQUIV_DIR)/$(DESIGN_NAME)_final.v
+	awk -f tests/cases/netlist_gate_changed.awk $(EQUIV_DIR)/$(DESIGN_NAME)_final.v $(EQUIV_DIR)/$(DESIGN_NAME)_final.v \
+	  > $(EQUIV_DIR)/gate_changed.v
+	@$(EQUIV) $(EQUIV_DIR)/gate_changed $(EQUIV_DIR)/gate_changed.v; test $$? -eq 1 \
+	  || { echo "equiv: the netlist with one gate changed was not caught"; exit 1; }
+	@echo "equiv: the netlist with one gate changed fails as it must"
 
 # Constraints and taps on the placed design
 early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
 
-# Lock, design, testbench and mutants on the RTL
+# Lock, design, testbench, coverage and mutants on the RTL (coverage from RTL freeze on)
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
 
-# Scan shift through the placed chains, and control outputs known after reset
-SCAN_NETLIST := $(PLACE_DIR)/$(DESIGN_NAME)_placed.v
+# Scan shift, control outputs known after reset and BIST, on the routed netlist
+CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
 SCAN_CHAINS := $(PLACE_DIR)/$(DESIGN_NAME).scan_chains
 CHECK_DIR := $(BUILD)/checks
 include tests/checks.mk
 
-$(SCAN_NETLIST) $(SCAN_CHAINS): $(PLACE_DB)
+$(CHECK_NETLIST): $(FINAL_DB)
+$(SCAN_CHAINS): $(PLACE_DB)
 
 # Placed setup slack within 5% of the core period, then on a bad case that must fail
 PLACE_SLACK_FLOOR_PS := -42.5
@@ -206,7 +257,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check check-final early scan-check x-check bench
+test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:

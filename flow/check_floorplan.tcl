@@ -393,6 +393,91 @@ foreach net [$block getNets] {
 judge signal_layers [expr {$high_wires == 0}] "$high_wires signal wire pieces above M7"
 judge m7_bands_signals [expr {$band_wires == 0}] "$band_wires signal wire pieces on M7 in a band"
 
+# Routed design: every net wired, every supply pin joined, macros legal, no router
+# violation and no negative slack in the flow's last report (ROUTE_DRC, ROUTE_SUMMARY)
+if {[info exists ::env(ROUTE_DRC)]} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set ends [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$ends > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  judge nets_routed [expr {[llength $unrouted] == 0}] \
+    [expr {[llength $unrouted] ? "[llength $unrouted] nets without wires: [lrange $unrouted 0 4]" : "every net with two or more pins is wired"}]
+
+  set loose_supply {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend loose_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  judge supply_pins [expr {[llength $loose_supply] == 0}] \
+    [expr {[llength $loose_supply] ? "[llength $loose_supply] supply pins off their net: [lrange $loose_supply 0 4]" : "every supply pin is on its net"}]
+
+  set illegal {}
+  foreach entry $boxes {
+    lassign $entry inst box
+    lassign $box x1 y1 x2 y2
+    if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+      lappend illegal "[$inst getName] outside the die"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend illegal "[$inst getName] [$inst getPlacementStatus]"
+    }
+    foreach other $boxes {
+      if {[lindex $other 0] ne $inst && [overlaps $box [lindex $other 1]]} {
+        lappend illegal "[$inst getName] overlaps [[lindex $other 0] getName]"
+      }
+    }
+  }
+  judge macros_legal [expr {[llength $illegal] == 0}] \
+    [expr {[llength $illegal] ? [join [lrange $illegal 0 3] {, }] : "47 macros fixed inside the die, no overlap"}]
+
+  set violations -1
+  if {[file exists $::env(ROUTE_DRC)]} {
+    set report [open $::env(ROUTE_DRC)]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+  }
+  judge router_drc [expr {$violations == 0}] \
+    [expr {$violations < 0 ? "no router report $::env(ROUTE_DRC)" : "$violations router violations"}]
+
+  set figures {}
+  if {[file exists $::env(ROUTE_SUMMARY)]} {
+    set summary [open $::env(ROUTE_SUMMARY)]
+    foreach line [split [read $summary] \n] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)$} $line -> name value]} {
+        dict set figures $name $value
+      }
+    }
+    close $summary
+  }
+  foreach {item pattern} {setup_slack {^(setup_wns_.*_ps|wns_ps)$} hold_slack {^hold_wns_.*_ps$}} {
+    set worst {}
+    dict for {name value} $figures {
+      if {[regexp $pattern $name] && ($worst eq {} || $value < [lindex $worst 1])} {
+        set worst [list $name $value]
+      }
+    }
+    if {$worst eq {}} {
+      judge $item 0 "no figure for $item in $::env(ROUTE_SUMMARY)"
+    } else {
+      judge $item [expr {[lindex $worst 1] >= 0}] "[lindex $worst 0] [lindex $worst 1] in the flow's last report"
+    }
+  }
+}
+
 # Scan
 # Readers of a net through buffers and inverters, as {instance pin} pairs
 proc readers {net} {

@@ -1,4 +1,4 @@
-# Scan shift through every chain, and control outputs known after reset
+# Scan shift, control outputs after reset and BIST, on one netlist of the block
 
 include tools/sim.mk
 
@@ -6,21 +6,15 @@ CHECK_DIR ?= $(BUILD)/checks
 CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(wildcard tb/models/fakeram*.sv)
 
-# Netlist and chain file under test. Until the flow hands over its own, the
-# synthesised netlist is swapped and stitched in name order.
-SCAN_SOURCE ?= $(NETLIST)
-SCAN_NETLIST ?= $(CHECK_DIR)/stitch/$(DESIGN_NAME).v
-SCAN_CHAINS ?= $(CHECK_DIR)/stitch/$(DESIGN_NAME).scan_chains
+# The specification's limit on the BIST run, in core cycles
+BIST_CYCLE_LIMIT := 25000
 
-.PHONY: scan-check x-check
+.PHONY: scan-check x-check bist-check check-inputs
 
-$(CHECK_DIR)/stitch/$(DESIGN_NAME).v $(CHECK_DIR)/stitch/$(DESIGN_NAME).scan_chains &: $(SCAN_SOURCE) \
-    flow/scan_swap.tcl flow/scan_stitch.tcl tests/scan_shift/stitch_netlist.tcl
-	@mkdir -p $(CHECK_DIR)/stitch
-	NETLIST=$(SCAN_SOURCE) RESULTS_DIR=$(CHECK_DIR)/stitch \
-	  $(PNR) $(CHECK_DIR)/stitch/stitch.log tests/scan_shift/stitch_netlist.tcl > /dev/null \
-	  || { tail -n 20 $(CHECK_DIR)/stitch/stitch.log; exit 1; }
-	@grep "^Scan chain lengths" $(CHECK_DIR)/stitch/stitch.log
+# Netlist under test and the chain file of its scan stitching, set by the includer
+check-inputs:
+	@test -n "$(CHECK_NETLIST)" && test -n "$(SCAN_CHAINS)" \
+	  || { echo "tests/checks.mk: CHECK_NETLIST and SCAN_CHAINS are not set"; exit 1; }
 
 # The kit ships RVT models only: LVT and SLVT copies are made at run time.
 $(CHECK_DIR)/cells/cells.f:
@@ -33,7 +27,12 @@ $(CHECK_DIR)/cells/cells.f:
 	done
 	ls $(@D)/L_*.v $(@D)/SL_*.v >> $@
 
-# Scan shift: the chain file as given, then a broken copy that must fail
+# Cell and macro models with the netlist, then the testbench files: $(call netlist_files,files)
+netlist_files = { cat $(CHECK_DIR)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(CHECK_NETLIST) $(1); } > $@
+
+# Scan shift
+# The chain file as given, a broken copy that must fail, and the fabric chain
+# shifted on the core clock, which must fail too.
 $(CHECK_DIR)/scan/good/scan_flops.svh: $(SCAN_CHAINS) tests/scan_shift/scan_flops.awk
 	@mkdir -p $(@D)
 	cp $(SCAN_CHAINS) $(@D)/chains
@@ -44,11 +43,15 @@ $(CHECK_DIR)/scan/broken/scan_flops.svh: $(SCAN_CHAINS) tests/scan_shift/scan_fl
 	awk -f tests/cases/scan_chains_broken.awk $(SCAN_CHAINS) > $(@D)/chains
 	awk -f tests/scan_shift/scan_flops.awk $(@D)/chains > $@
 
-$(CHECK_DIR)/scan/files.f: $(CHECK_DIR)/cells/cells.f $(SCAN_NETLIST) $(MACRO_MODELS) tests/scan_shift/scan_shift_tb.sv
+$(CHECK_DIR)/scan/files.f: $(CHECK_DIR)/cells/cells.f $(CHECK_NETLIST) $(MACRO_MODELS) tests/scan_shift/scan_shift_tb.sv
 	@mkdir -p $(@D)
-	{ cat $<; printf '%s\n' $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv; } > $@
+	$(call netlist_files,tests/scan_shift/scan_shift_tb.sv)
 
-scan-check: $(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/good/scan_flops.svh $(CHECK_DIR)/scan/broken/scan_flops.svh
+scan-check: $(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/good/scan_flops.svh $(CHECK_DIR)/scan/broken/scan_flops.svh \
+    tests/scan_shift/unchained_flops.awk | check-inputs
+	@! awk -f tests/scan_shift/unchained_flops.awk $(CHECK_DIR)/scan/broken/chains $(CHECK_NETLIST) > $(CHECK_DIR)/scan/broken/unchained.txt \
+	  && grep -q "outside the chains: 1$$" $(CHECK_DIR)/scan/broken/unchained.txt \
+	  || { echo "scan-check: the flop that the broken chain file drops was not caught"; exit 1; }
 	-$(call simulate_cells,$<,scan_shift_tb,$(CHECK_DIR)/scan/broken,+chains=$(CHECK_DIR)/scan/broken/chains) \
 	  > $(CHECK_DIR)/scan/broken/run.log 2>&1
 	@grep -q "^chain  3: .*shift FAIL" $(CHECK_DIR)/scan/broken/run.log \
@@ -57,19 +60,28 @@ scan-check: $(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/good/scan_flops.svh $(CH
 	  && grep -q "^flops checked in place: 1 wrong" $(CHECK_DIR)/scan/broken/run.log \
 	  && grep -q "scan shift: FAIL" $(CHECK_DIR)/scan/broken/run.log \
 	  || { echo "scan-check: the broken chain file was not caught"; exit 1; }
-	@echo "scan-check: broken chain file caught (chains 3 and 20 in shift, one flop of chain 1 in place)"
+	@echo "scan-check: broken chain file caught (chains 3 and 20 in shift, one flop of chain 1 in place, one flop outside the chains)"
+	-$(call simulate_cells,$<,scan_shift_tb,$(CHECK_DIR)/scan/good,+chains=$(CHECK_DIR)/scan/good/chains +fabric_chain_on_core_clock) \
+	  > $(CHECK_DIR)/scan/good/wrong_clock.log 2>&1
+	@grep -q "^chain 31: .*shift FAIL" $(CHECK_DIR)/scan/good/wrong_clock.log \
+	  && grep -q "^chain 30: .*shift PASS" $(CHECK_DIR)/scan/good/wrong_clock.log \
+	  && grep -q "scan shift: FAIL" $(CHECK_DIR)/scan/good/wrong_clock.log \
+	  || { echo "scan-check: the fabric chain shifted on the core clock was not caught"; exit 1; }
+	@echo "scan-check: fabric chain on the core clock caught"
+	awk -f tests/scan_shift/unchained_flops.awk $(CHECK_DIR)/scan/good/chains $(CHECK_NETLIST)
 	$(call simulate_cells,$<,scan_shift_tb,$(CHECK_DIR)/scan/good,+chains=$(CHECK_DIR)/scan/good/chains) \
 	  > $(CHECK_DIR)/scan/good/run.log 2>&1; status=$$?; \
 	  grep -E "^chain|^flops checked|scan shift|longer than" $(CHECK_DIR)/scan/good/run.log; \
 	  test $$status -eq 0 && grep -q "scan shift: PASS" $(CHECK_DIR)/scan/good/run.log
 
+# Control outputs after reset
 # Four-state run from an unknown start: resets at their minimum lengths, then a run
 # with no reset at all that must fail
-$(CHECK_DIR)/xcheck/files.f: $(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tests/xcheck/xcheck_tb.sv
+$(CHECK_DIR)/xcheck/files.f: $(CHECK_DIR)/cells/cells.f $(CHECK_NETLIST) $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv
 	@mkdir -p $(@D)
-	{ ls $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v; printf '%s\n' $(filter-out tests/%,$^) tests/xcheck/xcheck_tb.sv; } > $@
+	$(call netlist_files,tests/xcheck/xcheck_tb.sv)
 
-x-check: $(CHECK_DIR)/xcheck/files.f
+x-check: $(CHECK_DIR)/xcheck/files.f | check-inputs
 	-$(call simulate_cells,$<,xcheck_tb,$(CHECK_DIR)/xcheck,+core_reset_cycles=0 +fabric_reset_cycles=0) \
 	  > $(CHECK_DIR)/xcheck/no_reset.log 2>&1
 	@grep -q "is unknown" $(CHECK_DIR)/xcheck/no_reset.log && grep -q "x-check: FAIL" $(CHECK_DIR)/xcheck/no_reset.log \
@@ -79,3 +91,40 @@ x-check: $(CHECK_DIR)/xcheck/files.f
 	$(call simulate_cells,$<,xcheck_tb,$(CHECK_DIR)/xcheck,) > $(CHECK_DIR)/xcheck/run.log 2>&1; status=$$?; \
 	  grep -E "is unknown|^x-check|ERROR" $(CHECK_DIR)/xcheck/run.log | head -n 40; \
 	  test $$status -eq 0 && grep -q "x-check: PASS" $(CHECK_DIR)/xcheck/run.log
+
+# BIST
+# The testbench's BIST runs on the netlist. The clean run must pass with no failing
+# macro within the cycle limit. The fault runs make every macro of one type fail,
+# by the model's stuck bit, and must report exactly the bits of that type in the
+# interface specification's table of BIST results. The clean run with the
+# membership macro failing is the bad case.
+BIST_BENCH := rtl/rtm_pkg.sv tb/rtm_stimulus.sv tb/rtm_ref.sv tb/rtm_tb.sv tests/bist_gate/bist_monitor.sv
+NO_FAIL_MASK := 000000000000
+BIST_FAULTS := fakeram7_256x34:400000000000 fakeram_256x128:007bdef7bdef fakeram7_256x32:208421084210 \
+  fakeram_256x64:1f0000000000
+
+$(CHECK_DIR)/bist/files.f: $(CHECK_DIR)/cells/cells.f $(CHECK_NETLIST) $(MACRO_MODELS) $(BIST_BENCH)
+	@mkdir -p $(@D)
+	$(call netlist_files,$(BIST_BENCH))
+
+# $(call bist_verdict,log,run name,expected mask,cycle limit or 0)
+bist_verdict = awk -v run="$(2)" -v expected=$(3) -v limit=$(4) -f tests/bist_gate/bist_result.awk $(1)
+
+bist-check: $(CHECK_DIR)/bist/files.f tests/bist_gate/bist_result.awk | check-inputs
+	$(call simulate_cells,$<,rtm_tb,tb,+test=bist) > $(CHECK_DIR)/bist/clean.log 2>&1; status=$$?; \
+	  $(call bist_verdict,$(CHECK_DIR)/bist/clean.log,clean run,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT)) || exit 1; \
+	  test $$status -eq 0 || { echo "bist-check: the simulator ended the clean run with status $$status"; exit 1; }
+	@for fault in $(BIST_FAULTS); do \
+	  macro=$${fault%%:*}; \
+	  mask=$${fault##*:}; \
+	  echo "$(call simulate_cells,$<,rtm_tb,tb,+test=bist_fault +sram_fault=$$macro)"; \
+	  $(call simulate_cells,$<,rtm_tb,tb,+test=bist_fault +sram_fault=$$macro) > $(CHECK_DIR)/bist/fault_$$macro.log 2>&1; status=$$?; \
+	  $(call bist_verdict,$(CHECK_DIR)/bist/fault_$$macro.log,$$macro fault,$$mask,0) || exit 1; \
+	  test $$status -eq 0 || { echo "bist-check: the simulator ended the $$macro fault run with status $$status"; exit 1; }; \
+	done
+	-$(call simulate_cells,$<,rtm_tb,tb,+test=bist +sram_fault=fakeram7_256x34) > $(CHECK_DIR)/bist/bad.log 2>&1
+	@! $(call bist_verdict,$(CHECK_DIR)/bist/bad.log,bad case,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT)) > $(CHECK_DIR)/bist/bad.txt \
+	  && grep -q "^bad case: result 1, failing bits 46 (expected none)" $(CHECK_DIR)/bist/bad.txt \
+	  || { cat $(CHECK_DIR)/bist/bad.txt; echo "bist-check: the bad case did not fail on bit 46"; exit 1; }
+	@echo "bist-check: clean run with a failing membership macro caught"
+	@grep -E "bench result|result 1|: FAIL" $(CHECK_DIR)/bist/bad.txt

@@ -4,22 +4,24 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 32;
+  localparam int FABRIC_CHAIN = 31;
   localparam int CHAIN_LIMIT = 1000;
   localparam int EXTRA_BITS = 200;
   localparam int MAX_BITS = 4096;
   localparam time HALF_PERIOD = 5ns;
 
-  logic shift_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
   logic [31:0] scan_in = '0;
   wire  [31:0] scan_out;
 
-  // Tester side: both clocks come from the shift clock, every other input is idle.
+  // Tester side: every input but the clocks and the scan ports is idle.
   rtm dut (
-    .core_clk      (shift_clk),
+    .core_clk      (core_clk),
     .core_rst_n    (1'b1),
-    .fabric_clk    (shift_clk),
+    .fabric_clk    (fabric_clk),
     .ahb_hresetn   (1'b1),
     .desc_valid    (1'b0),
     .desc_ready    (),
@@ -64,12 +66,10 @@ module scan_shift_tb;
     .bist_fail     ()
   );
 
-  always #(HALF_PERIOD) shift_clk = ~shift_clk;
-
   int length [CHAINS];
   bit inverting [CHAINS];
   bit pattern [CHAINS][MAX_BITS];
-  int bits;
+  int shifted [CHAINS];
   int errors = 0;
   int flop_errors = 0;
   int chain_errors [CHAINS];
@@ -122,7 +122,7 @@ module scan_shift_tb;
   // Content of one flop after the shift, from its place in the chain file
   task automatic check_flop(input int chain, input int position, input bit flop_inverting, input logic output_value);
     logic expected;
-    expected = ~(pattern[chain][bits - 1 - position] ^ flop_inverting);
+    expected = ~(pattern[chain][shifted[chain] - 1 - position] ^ flop_inverting);
     if (output_value !== expected) begin
       if (flop_errors < 20) begin
         $error("chain %0d position %0d: flop output %b, expected %b", chain, position, output_value, expected);
@@ -133,31 +133,28 @@ module scan_shift_tb;
 
 `include "scan_flops.svh"
 
-  initial begin
-    string path;
+  // Shift of the chains on one clock. scan_in changes and scan_out is sampled while
+  // the clock is low, and the bit shifted in before rising edge t leaves the chain
+  // before edge t + length.
+  task automatic shift(input bit fabric_chains, input bit fabric_pulses);
     int longest;
-    int over_limit;
-    if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "no +chains=FILE");
-    end
-    read_chains(path);
+    int bits;
     longest = 0;
-    foreach (length[i]) begin
-      longest = (length[i] > longest) ? length[i] : longest;
+    for (int i = 0; i < CHAINS; i++) begin
+      if ((i == FABRIC_CHAIN) == fabric_chains) begin
+        longest = (length[i] > longest) ? length[i] : longest;
+      end
     end
     bits = longest + EXTRA_BITS;
     if (bits > MAX_BITS) begin
       $fatal(1, "chain of %0d flops is longer than the testbench allows", longest);
     end
-    foreach (pattern[i, t]) begin
-      pattern[i][t] = $urandom_range(1, 0);
-    end
 
-    // Shift: scan_in changes and scan_out is sampled on the falling edge. The bit
-    // shifted in before rising edge t leaves the chain before edge t + length.
     for (int t = 0; t < bits; t++) begin
-      @(negedge shift_clk);
       for (int i = 0; i < CHAINS; i++) begin
+        if ((i == FABRIC_CHAIN) != fabric_chains) begin
+          continue;
+        end
         if (length[i] > 0 && t >= length[i]) begin
           if (scan_out[i] !== (pattern[i][t - length[i]] ^ inverting[i])) begin
             chain_errors[i]++;
@@ -165,8 +162,44 @@ module scan_shift_tb;
         end
         scan_in[i] = pattern[i][t];
       end
+      #(HALF_PERIOD / 2);
+      if (fabric_pulses) begin
+        fabric_clk = 1'b1;
+      end else begin
+        core_clk = 1'b1;
+      end
+      #(HALF_PERIOD);
+      core_clk = 1'b0;
+      fabric_clk = 1'b0;
+      #(HALF_PERIOD / 2);
     end
-    @(negedge shift_clk);
+
+    for (int i = 0; i < CHAINS; i++) begin
+      if ((i == FABRIC_CHAIN) == fabric_chains) begin
+        shifted[i] = bits;
+      end
+    end
+  endtask
+
+  initial begin
+    string path;
+    int over_limit;
+    bit fabric_on_core_clock;
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "no +chains=FILE");
+    end
+    fabric_on_core_clock = $test$plusargs("fabric_chain_on_core_clock");
+    read_chains(path);
+    foreach (pattern[i, t]) begin
+      pattern[i][t] = $urandom_range(1, 0);
+    end
+
+    // The core chains shift with the fabric clock stopped, then the fabric chain
+    // with the core clock stopped. A flop on the other clock in any chain then
+    // fails the shift, so this also shows that no chain crosses clocks.
+    shift(1'b0, 1'b0);
+    shift(1'b1, !fabric_on_core_clock);
+    #(HALF_PERIOD);
     check_flops();
 
     over_limit = 0;

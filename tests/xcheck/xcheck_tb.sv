@@ -162,13 +162,10 @@ module xcheck_tb;
     end
   end
 
-  // The design's own assertions read unknown state until the resets have ended, so
-  // they are held off until then.
+  // Verdict
   initial begin
-    $assertoff;
     void'($value$plusargs("check_cycles=%d", check_cycles));
     wait (core_reset_done && fabric_reset_done);
-    $asserton;
     repeat (check_cycles) @(posedge core_clk);
     $display("x-check: core reset %0d cycles, fabric reset %0d cycles, %0d core cycles checked, %0d unknown core outputs, %0d unknown fabric outputs",
              core_reset_cycles, fabric_reset_cycles, check_cycles, core_errors, fabric_errors);

@@ -1,0 +1,146 @@
+# Holds the clock trees of a routed rtm layout to the port register window, and prints skew and insertion
+#   openroad -exit flow/check_clocks.tcl, with DEF_IN, SDC_FILE and PLATFORM_DIR set, SPEF_IN and CASE_TCL optional
+# Prints PASS or FAIL for each clock at each corner and exits with 1 if any fails.
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+set corners {slow fast}
+define_corners {*}$corners
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_def $::env(DEF_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+# Without a SPEF, as at the clock tree stage, the wires are estimated from the placement.
+if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF_IN)
+  }
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Port registers: those that take an input port with an input delay, or drive an output
+# port with an output delay. Ports under a bare max_delay have no clock and stay out.
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[get_property $path_end startpoint_clock] ne "NULL"} {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[get_property $path_end endpoint_clock] ne "NULL"} {
+    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
+  }
+}
+
+if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} {
+  source $::env(CASE_TCL)
+}
+
+# Arrival of the rising clock edge at a clock pin, midway between early and late
+proc arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set port_window 30.0
+set failures 0
+foreach clock {core_clk fabric_clk} {
+  set pins {}
+  set macro_pins {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $macro_masters} {
+      lappend macro_pins $pin
+    } elseif {![string match ICG* $master]} {
+      lappend pins $pin
+    }
+  }
+  foreach corner $corners {
+    set times {}
+    set port_times {}
+    foreach pin $pins {
+      set time [arrival $pin $clock $corner]
+      if {$time eq ""} {
+        continue
+      }
+      lappend times $time
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_times [list $time [get_full_name $pin]]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "INFO %s %s: %d registers, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+      $clock $corner [llength $times] $low $high [mean $times] [expr {$high - $low}]]
+
+    if {[llength $macro_pins]} {
+      set macro_times [lmap pin $macro_pins { arrival $pin $clock $corner }]
+      puts [format "INFO %s %s: %d SRAM clock pins at %.1f to %.1f ps, %+.1f ps from the register mean" \
+        $clock $corner [llength $macro_times] [tcl::mathfunc::min {*}$macro_times] \
+        [tcl::mathfunc::max {*}$macro_times] [expr {[mean $macro_times] - [mean $times]}]]
+    }
+
+    set item port_registers_${clock}_$corner
+    if {![llength $port_times]} {
+      puts "FAIL $item: no port registers found"
+      incr failures
+      continue
+    }
+    set centre [mean [lmap entry $port_times { lindex $entry 0 }]]
+    set outside {}
+    set widest 0.0
+    foreach entry $port_times {
+      lassign $entry time name
+      set offset [expr {$time - $centre}]
+      set widest [expr {max($widest, abs($offset))}]
+      if {abs($offset) > $port_window} {
+        lappend outside [format "%s %+.1f ps" $name $offset]
+      }
+    }
+    set detail [format "%d port registers about a mean of %.1f ps, widest %.1f ps, window %.0f ps" \
+      [llength $port_times] $centre $widest $port_window]
+    if {[llength $outside]} {
+      puts "FAIL $item: $detail; outside: [lrange $outside 0 4]"
+      incr failures
+    } else {
+      puts "PASS $item: $detail"
+    }
+  }
+}
+
+if {$failures} {
+  puts "check_clocks: FAIL ($failures)"
+  exit 1
+}
+puts "check_clocks: PASS"
