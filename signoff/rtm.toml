@@ -112,3 +112,11 @@ reason = "reserved bits 63 to 7 of the payload sideband"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ differ only in HTRANS[0], and the slave treats them alike"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register keeps write data bits 31 to 24: NODE_ROUTE holds a 24-bit route and the other fields are narrower, and a counter is cleared by a write of any value"
