@@ -50,7 +50,7 @@ export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds signoff picture check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
+.PHONY: all synth floorplan place cts route final gds signoff picture picture-final check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
 
 all: gds
 
@@ -160,6 +160,12 @@ picture: $(PLACE_DB)
 	DEF_IN=$(PLACE_DEF) IMAGE=$(REPORTS)/place_layout.png CONGESTION_IMAGE=$(REPORTS)/place_congestion.png \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(REPORTS)/place_layout.png -resize 800x -colors 64 $(PICTURE)
+
+# The same picture of the routed design
+picture-final: $(FINAL_DB)
+	DEF_IN=$(FINAL_DEF) IMAGE=$(REPORTS)/final_layout.png CONGESTION_IMAGE=$(REPORTS)/final_congestion.png \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	convert $(REPORTS)/final_layout.png -resize 800x -colors 64 doc/images/$(DESIGN_NAME)_final.png
 
 # Floorplan and scan targets on the placed design, then on a bad case that must fail
 check: $(PLACE_DB)
