@@ -822,10 +822,14 @@ Outline
 -------
 
 The macros take 51,990 um2 by their LEF sizes (32 x 1,404.5 + 5 x 702.2 +
-9 x 351.1 + 375.1). Synthesised cell area is not measured yet, and we estimate
-it at 12,000 um2. At 63% starting utilisation the core is then
-101,570 um2, which at 1.2:1 is about 349 x 291 um. The outline is fixed at RTL
-freeze from the measured cell area, by the same calculation.
+9 x 351.1 + 375.1). The outline is fixed at RTL freeze from the measured
+synthesised cell area. The frozen RTL is that of commit bfa01ea, whose
+synthesis gives 113,151 cells and 17,387 um2 (30,068 flops). At 63% starting
+utilisation the core is then (17,387 + 51,990) / 0.63 = 110,122 um2, which at
+1.2:1 is 363.6 x 302.9 um. On the rows and sites of the kit the core is
+363.64 x 302.67 um, and with a margin of 1.08 um on each side the die is
+365.80 x 304.83 um. A later RTL change needs a reason from a report, a review
+or a failing test, which the README names with the change.
 
 Macro placement
 ---------------

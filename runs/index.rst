@@ -20,6 +20,33 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Post-route repair and the first sign-off timing
+     - sign-off timing
+     - e64e997
+     - -119.9 (sign-off)
+     - -713 (sign-off)
+     - -10.7 at FF (sign-off)
+     - not recorded
+     - 0
+     - 22,187
+   * - Layout of the frozen RTL
+     - post-route repair
+     - bfa01ea
+     - +23.8
+     - 0
+     - +7.7 at FF
+     - 8,766 before rerouting
+     - 0
+     - 23,346
+   * - Whole sign-off of the frozen RTL
+     - whole sign-off
+     - bfa01ea
+     - met in every mode and corner
+     - 0
+     - met at SS, TT and FF
+     - n/a
+     - 0 (deck passed on sampled windows)
+     - 23,346
    * - Trial synthesis
      - synthesis
      - before 6db7ee4

@@ -14,34 +14,55 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ![Placed layout](doc/images/rtm_placed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and flow are in place at full
-size, and the flow reaches detailed routing. The open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The whole flow runs from the RTL to GDS. A whole sign-off run
+of the frozen RTL met setup and hold in every mode and corner and passed the logic, layout and
+deck checks; it failed on the slew limit of the scan enable tree, which is open, and on items
+fixed after it (run record "Whole sign-off of the frozen RTL"). The mutant bar is open too.
+Open items are below and in `signoff/pending`.
+
+![Routed layout](doc/images/rtm_final.png)
+
+## RTL freeze
+
+The RTL is frozen at commit bfa01ea. Its synthesis gives 113,151 cells, 30,068 flops and
+17,387 um2 of cells. With 51,990 um2 of macros, 63% starting utilisation at 1.2:1 gives a core
+of 363.64 x 302.67 um on the kit's rows and a die of 365.80 x 304.83 um (specification,
+section Outline). Later RTL changes need a reason from a report, a review or a failing test:
+
+| Commit | Change | Reason |
+|---|---|---|
+| bfa01ea | lane select kept in one register per 32 bits in each slice | sign-off timing of the routed design missed setup by 120 ps on the read rails, 180 ps of it in the select's fan-out (run record "Post-route repair and the first sign-off timing") |
 
 ## Targets and results
 
-Each figure names the run that made it. Testbench figures come from the sign-off command's bench
-check (`make test`) on the RTL of commit e64e997; layout figures from the runs recorded in
-`runs/`. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Each figure names the run that made it. Bench figures come from the sign-off command's bench
+check on the frozen RTL; layout figures from the flow and sign-off runs recorded in `runs/`
+("Layout of the frozen RTL", "Whole sign-off of the frozen RTL"). Figures that rest on the SRAMs'
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.986 | bench test=workload |
-| BIST of all 47 macros | at most 25,000 core cycles | 5,149 | bench test=bist |
-| BIST fault reported per macro | the failing macro alone | bit 46 alone, on the pins and AHB | bench test=bist_fault |
+| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987; 1.993 after two full recyclings of the buffer | bench test=workload, test=plan |
+| BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
+| BIST fault reported per macro | the failing macro alone | exactly the macro type's bits, on the RTL and the routed netlist | bench test=bist_fault, make bist-check |
 | Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.779 segments per cycle, **open** | bench test=short |
-| Coverage, lines and branches | 90% each | 98.9%, 97.3% | sign-off coverage, e64e997 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20), **open** | sign-off mutants, e64e997 |
-| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die, 63.0% | Placement of the full design |
-| Scan | 32 chains of at most 1,000 flops | 32 chains, longest 955, fabric chain 87 | Placement of the full design |
-| M7 left to the top level | a third of the tracks | 38 bands of 3.2 um every 9.6 um, 33.2% to 33.3% | Placement of the full design |
-| Signal layers | M1 to M7 | M2 to M7 | Placement of the full design |
-| SLVT share | at most 35% of cells | 7.2% | BIST pattern paths |
-| Placed setup slack, func and BIST paths, SS | within 5% of 851 ps | +48.1 ps between registers, +13.6 ps on input ports (estimate) | BIST pattern paths |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +123.4 ps in, +74.5 ps out, worst of functional and BIST paths together | BIST pattern paths |
-| Routed design | no router DRC, no negative slack | 0 DRC; +3.0 ps with functional repair, -95.9 ps on the read rails once BIST paths are repaired too, **open** | First routes |
-| Sign-off in func, bist and shift | SIGNOFF PASS | not run as a whole | |
-| Static IR drop, BIST with all macros active | 3% per rail | not run | |
+| Coverage, lines and branches | 90% each | 99.0%, 97.7% | whole sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20), **open** | sign-off mutants in make test, frozen RTL |
+| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die, 63.0% | Layout of the frozen RTL |
+| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 968, fabric chain 79 | make scan-check |
+| M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 3.2 um every 9.6 um, 33.3%, no wire or via in a band | make check-final |
+| Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
+| SLVT share | at most 35% of cells | 6.8% | Layout of the frozen RTL |
+| Setup and hold, every mode and corner | no negative slack | met in func, bist and shift at SS, TT and FF | whole sign-off |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +47.4 ps in, +48.3 ps out (flow's report, SS) | Layout of the frozen RTL |
+| Port registers about the mean clock arrival | within 30 ps | 20.0 ps at SS, 13.3 ps at FF | make check-clocks |
+| Clock insertion and skew, core_clk | no limit stated | 323.7 to 387.6 ps, 63.9 ps at SS | make check-clocks |
+| Static IR drop, functional workload | 3% per rail | passed | whole sign-off |
+| Static IR drop, BIST with all macros active | 3% per rail | 1.45% VDD, 2.46% VSS | make ir-check |
+| Slew | 320 ps | 120 pins over at SS on the scan enable tree, **open** | whole sign-off |
+| Router DRC, DRC and LVS of the GDS | none | 0, passed, passed | Layout of the frozen RTL, whole sign-off |
+| Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, whole sign-off |
+| Sign-off in func, bist and shift | SIGNOFF PASS | **not reached**, see open items | whole sign-off |
 
 ## Building and testing
 
@@ -49,21 +70,28 @@ The test command, which CI runs, is
 
     make test
 
-It synthesises the block, builds the floorplan and places it, holds the placed design to the
-floorplan and scan targets (`flow/check_floorplan.tcl`, which must also fail on a bad case), runs
-the sign-off command's early check on the placed DEF, runs the testbench and the mutants through
-the sign-off command, and runs the project's own scan-shift and reset checks.
-`make route` continues through the clock tree and routing, `make picture` draws the placed layout
-and `make model` runs the protocol models.
+It synthesises the block and takes it through floorplan, placement, clock tree, routing and
+post-route repair. On the way it holds the placed and the routed design to the floorplan, band,
+scan, wiring, supply, router and slack targets (`flow/check_floorplan.tcl`), checks clock
+insertion and the port registers' arrival (`flow/check_clocks.tcl`), static IR drop in BIST mode
+(`flow/check_ir.tcl`), the final netlist's equivalence with the RTL, scan shift, the reset X-check
+and BIST on the routed netlist, and the sign-off command's early check on the placed DEF. Each of
+these must also fail on a bad case under `tests/cases/`. Last, the sign-off command runs the
+testbench, coverage and the mutants on the RTL. A clean run took 50 minutes on 4 threads at commit 1afbf14.
+
+`make signoff` rebuilds the level from the sources to GDS and runs the whole sign-off,
+`make picture` and `make picture-final` draw the layout, and `make model` runs the protocol
+models.
 
 The project needs:
 
 - the installed `signoff` command, which is the project's sign-off; only SIGNOFF PASS counts;
 - the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and
   uses are in `tools/README.rst`;
-- OpenROAD (pictures and the floorplan check), Verilator (through the sign-off command), the
-  ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and two Debian packages outside CI:
-  rumur for `make model` and imagemagick for `make picture`.
+- OpenROAD (pictures and the layout checks), KLayout with its Python module (the GDS),
+  Verilator (through the sign-off command), the ASAP7 platform of OpenROAD-flow-scripts in
+  `$FLOW_HOME`, and two Debian packages outside CI: rumur for `make model` and imagemagick for
+  the pictures.
 
 ## Layout of the repository
 
@@ -84,25 +112,29 @@ The project needs:
 
 The design is not signed off, and these items stand open:
 
-- **Whole sign-off.** No whole `signoff run` has been made. A timing-only run on the first routed
-  database found BIST pattern paths 268 ps short, hold misses of up to 10 ps at the fast corner,
-  88 slew misses on the scan-enable and scan-input nets and no output buffer on the `scan_out`
-  ports (`signoff/pending`). The BIST paths are now repaired with the functional ones
-  (run record "BIST pattern paths"). The other misses are still to be fixed.
-- **Size.** Synthesis gives about 113,000 cells against the planned 85,000, which is above the
-  size at which a whole sign-off run is known to fit this machine's memory. `SLICES` stays at 8,
-  because fewer slices lose macros and the 1.8 throughput goal (run record "Trial synthesis").
+- **Slew on the scan enable tree.** 120 pins at SS (8 at TT, 5 at FF) see more than 320 ps, 112
+  of them SE pins on the tree's leaf nets, worst 523 ps at the slices' read clock gates. The
+  tree is sized at placement on estimated wires and then kept from later repair, so the routed
+  leaf nets are too long for their drivers. The next step is a repair of that tree on
+  extracted parasitics in the post-route stage.
 - **Mutants.** 24 of 30 are caught over all modules (bar 26). Four survivors change only what the
-  specification leaves free and are listed with reasons in `tb/README.rst`; two (a tracker
-  wheel-queue count, and queued pass ends in the scheduler's stream count) need sharper tests.
+  specification leaves free and are listed with reasons in `tb/README.rst`. Two (a tracker
+  wheel-queue count, and queued pass ends in the scheduler's busy flags) need sharper tests,
+  which stress runs have not yet found. The whole sign-off run's own mutant check stopped when
+  the compiler ran out of memory beside the layout checks that ran with it, so the figure comes
+  from the mutant check of `make test` on the frozen RTL.
+- **Run record.** `runs/signoff.csv` holds the whole run's figures, but no run has passed.
 - **Short writes.** The RTL sustains 0.779 egress segments per cycle on writes of 1 to 4
-  segments, against a design bound of 0.94; the tracker's per-write operations limit it.
-- **Not run yet:** gate-level simulation, equivalence of the final netlist, IR drop, DRC and LVS
-  of a GDS, and the project's scan-shift simulation on the routed netlist (it runs on the placed
-  one in CI).
-- **Routing in CI.** CI runs the flow through placement. The routed database of `make route`
-  is clean of router violations but misses setup by 95.9 ps on the read rails (run record
-  "First routes"), so routing joins CI once it closes or its misses are listed.
+  segments, against a design bound of 0.94. The tracker's per-write operations limit it.
+- **Size.** The routed design has 157,510 cells against the planned 85,000 (synthesis gives
+  113,151, within the 1.5 times the plan that sign-off allows). 21,750 are hold buffers,
+  most on scan paths, and 18,712 repair buffers, most on the wide buses that cross the die.
+- **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF are
+  estimates, and their power is the specification's figure. DRC ran on a sample of the die's
+  windows, and the kit has no LVS deck, so LVS traced metal to the cells' pins without devices.
+- **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
+  project's own shift simulation of every chain on the routed netlist.
 - **Protocol models** were checked against the rules as first written. The tracker has since
-  been allowed to issue back to back on one table for different slots, which the pipeline model
-  does not cover.
+  been allowed to issue back to back on one table for different slots, acks read the write
+  table for the slot generation, and spare selection leaves out every node of the write. The
+  models cover none of these.
