@@ -15,6 +15,35 @@ read_extracted_parasitics $results/${design}_routed.spef
 # at the fast corner for the gap between this extraction and sign-off's.
 remove_fillers
 global_route -start_incremental
+
+# Scan enable and test mode trees
+# They were sized at placement on estimated wires and kept since, and case analysis hides
+# their edges from the repair. On the routed wires some leaf nets give SE pins too slow an
+# edge, so the trees get one more repair of slew and load here, with the case analysis
+# lifted, and are kept again.
+proc test_tree {keep} {
+  set block [ord::get_db_block]
+  foreach port {scan_en test_mode} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      $net setDoNotTouch $keep
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch $keep
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+}
+test_tree 0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(SDC_FILE)
+test_tree 1
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
