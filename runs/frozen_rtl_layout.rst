@@ -42,6 +42,11 @@ sign-off timing").
      - +7.7 ps
      - +47.4, +48.3 ps
      - 157,510 (23,346 um2, SLVT 6.8%)
+   * - Post-route repair with the scan enable tree repaired
+     - +23.0 ps, 0
+     - +7.7 ps
+     - +47.6, +48.3 ps
+     - 157,520
 
 The lane select kept in one register per 32 bits took 5,000 repair buffers off the placement
 (139,987 cells with a single select register per lane). Global routing left an overflow of
@@ -75,3 +80,31 @@ scan-check x-check bist-check``) all passed, and each failed on its bad case:
 The clock tree stage reads -10.9 ps, because the tree is built against ideal clocks and the
 repair after it sees the first propagated arrivals. The route stage recovers it with extracted
 parasitics.
+
+Scan enable tree after routing
+------------------------------
+
+The whole sign-off run of this layout found 120 pins over the slew limit at SS, 112 of them SE
+pins on the scan enable tree (run record "Whole sign-off of the frozen RTL"). The tree is sized
+at placement and then kept from repair, and its nets are constant under case analysis, so the
+flow never saw their edges on the routed wires. The post-route stage now lifts the case analysis
+and the keep on that tree and on the test mode tree for one repair of slew and load. In the
+flow's view that found 30 misses, which 29 buffers and 31 resized cells fixed. Sign-off's
+electrical and slack checks on the result (``--only electrical,slack``) then found 7 pins over
+at SS, worst 354 ps, all on one leaf net of lane 0's egress clock gates, none at TT or FF, and
+setup +29.7 ps and hold +7.6 ps in every mode and corner. A trial of the same repair with a
+tenth of each limit in hand also took a rail-to-egress path to -28 ps, through a slow buffer
+that the repair placed, and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Before the tree repair
+     - After
+   * - Pins over the slew limit, SS / TT / FF
+     - 120 / 8 / 5
+     - 7 / 0 / 0
+   * - Setup, hold
+     - +29.7 ps, +7.6 ps
+     - +29.7 ps, +7.6 ps

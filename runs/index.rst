@@ -47,6 +47,15 @@ gives the cause and the fix.
      - n/a
      - 0 (deck passed on sampled windows)
      - 23,346
+   * - Layout of the frozen RTL (scan enable tree repaired)
+     - post-route repair, sign-off slack and electrical
+     - bfa01ea
+     - +29.7 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 8,766 before rerouting
+     - 0
+     - 23,346
    * - Trial synthesis
      - synthesis
      - before 6db7ee4

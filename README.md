@@ -16,9 +16,10 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 The design is **not signed off**. The whole flow runs from the RTL to GDS. A whole sign-off run
 of the frozen RTL met setup and hold in every mode and corner and passed the logic, layout and
-deck checks; it failed on the slew limit of the scan enable tree, which is open, and on items
-fixed after it (run record "Whole sign-off of the frozen RTL"). The mutant bar is open too.
-Open items are below and in `signoff/pending`.
+deck checks; it failed on slew on the scan enable tree and on items fixed after it (run record
+"Whole sign-off of the frozen RTL"). A repair of that tree after routing took the slew misses
+from 120 to 7 pins, which stay open with the mutant bar. Open items are below and in
+`signoff/pending`.
 
 ![Routed layout](doc/images/rtm_final.png)
 
@@ -53,13 +54,13 @@ typical-only timing view are estimates.
 | M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 3.2 um every 9.6 um, 33.3%, no wire or via in a band | make check-final |
 | Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
 | SLVT share | at most 35% of cells | 6.8% | Layout of the frozen RTL |
-| Setup and hold, every mode and corner | no negative slack | met in func, bist and shift at SS, TT and FF | whole sign-off |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +47.4 ps in, +48.3 ps out (flow's report, SS) | Layout of the frozen RTL |
+| Setup and hold, every mode and corner | no negative slack | +29.7 ps setup, +7.6 ps hold, met in func, bist and shift at SS, TT and FF | whole sign-off; sign-off slack after the slew repair |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +47.6 ps in, +48.3 ps out (flow's report, SS) | Layout of the frozen RTL |
 | Port registers about the mean clock arrival | within 30 ps | 20.0 ps at SS, 13.3 ps at FF | make check-clocks |
 | Clock insertion and skew, core_clk | no limit stated | 323.7 to 387.6 ps, 63.9 ps at SS | make check-clocks |
 | Static IR drop, functional workload | 3% per rail | passed | whole sign-off |
 | Static IR drop, BIST with all macros active | 3% per rail | 1.45% VDD, 2.46% VSS | make ir-check |
-| Slew | 320 ps | 120 pins over at SS on the scan enable tree, **open** | whole sign-off |
+| Slew | 320 ps | 7 pins over at SS (354 ps), none at TT and FF, **open**; 120 before the repair of the scan enable tree | sign-off electrical after the slew repair; whole sign-off |
 | Router DRC, DRC and LVS of the GDS | none | 0, passed, passed | Layout of the frozen RTL, whole sign-off |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, whole sign-off |
 | Sign-off in func, bist and shift | SIGNOFF PASS | **not reached**, see open items | whole sign-off |
@@ -112,11 +113,11 @@ The project needs:
 
 The design is not signed off, and these items stand open:
 
-- **Slew on the scan enable tree.** 120 pins at SS (8 at TT, 5 at FF) see more than 320 ps, 112
-  of them SE pins on the tree's leaf nets, worst 523 ps at the slices' read clock gates. The
-  tree is sized at placement on estimated wires and then kept from later repair, so the routed
-  leaf nets are too long for their drivers. The next step is a repair of that tree on
-  extracted parasitics in the post-route stage.
+- **Slew on the scan enable tree.** 7 pins at SS see up to 354 ps against 320 ps, the SE pins
+  of lane 0's egress clock gates on one leaf net of the tree; TT and FF are clean. The tree is
+  sized at placement and repaired again after routing, on the flow's extraction, which reads
+  these edges under the limit. A margin on that repair took setup to -28 ps in a trial, so the
+  next step is to split that leaf net by hand in the post-route stage.
 - **Mutants.** 24 of 30 are caught over all modules (bar 26). Four survivors change only what the
   specification leaves free and are listed with reasons in `tb/README.rst`. Two (a tracker
   wheel-queue count, and queued pass ends in the scheduler's busy flags) need sharper tests,
