@@ -87,3 +87,9 @@ min = 1.8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 25000
+
+# die of the outline frozen with the RTL, 365.80 x 304.83 um
+[[goal]]
+figure = "die_area_um2"
+min = 111500
+max = 111510
