@@ -42,15 +42,15 @@ PICTURE := doc/images/$(DESIGN_NAME)_placed.png
 SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macro_placement.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
-CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/scan_buffers.tcl flow/report_timing.tcl
-ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/parasitics.tcl flow/report_timing.tcl
-ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl
+CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/scan_buffers.tcl flow/scan_tree.tcl flow/scan_stitch.tcl flow/report_timing.tcl
+ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/parasitics.tcl flow/extract.tcl flow/report_timing.tcl
+ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/scan_tree.tcl flow/parasitics.tcl flow/extract.tcl flow/report_timing.tcl
 
 export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds signoff picture picture-final check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
+.PHONY: all synth floorplan place cts route final gds signoff picture picture-final picture-congestion check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
 
 all: gds
 
@@ -167,6 +167,11 @@ picture-final: $(FINAL_DB)
 	  openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	convert $(REPORTS)/final_layout.png -resize 800x -colors 64 doc/images/$(DESIGN_NAME)_final.png
 
+# Overflow of the first round of global routing by region, and its map
+picture-congestion: $(ROUTE_DB)
+	python3 flow/congestion_map.py $(REPORTS)/route_congestion-1.rpt $(CTS_DIR)/$(DESIGN_NAME)_cts.def \
+	  doc/images/$(DESIGN_NAME)_congestion.png $(PLATFORM_DIR)/lef | tee $(REPORTS)/congestion_regions.txt
+
 # Floorplan and scan targets on the placed design, then on a bad case that must fail
 check: $(PLACE_DB)
 	DEF_IN=$(PLACE_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
@@ -244,12 +249,12 @@ bench:
 
 # Scan shift, control outputs known after reset and BIST, on the routed netlist
 CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
-SCAN_CHAINS := $(PLACE_DIR)/$(DESIGN_NAME).scan_chains
+SCAN_CHAINS := $(CTS_DIR)/$(DESIGN_NAME).scan_chains
 CHECK_DIR := $(BUILD)/checks
 include tests/checks.mk
 
 $(CHECK_NETLIST): $(FINAL_DB)
-$(SCAN_CHAINS): $(PLACE_DB)
+$(SCAN_CHAINS): $(CTS_DB)
 
 # Placed setup slack within 5% of the core period, then on a bad case that must fail
 PLACE_SLACK_FLOOR_PS := -42.5

@@ -51,6 +51,15 @@ lappend lines [format "tns_ps %.1f" [sta::total_negative_slack -max]]
 lappend lines [format "macro_in_slack_ps %.1f" [path_slack -to $macro_inputs]]
 lappend lines [format "macro_out_slack_ps %.1f" [path_slack -from $macros]]
 
+# Slew and load as sign-off judges them. Scan enable and test mode switch between the
+# modes, so their edges count even where this mode's case analysis holds them.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
+lappend lines "slew_violations [sta::max_slew_violation_count]"
+lappend lines "cap_violations [sta::max_capacitance_violation_count]"
+lappend lines [format "slew_slack_ps %.1f" [sta::max_slew_check_slack]]
+read_sdc $::env(SDC_FILE)
+
 set cells 0
 set slvt 0
 set area 0.0
