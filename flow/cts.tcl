@@ -92,6 +92,11 @@ puts "SRAM clock pins: $index hung on leaf buffers of [llength $leaves]"
 set_dont_touch [get_cells macro_clock_buffer_*]
 detailed_placement
 
+# Scan chains again, with the flops of each clock leaf together
+set scan_order leaf
+source $flow_dir/scan_stitch.tcl
+detailed_placement
+
 # The constraints propagate the clocks and refer the port delays to the mean arrival
 # once the tree is built.
 set ::clock_tree_built 1

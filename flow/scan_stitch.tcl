@@ -2,6 +2,9 @@
 #
 # Expects block, design and results from the caller. Chains run by location after the
 # first global placement, or by instance name on an unplaced netlist (scan_order name).
+# Once the clock tree stands, they are stitched again with the flops of one clock leaf
+# next to each other (scan_order leaf), because neighbours on different leaves see the
+# skew between them and took most of the hold buffers.
 
 set chain_limit 1000
 set core_chains 31
@@ -92,8 +95,36 @@ proc serpentine {units} {
   set units [lsort -real -index 0 $units]
   set half [expr {[llength $units] / 2}]
   set north [lsort -real -index 1 [lrange $units 0 [expr {$half - 1}]]]
-  set south [lsort -real -decreasing -index 1 [lrange $units $half end]]
+  set south {}
+  foreach unit [lsort -real -decreasing -index 1 [lrange $units $half end]] {
+    if {![lindex $unit 2]} {
+      lset unit 3 [lreverse [lindex $unit 3]]
+    }
+    lappend south $unit
+  }
   concat $north $south
+}
+
+# Flops of one clock leaf, south to north, in units of at most leaf_unit flops, so that
+# a cut between chains falls near the even share and no chain passes the limit
+set leaf_unit 16
+proc leaf_units {entries} {
+  set units {}
+  set entries [lsort -real -index 2 [lsort -real -index 1 $entries]]
+  for {set first 0} {$first < [llength $entries]} {incr first $::leaf_unit} {
+    set part [lrange $entries $first [expr {$first + $::leaf_unit - 1}]]
+    set x 0.0
+    set y 0.0
+    set flops {}
+    foreach entry $part {
+      lassign $entry flop flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+      lappend flops $flop
+    }
+    lappend units [list [expr {$x / [llength $part]}] [expr {$y / [llength $part]}] 0 $flops]
+  }
+  return $units
 }
 
 # Falling-edge flops shift last, so that no lockup latch is needed
@@ -173,6 +204,7 @@ array unset domain_units
 set domain_units(core_clk) {}
 set domain_units(fabric_clk) {}
 set sync_stages [dict create]
+set leaf_flops [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDF\[HL\]* $master]} {
@@ -184,7 +216,7 @@ foreach inst [$block getInsts] {
   }
   set x 0
   set y 0
-  if {$scan_order eq "location"} {
+  if {$scan_order in {location leaf}} {
     if {![$inst isPlaced]} {
       error "scan flop [plain_name $inst] is not placed, so chains can't follow locations"
     }
@@ -197,9 +229,15 @@ foreach inst [$block getInsts] {
     dict lappend sync_stages [list $domain "$prefix.stage\[*\]$suffix"] [list $stage $inst $x $y]
   } elseif {$scan_order eq "name"} {
     lappend domain_units($domain) [list $name 0 0 [list $inst]]
+  } elseif {$scan_order eq "leaf"} {
+    dict lappend leaf_flops [list $domain [[$inst findITerm CLK] getNet] [string match SDFL* $master]] \
+      [list $inst $x $y]
   } else {
     lappend domain_units($domain) [list $x $y 0 [list $inst]]
   }
+}
+dict for {key entries} $leaf_flops {
+  lappend domain_units([lindex $key 0]) {*}[leaf_units $entries]
 }
 set first_stages {}
 dict for {key members} $sync_stages {
@@ -261,6 +299,7 @@ foreach place [lsort -real -index 1 $port_places] band $core_order {
 set test_mode [[$block findBTerm test_mode] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set old_scan_nets {}
 set chain_file [open $results/$design.scan_chains w]
 puts $chain_file "# chain position instance inverting"
 set lengths {}
@@ -289,9 +328,22 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_input connect $previous
   }
+  # A chain stitched again starts behind the port's own buffer.
+  while {[llength [$previous getITerms]] == 1} {
+    set term [lindex [$previous getITerms] 0]
+    set load [$term getInst]
+    if {[$term isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+      break
+    }
+    set previous [[$load findITerm Y] getNet]
+  }
   set position 0
   foreach flop $flops {
     set scan_pin [$flop findITerm SI]
+    set old_net [$scan_pin getNet]
+    if {$old_net ne "NULL" && $old_net ne $previous} {
+      lappend old_scan_nets [$old_net getName]
+    }
     $scan_pin disconnect
     $scan_pin connect $previous
     set enable_pin [$flop findITerm SE]
@@ -306,6 +358,20 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
     }
     puts $chain_file "$chain $position [plain_name $flop] [expr {$position % 2}]"
     incr position
+  }
+
+  # Stitched again, the chain keeps its output gate.
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {$gate ne "NULL"} {
+    set gate_input [$gate findITerm A]
+    lappend old_scan_nets [[$gate_input getNet] getName]
+    $gate_input disconnect
+    $gate_input connect $previous
+    set box [[lindex $flops end] getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    puts $chain_file "$chain $position [[$block findBTerm "scan_out\[$chain\]"] getName] [expr {$position % 2}]"
+    lappend lengths $position
+    continue
   }
 
   # The port's tie and buffer go once nothing else reads them.
@@ -333,6 +399,14 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
   lappend lengths $position
 }
 close $chain_file
+
+# Buffers that served only the old order
+foreach name [lsort -unique $old_scan_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
 global_connect
 
 puts "Scan chains (chain: flops):"
