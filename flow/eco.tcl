@@ -12,37 +12,26 @@ read_extracted_parasitics $results/${design}_routed.spef
 
 # Repair within an incremental routing session, so that only the nets it touches are
 # routed again. The fill goes first, to leave room for new buffers. Hold keeps a margin
-# at the fast corner for the gap between this extraction and sign-off's.
+# at the fast corner, because new wires are timed on estimates until they are routed.
 remove_fillers
 global_route -start_incremental
 
 # Scan enable and test mode trees
-# They were sized at placement on estimated wires and kept since, and case analysis hides
-# their edges from the repair. On the routed wires some leaf nets give SE pins too slow an
-# edge, so the trees get one more repair of slew and load here, with the case analysis
-# lifted, and are kept again.
-proc test_tree {keep} {
-  set block [ord::get_db_block]
-  foreach port {scan_en test_mode} {
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      $net setDoNotTouch $keep
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          $inst setDoNotTouch $keep
-          lappend queue [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-  }
-}
-test_tree 0
+# They were built before the clock tree on estimated wires and kept since, and case
+# analysis hides their edges from the repair. On the routed wires some nets give their
+# pins too slow an edge, mostly where a wire detours round the congestion at the spine's
+# east end, so the trees get one more repair of slew and load here, with the case analysis
+# lifted, and are kept again. Their new wires are routed only after this repair, so it
+# keeps 15% of the slew limit in hand.
+source $flow_dir/scan_tree.tcl
+keep_test_trees 0
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_test_trees 15
+puts "Scan enable and test mode leaves: [split_test_leaves] buffers placed by location"
+puts "Scan enable and test mode drivers far from their loads: [size_test_drivers] made strong"
+repair_test_trees 15
 read_sdc $::env(SDC_FILE)
-test_tree 1
+keep_test_trees 1
 
 repair_design
 repair_timing -setup -setup_margin 10
@@ -53,6 +42,78 @@ global_route -end_incremental -allow_congestion
 set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]]
 detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
+
+# Last slew misses
+# The repair above timed its new wires on estimates, and a wire that detours round the
+# congestion at the spine's east end comes out far longer than its estimate. The routed
+# design is extracted once more and read as sign-off reads it, with the case analysis of
+# the test trees lifted, and the driver of every net with a pin over slew_in_hand of the
+# limit is made one size stronger. Only the nets that this touches are routed again.
+proc stronger_cell {master} {
+  if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family size fast flavour]
+      || [regexp {^(ICG|DFF|DHL|DLL|SDFL|TAP|FILL|DECAP)} $family]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach cell [get_lib_cells -quiet */${family}x*_$flavour] {
+    set name [get_name $cell]
+    if {[regexp "^${family}x(\\d+)f?_$flavour\$" $name -> other] && $other > $size && $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+set slew_in_hand 0.9
+read_extracted_parasitics $results/${design}_eco_round.spef
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition [expr {$slew_in_hand * 320}] [current_design]
+report_check_types -max_slew -violators > $reports/eco_near_slew.rpt
+# A design limit above every cell's own gives the Liberty limits back.
+set_max_transition 1000 [current_design]
+read_sdc $::env(SDC_FILE)
+
+set drivers [dict create]
+set near [open $reports/eco_near_slew.rpt]
+foreach line [split [read $near] \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {$pin ne ""} {
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+close $near
+
+keep_test_trees 0
+global_route -start_incremental
+set stronger 0
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set db_inst [sta::sta_to_db_inst $cell]
+  set master [get_property $cell ref_name]
+  set better [stronger_cell $master]
+  if {$better ne "" && ![$db_inst isDoNotTouch]} {
+    replace_cell $cell $better
+    incr stronger
+  }
+}
+puts "Drivers of nets near the slew limit: [dict size $drivers], made stronger: $stronger"
+detailed_placement
+global_route -end_incremental -allow_congestion
+keep_test_trees 1
+if {$stronger > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
+}
 
 set fillers {}
 foreach flavour {L R SL} {

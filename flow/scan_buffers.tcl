@@ -38,22 +38,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-set kept_cells 0
-foreach port {scan_en test_mode} {
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    $net setDoNotTouch 1
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![$term isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr kept_cells
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-}
+# Leaf nets of both trees by location, then the nets above them
+source $flow_dir/scan_tree.tcl
+set leaf_buffers [split_test_leaves]
+puts "Scan enable and test mode leaves: $leaf_buffers buffers placed by location"
+detailed_placement
+repair_test_trees 20
+
+set kept_cells [keep_test_trees 1]
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
   incr kept_cells
