@@ -11,9 +11,11 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # A tenth of each layer is kept back; the platform's quarter leaves the east-west
 # buses over the tiers with too few tracks. What overflow is left goes on to the
-# detailed router, whose violation count decides.
+# detailed router, whose violation count decides. The congestion of every round is
+# kept, because the first round's map shows where the demand lies.
 set_global_routing_layer_adjustment M2-M7 0.1
-global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
+  -congestion_report_iter_step 1
 
 estimate_parasitics -global_routing
 repair_timing -setup
