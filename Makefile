@@ -7,8 +7,11 @@
 DESIGN_NAME := rtm
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 4
-SIGNOFF_JOBS ?= 2
+# Layouts repeat exactly only at one thread count, so the count is fixed here and not
+# taken from the command line. Sign-off and the mutant check run four jobs, which keeps a
+# whole sign-off run within the machine's 48 GiB.
+override NUM_CORES := 8
+SIGNOFF_JOBS ?= 4
 BUILD ?= build/flow
 
 include tools/tools.mk
@@ -245,7 +248,7 @@ early: $(PLACE_DB)
 
 # Lock, design, testbench, coverage and mutants on the RTL (coverage from RTL freeze on)
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Scan shift, control outputs known after reset and BIST, on the routed netlist
 CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
