@@ -271,8 +271,11 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check bench
+test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check handoff-check bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:
 	MODEL_BUILD=$(BUILD)/model model/run.sh
+
+# Hand-off views for the top level and their read-backs
+include flow/handoff.mk
