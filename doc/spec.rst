@@ -14,10 +14,11 @@ every live replica has acknowledged a write, its segments return to the free
 lists and a completion goes back west.
 
 The block is one flat level in ASAP7 with top module ``rtm``. It runs at
-1.175 GHz (851 ps) at the slow corner (SS, 0.63 V, 100 C) and holds about
-85,000 standard cells, 47 SRAM macros, memory BIST and 32 scan chains. LVT is
-the base cell flavour. SLVT is kept for critical paths and stays under 35% of
-the cells, and RVT may be used to recover leakage.
+1.175 GHz (851 ps) at the slow corner (SS, 0.63 V, 100 C) and holds 47 SRAM
+macros, memory BIST and 32 scan chains. We planned it at about 85,000 standard
+cells, and the frozen RTL synthesises to 113,151 at 8 slices (section Outline
+says why). LVT is the base cell flavour. SLVT is kept for critical paths and
+stays under 35% of the cells, and RVT may be used to recover leakage.
 
 The parameter ``SLICES`` sets the number of bank slices. It is 8, and
 integration accepts 4 to 8 after trial synthesis. Every figure in this document
@@ -823,13 +824,116 @@ Outline
 
 The macros take 51,990 um2 by their LEF sizes (32 x 1,404.5 + 5 x 702.2 +
 9 x 351.1 + 375.1). The outline is fixed at RTL freeze from the measured
-synthesised cell area. The frozen RTL is that of commit bfa01ea, whose
-synthesis gives 113,151 cells and 17,387 um2 (30,068 flops). At 63% starting
-utilisation the core is then (17,387 + 51,990) / 0.63 = 110,122 um2, which at
-1.2:1 is 363.6 x 302.9 um. On the rows and sites of the kit the core is
-363.64 x 302.67 um, and with a margin of 1.08 um on each side the die is
-365.80 x 304.83 um. A later RTL change needs a reason from a report, a review
-or a failing test, which the README names with the change.
+synthesised cell area.
+
+We planned the block at about 85,000 standard cells. The frozen RTL is that of
+commit bfa01ea, and at 8 slices its synthesis gives 113,151 cells and
+17,387 um2, with 30,068 flops and 25 clock gates. That is a third more cells
+than the plan for the same function, with nothing added and nothing left out.
+The flops are close to the estimate of about 27,000 in Flops and scan chains,
+and the difference lies in the logic around them, for two reasons.
+
+First, the kit's flop has an inverted output only and no enable. 13,499
+inverters sit on flop outputs, and 10,856 flops that keep their value when not
+loaded take a hold path through logic. The wide register groups (the egress
+buffers and the slice read registers) are clock gated instead and need no such
+logic.
+
+Second, much of the per-write state sits in flops that are read and written by
+write slot, and every such access needs a 256-way decode or a 256-to-1 select.
+The timer wheel's 4,608 link flops take three writes and three reads by slot,
+and the wheel comes to 19,890 cells for 4,960 flops. The transmit scheduler
+keeps 256 busy flags and sorts the queue heads of 16 stream contexts by slice
+every cycle. The tracker reads its per-write counts at several pipeline stages
+and looks at 16 slots per cycle for a write that can complete. These three units
+hold 55,440 cells, about half of the block.
+
+The table counts each cell of the synthesised netlist under the unit whose
+registers, macros or output ports it feeds, so a collar counts with its macro's
+unit. The 1,750 cells that feed more than one unit are shared evenly among those
+units. Clock gates are among the other cells, and every figure but the flops is
+rounded to tens.
+
+.. list-table:: Synthesised cells by unit, frozen RTL
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Flops
+     - Other cells
+     - Cells
+   * - Bank slices (8)
+     - 6,344
+     - 16,990
+     - 23,330
+   * - Timer wheel
+     - 4,960
+     - 14,930
+     - 19,890
+   * - Transmit scheduler
+     - 3,412
+     - 16,190
+     - 19,610
+   * - Tracker
+     - 3,197
+     - 12,740
+     - 15,940
+   * - Egress (2)
+     - 7,646
+     - 8,100
+     - 15,750
+   * - Read rails
+     - 1,026
+     - 4,110
+     - 5,140
+   * - Intake
+     - 1,352
+     - 2,600
+     - 3,960
+   * - Membership
+     - 679
+     - 2,570
+     - 3,250
+   * - Registers
+     - 620
+     - 2,580
+     - 3,200
+   * - Completion
+     - 332
+     - 1,360
+     - 1,690
+   * - BIST controller
+     - 256
+     - 350
+     - 610
+   * - Bank arbiter
+     - 161
+     - 340
+     - 500
+   * - AHB-Lite slave
+     - 79
+     - 170
+     - 250
+   * - Reset logic and scan ties
+     - 4
+     - 40
+     - 40
+   * - Total
+     - 30,068
+     - 83,083
+     - 113,151
+
+Four slices would remove about a third of the cells, but they give 27 macros
+and about 1.5 egress segments per cycle, against the 47 macros and 1.8 that the
+block must have. ``SLICES`` therefore stays at 8 (run record "Trial synthesis
+and the slice count"). The layout adds its buffers to these, and the routed
+design holds 157,520 cells (run record "Layout of the frozen RTL").
+
+At 63% starting utilisation the core is then (17,387 + 51,990) / 0.63 =
+110,122 um2, which at 1.2:1 is 363.6 x 302.9 um. On the rows and sites of the
+kit the core is 363.64 x 302.67 um, and with a margin of 1.08 um on each side
+the die is 365.80 x 304.83 um. A later RTL change needs a reason from a report, a
+review or a failing test, which the README names with the change.
 
 Macro placement
 ---------------
@@ -895,16 +999,17 @@ Pins
      - West end of the edge, on M5
    * - South
      - Scan, BIST, ``scan_en``, ``test_mode``, ``core_clk``, ``core_rst_n``
-     - On M5, in pin channels and end columns
+     - On M5, along the middle half of the edge
 
-The tiers cover most of the south edge, and buffers cannot sit on the macros,
-so the ``core_clk`` pin is placed in the pin channel of slice 4, about 20 um
-east of the middle, and its trunk rises through that channel into the spine.
+The tiers cover most of the south edge, and buffers cannot sit on the macros.
+The ``core_clk`` pin is placed at the middle of the edge, under the south-west
+macro of slice 4, and the root buffer of its tree stands about 20 um west of
+it in the pin channel of slice 3, from where the trunk rises into the spine.
 
 Clock structure
 ---------------
 
-The core clock runs from its pin up the slice 4 pin channel to the centre of
+The core clock runs from its pin up the slice 3 pin channel to the centre of
 the spine and branches east and west along the spine. Taps run into every
 strip's pin channel for the command and read registers, and to the end columns
 for the port registers. The clock tree keeps every port register within 30 ps

@@ -1,0 +1,910 @@
+======================
+RTM integration notes
+======================
+
+The ``rtm`` block goes into the NIC as one flat hard block of 365.796 x 304.830 um
+(111,506 um2) in ASAP7. Its intake and completion face the host DMA block on the
+west, and its egress and ack ports face the transport pipelines across the channel
+on the east. AHB-Lite enters on the north edge, and scan and BIST on the south.
+Every port is registered at the block edge. The top level feeds the block two
+clocks, two resets and one supply pair on M9, and routes top-level buses across it
+in bands of M7 that the block leaves free.
+
+The figures here are for the frozen RTL (commit bfa01ea), and each names the run
+that measured it, as in the README's table of targets. The block is not signed off
+yet. Its open items are listed in the README, and the one that concerns scan is
+described under Scan.
+
+Placement in the NIC
+====================
+
+The block is placed unrotated (R0), with the origin at its south-west corner. Any
+other orientation turns a pin edge away from its neighbour. The core lies 1.08 um
+inside each edge of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Pins
+   * - West
+     - Host DMA block, next door
+     - Descriptor, payload and sideband in, completion out
+     - 742
+   * - East
+     - Transport pipelines, across a channel
+     - Two egress ports with replica headers, two ack ports
+     - 1,352
+   * - North
+     - AHB-Lite fabric
+     - AHB-Lite slave and ``fabric_clk``
+     - 88
+   * - South
+     - Test access
+     - Scan, BIST, ``scan_en``, ``test_mode``, ``core_clk``, ``core_rst_n``
+     - 117
+
+Inside, the 32 data macros stand in two tiers along the north and south edges
+(y = 1.104 to 85.104 um and 219.792 to 303.792 um). The west and east pins
+therefore sit in the spine between the tiers, at y = 86.124 to 218.700 um, where
+the port registers are. The block specification (section Floorplan) describes
+the macro placement.
+
+Pins
+====
+
+Every signal pin lies on the die edge. West and east pins are on M4 and M6 (the
+horizontal layers) at a pitch of 0.096 um on M4 and 0.128 um on M6, two tracks
+each. North and south pins are on M5 at a pitch of 0.096 um. The pin shapes are
+0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5.
+
+The tables give the span of each port along its edge, from the centre of its
+first pin to the centre of its last, measured from the south-west corner (y on
+the west and east edges, x on the north and south edges). The pin placer
+interleaves the ports of an edge, and their spans overlap. The position of each
+bit is in the final DEF and the LEF. The figures are from the final DEF of the
+run "Layout of the frozen RTL (scan enable tree repaired)", whose pins the
+floorplan script placed (``flow/floorplan.tcl``).
+
+West edge
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 28 30
+
+   * - Port
+     - Width
+     - Dir
+     - Layer (pins)
+     - Span in y (um)
+   * - ``pay_data``
+     - 512
+     - in
+     - M4 (289), M6 (223)
+     - 86.124 to 218.700
+   * - ``pay_side``
+     - 64
+     - in
+     - M4 (39), M6 (25)
+     - 98.604 to 193.808
+   * - ``pay_valid``
+     - 1
+     - in
+     - M4
+     - 158.508
+   * - ``pay_ready``
+     - 1
+     - out
+     - M6
+     - 158.608
+   * - ``desc_data``
+     - 128
+     - in
+     - M4 (71), M6 (57)
+     - 103.308 to 157.836
+   * - ``desc_valid``
+     - 1
+     - in
+     - M6
+     - 157.840
+   * - ``desc_ready``
+     - 1
+     - out
+     - M4
+     - 142.860
+   * - ``cpl_data``
+     - 32
+     - out
+     - M4 (15), M6 (17)
+     - 123.276 to 138.256
+   * - ``cpl_valid``
+     - 1
+     - out
+     - M4
+     - 142.284
+   * - ``cpl_ready``
+     - 1
+     - in
+     - M6
+     - 142.224
+
+East edge
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 28 30
+
+   * - Port
+     - Width
+     - Dir
+     - Layer (pins)
+     - Span in y (um)
+   * - ``egr0_data``
+     - 512
+     - out
+     - M4 (297), M6 (215)
+     - 89.232 to 215.340
+   * - ``egr0_hdr``
+     - 96
+     - out
+     - M4 (49), M6 (47)
+     - 120.208 to 162.448
+   * - ``egr0_valid``
+     - 1
+     - out
+     - M4
+     - 128.460
+   * - ``egr0_ready``
+     - 1
+     - in
+     - M6
+     - 128.400
+   * - ``egr1_data``
+     - 512
+     - out
+     - M4 (287), M6 (225)
+     - 86.124 to 218.700
+   * - ``egr1_hdr``
+     - 96
+     - out
+     - M4 (61), M6 (35)
+     - 134.796 to 168.208
+   * - ``egr1_valid``
+     - 1
+     - out
+     - M6
+     - 168.720
+   * - ``egr1_ready``
+     - 1
+     - in
+     - M4
+     - 168.684
+   * - ``ack0_data``
+     - 64
+     - in
+     - M4 (41), M6 (23)
+     - 145.548 to 213.804
+   * - ``ack0_valid``
+     - 1
+     - in
+     - M4
+     - 149.196
+   * - ``ack0_ready``
+     - 1
+     - out
+     - M6
+     - 149.136
+   * - ``ack1_data``
+     - 64
+     - in
+     - M4 (41), M6 (23)
+     - 141.036 to 215.532
+   * - ``ack1_valid``
+     - 1
+     - in
+     - M6
+     - 146.960
+   * - ``ack1_ready``
+     - 1
+     - out
+     - M6
+     - 146.832
+
+North edge
+----------
+
+All north pins are on M5, in the west quarter of the edge above the AHB slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Port
+     - Width
+     - Dir
+     - Span in x (um)
+   * - ``fabric_clk``
+     - 1
+     - in
+     - 83.916
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - 84.012
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - 84.108 to 86.988 for bits 23 to 0, 0.780 to 1.452 for bits 31 to 24
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - 85.836 to 86.220
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - 86.124 to 91.404
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - 86.412 for bit 1, 1.548 for bit 0
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - 86.508
+   * - ``ahb_hready``
+     - 1
+     - in
+     - 86.604
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - 87.084
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - 87.180
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - 87.276
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - 87.372 to 90.444
+
+South edge
+----------
+
+All south pins are on M5. The scan ports alternate in pairs, ``scan_in[n]`` at
+x = 91.500 + 0.192n um and ``scan_out[n]`` 0.096 um east of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Port
+     - Width
+     - Dir
+     - Span in x (um)
+   * - ``scan_in``, ``scan_out``
+     - 32 each
+     - in, out
+     - 91.500 to 97.548
+   * - ``test_mode``
+     - 1
+     - in
+     - 97.644
+   * - ``scan_en``
+     - 1
+     - in
+     - 165.900
+   * - ``core_clk``
+     - 1
+     - in
+     - 182.892
+   * - ``core_rst_n``
+     - 1
+     - in
+     - 199.692
+   * - ``bist_start``
+     - 1
+     - in
+     - 226.188
+   * - ``bist_done``
+     - 1
+     - out
+     - 229.452
+   * - ``bist_fail``
+     - 47
+     - out
+     - 180.108 to 247.212
+
+Inputs with no load
+-------------------
+
+122 input pins carry reserved fields and connect to nothing inside the block, so
+they add no load and are not timed. They are ``desc_data[127:84]`` and
+``desc_data[23:22]``, ``pay_side[63:7]``, ``ack0_data[63:59]`` and
+``ack1_data[63:59]``, ``ahb_hwdata[31:24]`` (no writable field is wider than
+24 bits) and ``ahb_htrans[0]`` (the slave tells transfers apart by bit 1 alone).
+The pin placer put the nine unread AHB pins at the west end of the north edge.
+The top may drive them or tie them as it likes.
+
+M7 bands for the top level
+==========================
+
+A third of the M7 tracks over the block belong to the top level, for the buses
+that cross it. M7 is vertical in the kit, so the bands run north to south over
+the full height of the die, y = 0 to 304.830 um. There are 38 bands, each 3.2 um
+wide on a pitch of 9.6 um. Band *k* (k = 0 to 37) covers x = 3.696 + 9.6k to
+6.896 + 9.6k um. The first band is 3.696 to 6.896 um and the last 358.896 to
+362.096 um. The band edges lie halfway between M7 tracks (x = 0.016 + 0.064n um),
+so each band holds 50 whole tracks and the bands 1,900 in all, 33.2% of the die
+width.
+
+The floorplan script derives the bands from the die width. It fits as many bands
+of 3.2 um on the 9.6 um pitch as the width allows, centres them, and moves them
+to the nearest track boundary.
+
+The block has no wire or via in any band (``make check-final`` on the run "Layout
+of the frozen RTL"). A top-level wire in a band must stay on M7 for the whole
+crossing, because M6 below it and M8 above it belong to the block, and it enters
+and leaves at the north and south edges. The block's M7 power straps stand in
+the 6.4 um between bands, 1 um east of each band. The DEF holds each band as an
+M7 routing blockage, which keeps the block's router out of it. It is not an
+obstruction for the top.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow corner,
+with no switched or separate domain. Its supply pins are the M9 straps of its
+mesh, 38 for each net, 1.6 um wide. They run north to south from y = 1.071 to
+303.759 um, which stops them 1.07 um inside the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 15 15
+
+   * - Net
+     - Layer
+     - Strap centres in x (um)
+     - Width
+     - Count
+   * - ``VDD``
+     - M9
+     - 3.08 + 9.6k, k = 0 to 37 (3.08 to 358.28)
+     - 1.6 um
+     - 38
+   * - ``VSS``
+     - M9
+     - 7.88 + 9.6k, k = 0 to 37 (7.88 to 363.08)
+     - 1.6 um
+     - 38
+
+The power grid script (``flow/pdn.tcl``) builds the grid below the pins. Rails on
+M1 and M2 rise through M5 and M6 straps to M7 straps that stand between the bands,
+and from there to the M8 and M9 mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - Standard-cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - Joins the rails, and over the macros their M4 rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 12.96
+     - Wide pitch, because M6 carries the buses over the tiers
+   * - M7
+     - vertical
+     - 0.544
+     - 9.6
+     - A VDD and VSS pair, 2.0 um apart, between the bands
+   * - M8
+     - horizontal
+     - 1.6
+     - 9.6
+     - Spreads the current
+   * - M9
+     - vertical
+     - 1.6
+     - 9.6
+     - Supply pins
+
+The top level connects its grid to each M9 strap of both nets, from the Pad layer
+through V9 along the length of the straps. The block's IR analyses feed each net
+all along its M9 straps and count only the drop below the pins. The top must hold
+the straps within its share of the drop (see Static IR drop). The top runs no
+other wire on M8 or M9 over the block.
+
+The block draws about 372 mW on the functional workload at TT (sign-off power
+check on the bench run ``test=workload``, run "Whole sign-off of the frozen RTL")
+and about 348 mW in BIST at SS (``make ir-check``, run "Layout of the frozen
+RTL"), 591 mA and 552 mA at 0.63 V. Both figures are estimates, because the macro
+power is the specification's figure (see Estimates).
+
+Clocks
+======
+
+The block has two clocks, asynchronous to each other. Each has a single pin on
+M5 and feeds a separate tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Pin
+     - Period (func, bist)
+     - Period (shift)
+   * - ``core_clk``
+     - South edge, x = 182.892 um
+     - 851 ps (1.175 GHz)
+     - 10 ns, from the same source as ``fabric_clk``
+   * - ``fabric_clk``
+     - North edge, x = 83.916 um
+     - 1,250 ps (800 MHz)
+     - 10 ns
+
+The port budgets count from the mean clock arrival at the port registers. The top
+therefore balances the registers next to the block against that mean. At SS it is
+339.0 ps after the ``core_clk`` pin and 94.1 ps after the ``fabric_clk`` pin. The
+port registers stay within 30 ps of the mean, which ``make check-clocks`` checks.
+The table gives the figures of ``make check-clocks`` on the run "Layout of the
+frozen RTL".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 27 11 19 16
+
+   * - Clock, corner
+     - Registers
+     - Insertion, min to max (mean)
+     - Skew
+     - Port registers, mean
+     - Widest from the mean
+   * - ``core_clk``, SS
+     - 29,989
+     - 323.7 to 387.6 ps (341.0 ps)
+     - 63.9 ps
+     - 339.0 ps (2,066)
+     - 20.0 ps
+   * - ``core_clk``, FF
+     - 29,989
+     - 190.4 to 236.5 ps (201.5 ps)
+     - 46.1 ps
+     - 203.6 ps
+     - 13.3 ps
+   * - ``fabric_clk``, SS
+     - 79
+     - 93.2 to 95.2 ps (94.1 ps)
+     - 2.1 ps
+     - 94.1 ps (75)
+     - 1.1 ps
+   * - ``fabric_clk``, FF
+     - 79
+     - 56.2 to 58.8 ps (57.5 ps)
+     - 2.6 ps
+     - 57.5 ps
+     - 1.3 ps
+
+At TT the sign-off run "Whole sign-off of the frozen RTL" puts the port registers'
+mean at 251.5 ps on ``core_clk`` and 67.9 ps on ``fabric_clk``. The 47 SRAM clock
+pins see ``core_clk`` at 341.8 to 402.2 ps at SS, which is inside the block and
+does not concern the top. The two clocks need no balance against each other.
+
+Resets
+======
+
+Each clock domain has a reset. Either can be applied alone, and the block
+specification (section A reset of one domain alone) says what each clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Reset
+     - Kind
+     - Minimum low
+     - After the release
+   * - ``core_rst_n``
+     - Asynchronous, active low, two-stage synchroniser inside. The wire to
+       the synchroniser is bounded to 851 ps.
+     - 8 core cycles (6,808 ps), with ``core_clk`` running
+     - AHB transfers to registers are served from 6 fabric cycles after the
+       rise. The core ports become ready within 270 core cycles, once the
+       initialisation walk has ended.
+   * - ``ahb_hresetn``
+     - Synchronous to ``fabric_clk``, active low, released in step with it and
+       timed as an AHB input
+     - 2 fabric cycles (2,500 ps), with ``fabric_clk`` running
+     - A transfer in the first cycle after the rise is taken, with about 12
+       wait states.
+
+The core ports go not ready by the fifth ``core_clk`` edge after ``core_rst_n``
+falls, and from 6 fabric cycles after the fall every AHB transfer to a register
+gets ERROR. During a fabric reset ``ahb_hreadyout`` is high with an OKAY response,
+and the core side keeps running. The full behaviour is in the interface
+specification (section Resets at the ports).
+
+The two resets need no order between them. A bring-up runs as follows:
+
+1. Start both clocks and hold both resets low for at least their minimum
+   length. Keep ``bist_start`` low, because a ``bist_start`` that is high while
+   the core reset ends does not start BIST.
+2. Release ``ahb_hresetn`` in step with ``fabric_clk`` and ``core_rst_n`` at any
+   time, in either order.
+3. From 6 fabric cycles after ``core_rst_n`` rises, poll ``STATUS`` (0x008) until
+   it reads 0. It reads 0x3 while the initialisation walk runs.
+4. Load the node table, ``EPOCH``, ``TIMEOUT`` and ``TICK`` over AHB-Lite, then
+   start traffic. The node table must be loaded again after each core reset and
+   each BIST run, because the walk clears it.
+
+Port budgets
+============
+
+The budgets are the specification's, as the interface specification (section
+Ports) gives them and the constraints of each mode set them. An input budget is
+the delay outside the block, from the clock edge to the pin, and an output budget
+is the delay outside the block from the pin to the capturing edge, both counted
+from the mean arrival at the port registers. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 12 12 12 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input
+     - Output
+     - Load
+   * - West
+     - ``desc_*``, ``pay_*``, ``cpl_*``
+     - ``core_clk``
+     - 300 ps
+     - 300 ps
+     - 10 fF
+   * - East, acks
+     - ``ack0_*``, ``ack1_*``
+     - ``core_clk``
+     - 380 ps
+     - 425 ps (ready)
+     - 20 fF
+   * - East, egress
+     - ``egr0_*``, ``egr1_*``
+     - ``core_clk``
+     - 380 ps (ready)
+     - 425 ps
+     - 20 fF
+   * - North
+     - ``ahb_*``, ``ahb_hresetn`` included
+     - ``fabric_clk``
+     - 625 ps
+     - 625 ps
+     - 10 fF
+   * - South, shift
+     - Every port, on the clock of its chain or domain
+     - both at 10 ns
+     - 4,000 ps
+     - 4,000 ps
+     - as above
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the analysis. Clock margins
+are 25 ps for setup and 10 ps for hold, with 5% OCV on cells and nets.
+
+In func and bist modes the south pins are not synchronous ports. ``core_rst_n``
+and ``bist_start`` are asynchronous and each is bounded to 851 ps into its
+synchroniser, without a hold check. ``bist_done`` and ``bist_fail`` are
+quasi-static and each is bounded to 851 ps from its edge register. The scan
+inputs are static outside shift and are bounded to 851 ps, also without a hold
+check, and ``scan_out`` is held low by ``test_mode``. ``scan_en`` and
+``test_mode`` are held low.
+
+Scan
+====
+
+Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
+``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
+clocks. The collar flops are in the chains. The figures are from ``make
+scan-check`` on the routed netlist of the run "Layout of the frozen RTL".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 13, 14, 16, 17, 19, 21, 22, 24, 26, 27, 29
+     - ``core_clk``
+     - 967
+     - inverted
+   * - 2, 5, 7, 10, 12, 15, 18, 20, 23, 25, 28, 30
+     - ``core_clk``
+     - 968
+     - not inverted
+   * - 31
+     - ``fabric_clk``
+     - 79
+     - inverted
+
+The chains hold all 30,068 flops, within the limit of 1,000 per chain. The kit's
+scan flop has an inverted output only, and a chain with an odd number of flops
+returns the complement of what was shifted in. The scan order file gives, for
+each position of each chain, the flop and whether its output is inverted
+against ``scan_in``.
+
+The shift procedure is:
+
+1. Hold ``test_mode`` and ``scan_en`` high for the whole shift. ``scan_en`` also
+   enables all clock gates, which lets all flops shift, and ``test_mode`` opens
+   the gates in front of ``scan_out``.
+2. Run ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns) from one source. The
+   tester has 40% of the period (4,000 ps) each way at the scan ports.
+3. Shift 968 cycles to load or unload the longest chain (9.68 us). The fabric
+   chain needs 79.
+
+The project's shift simulation holds both resets inactive and the functional
+inputs idle. It shifts the core chains with ``fabric_clk`` stopped and then the
+fabric chain with ``core_clk`` stopped, so a flop on the wrong clock in any chain
+would fail it. No capture mode is constrained, and capture timing is not part of
+this hand-off.
+
+The scan enable tree is still an open item. At SS 7 pins see 354 ps of slew
+against the 320 ps limit, the SE pins of lane 0's egress clock gates on one leaf
+net. TT and FF are clean (run "Layout of the frozen RTL (scan enable tree
+repaired)").
+
+BIST schedule
+=============
+
+One BIST run tests all 47 macros together, at speed on ``core_clk``, from one
+address generator. Every macro is 256 words deep, and all of them step through the
+same address in the same cycle. Each collar compares its read data one cycle later
+against the pattern for its address and background and keeps a sticky fail
+flag. Each macro is thus checked in place.
+
+The algorithm is March C- with the elements ⇕(w0), ⇑(r0, w1), ⇑(r1, w0),
+⇓(r0, w1), ⇓(r1, w0), ⇕(r0), which is 10 operations per word. It runs once on a
+solid background and once on a checkerboard. In the checkerboard, bit *i* of the
+word at address *a* is ``invert ^ (i[0] ^ a[0])``, where ``invert`` is 0 for the
+w0 and r0 operations and 1 for w1 and r1.
+
+.. list-table:: Schedule of one run
+   :header-rows: 1
+   :widths: 30 16 14 40
+
+   * - Step
+     - Core cycles
+     - Macros
+     - What happens
+   * - Start, hold and select
+     - part of 29
+     - none
+     - The start passes its synchroniser, the datapath is held in reset and
+       waits 16 cycles until all macros are idle, the collars switch to
+       BIST and the fail flags clear
+   * - March C-, solid background
+     - 2,560
+     - all 47
+     - 10 operations x 256 words
+   * - March C-, checkerboard
+     - 2,560
+     - all 47
+     - 10 operations x 256 words
+   * - Hand-back
+     - part of 29
+     - none
+     - The compare pipeline drains, the collars switch back, the hold drops
+       2 cycles later and ``bist_done`` rises
+   * - Whole run
+     - 5,149
+     -
+     - From the ``bist_start`` edge to ``bist_done`` (4.38 us), against the
+       specification's limit of 25,000. From the end of the AHB transfer that
+       writes ``CONTROL`` it is 5,143.
+   * - Initialisation walk
+     - 256
+     - all but the data macros
+     - Runs after ``bist_done``. The core ports are ready within 270 core
+       cycles of ``bist_done``.
+
+The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
+``make bist-check`` measures 5,149 on the routed netlist of the run "Layout of
+the frozen RTL". With all 47 macros active the macros draw 155.5 mW at the
+specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
+of this case is given under Static IR drop.
+
+Running BIST
+------------
+
+1. Hold ``test_mode`` and ``scan_en`` low and run ``core_clk`` at 1.175 GHz with
+   ``core_rst_n`` high.
+2. Start with a rising edge on ``bist_start``, which is synchronised inside, or
+   write 1 to ``CONTROL`` (0x004) bit 0. A start while BIST runs is ignored, so
+   ``bist_start`` may stay high until the run is done. It must be low again
+   before the next start.
+3. Within 8 core cycles of the start the core ports go not ready, as at a core
+   reset, and outstanding writes are lost. Registers and counters keep their
+   values. AHB accesses are served, except ``NODE_COMMAND``, which gets ERROR.
+4. Wait for ``bist_done``, or poll ``STATUS`` (0x008), where bit 2 is high while
+   BIST runs and bit 3 rises with ``bist_done``.
+5. Read the result on ``bist_fail[46:0]`` or in ``BIST_FAIL_LO`` (0x080) and
+   ``BIST_FAIL_HI`` (0x084). ``STATUS`` bit 4 is set when any macro failed.
+   ``bist_done`` and ``bist_fail`` change in one cycle at the end of the run
+   and settle at the pins within 851 ps, so a tester can sample ``bist_fail``
+   once it has seen ``bist_done`` high.
+6. Once ``STATUS`` bit 1 has cleared, software loads the node table again.
+
+The results hold until the next start or core reset. A core reset during BIST
+aborts the run and clears its results.
+
+Result bits
+-----------
+
+Bit *m* of ``bist_fail`` reports macro *m*. ``BIST_FAIL_LO`` bits 31 to 0 hold
+macros 31 to 0, and ``BIST_FAIL_HI`` bits 14 to 0 hold macros 46 to 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Macro *m*
+     - Instance
+     - Macro type
+   * - 5s + k, k = 0 to 3
+     - ``g_slice[s].u_slice.g_data[k].u_data``, slice s = 0 to 7
+     - fakeram_256x128
+   * - 5s + 4
+     - ``g_slice[s].u_slice.u_link``
+     - fakeram7_256x32
+   * - 40
+     - ``u_tracker.u_write_table``
+     - fakeram_256x64
+   * - 41 to 44
+     - ``u_tracker.g_replica[r].u_replica_table``, m = 41 + r
+     - fakeram_256x64
+   * - 45
+     - ``u_wheel.u_slot_table``
+     - fakeram7_256x32
+   * - 46
+     - ``u_membership.u_node_table``
+     - fakeram7_256x34
+
+For example, a fault in the link macro of slice 3 sets bit 19 alone, which reads
+as ``BIST_FAIL_LO`` = 0x0008_0000 and ``BIST_FAIL_HI`` = 0. A fault in all
+instances of one type sets that type's bits: 4, 9, 14, 19, 24, 29, 34, 39 and 45
+for fakeram7_256x32, 40 to 44 for fakeram_256x64, 46 for fakeram7_256x34, and the
+remaining 32 bits for fakeram_256x128. The bench run ``test=bist_fault`` and
+``make bist-check`` show this for each type, on the RTL and on the routed netlist.
+
+Static IR drop
+==============
+
+The specification allows 3% per rail, 18.9 mV at 0.63 V, for the whole hierarchy.
+The drops of the levels add. The drop inside the block, below its M9 pins, and the
+top's drop down to those pins therefore share the 3%. Both of the block's analyses
+feed each net along its M9 straps as ideal supplies, and their figures are the
+block's part alone. The top budgets the rest in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 13 13 12 12
+
+   * - Mode
+     - Run
+     - Block, VDD
+     - Block, VSS
+     - Top, VDD
+     - Top, VSS
+   * - Functional workload
+     - Sign-off IR check, run "Whole sign-off of the frozen RTL"
+     - 1.11% (7.77 mV)
+     - 1.03% (7.19 mV)
+     - 1.89% (11.1 mV)
+     - 1.97% (11.7 mV)
+   * - BIST, all 47 macros active
+     - ``make ir-check``, run "Layout of the frozen RTL"
+     - 1.45% (9.10 mV)
+     - 2.46% (15.52 mV)
+     - 1.55% (9.8 mV)
+     - 0.54% (3.4 mV)
+
+While BIST runs, the top therefore has 9.8 mV on VDD and 3.4 mV on VSS from its
+supply to the block's M9 straps. The functional figure uses the activity of the
+bench run ``test=workload``. Its worst points are at the wheel's slot table macro
+on VDD (x = 336.6, y = 114.4 um) and at the link macro of slice 0 on VSS
+(x = 13.3, y = 187.8 um). The BIST analysis sets each macro at its full figure in
+each cycle and lets all inputs toggle in a tenth of the cycles, which overstates
+the cells, since the datapath is held in reset through the march. Its worst points
+are a buffer at x = 285.0, y = 136.4 um on VDD and a tap cell at the east edge,
+x = 364.7, y = 191.2 um, on VSS. All of these figures are estimates (see
+Estimates).
+
+Hand-off views
+==============
+
+``make handoff`` builds the views from the final database of the flow into
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - The layout, with the kit's cells and the macros merged in
+   * - LEF
+     - Abstract of the block: outline, signal pins, the M9 supply pins and the
+       obstructions
+   * - Liberty
+     - Port timing of the block in func mode, one file for each of the SS, TT
+       and FF corners
+   * - Netlist
+     - Verilog of the final database, with the scan chains stitched
+   * - SPEF
+     - Parasitics of the final database, one file per corner
+   * - SDC
+     - One set per mode (func, bist and shift), with the clock margins,
+       drivers, loads and derates that the modes share
+   * - Scan order
+     - Chain, position, flop and polarity for each scan flop of the 32 chains
+
+Estimates
+=========
+
+The SRAM macros have a typical timing view only, and their power in these
+analyses is the specification's figure. These figures rest on them and are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack of the functional paths into and out of the macros, with
+       the BIST muxing in place, at SS (30 ps required)
+     - +47.6 ps in, +48.3 ps out
+     - Layout of the frozen RTL
+   * - Setup and hold at SS and FF on paths that start or end at a macro, in
+       func and bist modes
+     - no worse than the sign-off's worst, +29.7 ps setup and +7.6 ps hold
+     - Whole sign-off of the frozen RTL
+   * - BIST mode at 1.175 GHz, the pattern paths through the collars
+     - met at SS, TT and FF
+     - Whole sign-off of the frozen RTL
+   * - Static IR drop in both modes
+     - see Static IR drop
+     - as given there
+   * - Power
+     - 372 mW functional at TT, 348 mW in BIST at SS
+     - as given under Power
+
+The macros are timed with twice the cells' derate (10% OCV) to cover the missing
+corners. The port timing of the block does not rest on the SRAM view, because
+every port is registered.
