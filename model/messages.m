@@ -16,6 +16,9 @@ const
   PASS_BEFORE_IDLE: true;
   UNLINK_CANCELS_EXPIRY: true;
   DONE_NEVER_ARMED: true;
+  GENERATION_CHECK: true;
+  SPARE_SKIPS_SIBLINGS: true;
+  ONE_SEARCH_AT_A_TIME: true;
 
   -- Faults that the checks must catch (false in the design)
   REDIRECT_KEEPS_ACKED: false;
@@ -31,7 +34,7 @@ type
   net_t: 0..NETWORK-1;
   walker_t: 0..1;
 
-  -- node 0 is the replica's own node, node 1 the spare
+  -- node 0 is the replica's own node, node 1 the spare that all replicas share
   where_t: 0..1;
 
   kind_t: enum { DATA, ACK, NAK };
@@ -43,6 +46,7 @@ type
     replica: replica_t;
     node: where_t;
     offset: offset_t;
+    earlier: boolean;
   end;
 
   replica_entry_t: record
@@ -86,6 +90,12 @@ type
     segment: segment_t;
   end;
 
+  -- excluded: the spare was the node of a live replica when the search was asked for
+  search_t: record
+    valid: boolean;
+    excluded: boolean;
+  end;
+
 var
   -- tracker flops, write table and replica tables
   in_use: array [slot_t] of boolean;
@@ -102,6 +112,9 @@ var
   -- timer wheel
   wheel: array [slot_t] of wheel_state_t;
   presented_stale: boolean;
+
+  -- membership: spare searches, one at a time in the design
+  search: array [slot_t] of array [replica_t] of search_t;
 
   -- retention buffer and release walks
   link: array [segment_t] of link_t;
@@ -126,7 +139,8 @@ begin
   if a.slot != b.slot then return a.slot < b.slot; end;
   if a.replica != b.replica then return a.replica < b.replica; end;
   if a.node != b.node then return a.node < b.node; end;
-  return a.offset < b.offset;
+  if a.offset != b.offset then return a.offset < b.offset; end;
+  return !a.earlier & b.earlier;
 end;
 
 procedure sort_network();
@@ -150,7 +164,7 @@ begin
   return !network[NETWORK-1].valid;
 end;
 
-procedure send(kind: kind_t; s: slot_t; r: replica_t; n: where_t; o: offset_t);
+procedure send(kind: kind_t; s: slot_t; r: replica_t; n: where_t; o: offset_t; earlier: boolean);
 begin
   assert network_room() "send without room";
   network[NETWORK-1].valid := true;
@@ -159,6 +173,7 @@ begin
   network[NETWORK-1].replica := r;
   network[NETWORK-1].node := n;
   network[NETWORK-1].offset := o;
+  network[NETWORK-1].earlier := earlier;
   sort_network();
 end;
 
@@ -233,6 +248,35 @@ begin
   return false;
 end;
 
+function search_waiting(s: slot_t): boolean;
+begin
+  for r: replica_t do
+    if search[s][r].valid then return true; end;
+  end;
+  return false;
+end;
+
+function search_running(): boolean;
+begin
+  for s: slot_t do
+    if search_waiting(s) then return true; end;
+  end;
+  return false;
+end;
+
+-- Whether a search for replica r leaves the spare out
+function spare_excluded(s: slot_t; r: replica_t): boolean;
+begin
+  if SPARE_SKIPS_SIBLINGS then
+    for x: replica_t do
+      if replica[s][x].node = 1 then return true; end;
+    end;
+    return false;
+  else
+    return replica[s][r].node = 1;
+  end;
+end;
+
 function all_done(s: slot_t): boolean;
 begin
   for r: replica_t do
@@ -285,7 +329,7 @@ end;
 
 procedure try_complete(s: slot_t);
 begin
-  if all_done(s) & !requests_waiting(s) & (busy[s] = 0 | COMPLETE_WHILE_BUSY) then
+  if all_done(s) & !requests_waiting(s) & !search_waiting(s) & (busy[s] = 0 | COMPLETE_WHILE_BUSY) then
     complete(s);
   end;
 end;
@@ -366,8 +410,19 @@ invariant "the tracker's wheel flag matches the wheel"
 
 invariant "a free slot holds nothing"
   forall s: slot_t do
-    !in_use[s] -> (!requests_waiting(s) & busy[s] = 0)
+    !in_use[s] -> (!requests_waiting(s) & !search_waiting(s) & busy[s] = 0)
   end;
+
+invariant "two live replicas of one write never share a node"
+  forall s: slot_t do forall r: replica_t do forall x: replica_t do
+    (in_use[s] & r != x) -> !(replica[s][r].node = 1 & replica[s][x].node = 1)
+  end end end;
+
+invariant "a replica waiting for a spare has no stream, request or pass end"
+  forall s: slot_t do forall r: replica_t do
+    search[s][r].valid ->
+      (!replica[s][r].armed & stream[s][r].state = NONE & !request[s][r].valid & !pass[s][r].valid)
+  end end;
 
 -- Every write can still complete, so nothing deadlocks or loops without end
 liveness "every write completes and its segments return"
@@ -389,6 +444,8 @@ begin
       stream[s][r].state := NONE;
       undefine pass[s][r];
       pass[s][r].valid := false;
+      undefine search[s][r];
+      search[s][r].valid := false;
       for n: where_t do
         received[s][r][n] := 0;
       end;
@@ -409,14 +466,16 @@ begin
   end;
 end;
 
--- Intake: a new write takes a free slot and LAST+1 free segments. A slot is
--- reused only when no packet or ack of its last write is still in the
--- network. Late messages from an earlier write are the PSN range check's
--- job, which this model leaves out.
+-- Intake: a new write takes a free slot and LAST+1 free segments, and the
+-- slot's generation rises. Messages keep one bit of the generation, set when
+-- they belong to an earlier write than the slot's, which is all that the
+-- comparison sees. A slot is not taken again while a message of the write
+-- before is in the network, which stands for the 256 writes after which the
+-- generation repeats.
 ruleset s: slot_t; g0: segment_t; g1: segment_t do
   rule "intake accepts a write"
     !in_use[s] & g0 != g1 & link[g0].free & link[g1].free &
-    !(exists i: net_t do network[i].valid & network[i].slot = s end)
+    !(exists i: net_t do network[i].valid & network[i].slot = s & network[i].earlier end)
   ==>
   begin
     assert wheel[s] = OFF "slot reused while on the wheel";
@@ -426,8 +485,18 @@ ruleset s: slot_t; g0: segment_t; g1: segment_t do
       assert !request[s][r].valid "slot reused with a stream request pending";
     end;
 
+    assert !search_waiting(s) "slot reused while a spare search runs";
+
     in_use[s] := true;
     on_wheel[s] := false;
+    for i: net_t do
+      if network[i].valid then
+        if network[i].slot = s then
+          network[i].earlier := true;
+        end;
+      end;
+    end;
+    sort_network();
     first[s] := g0;
 
     link[g0].free := false;
@@ -485,7 +554,7 @@ ruleset s: slot_t; r: replica_t do
   begin
     g := stream[s][r].segment;
     assert !link[g].free & link[g].owner = s "stream reads a segment it does not own";
-    send(DATA, s, r, replica[s][r].node, position_of(s, g));
+    send(DATA, s, r, replica[s][r].node, position_of(s, g), false);
     if link[g].last then
       pass[s][r].valid := true;
       pass[s][r].stale := false;
@@ -529,7 +598,9 @@ ruleset s: slot_t; r: replica_t do
 end;
 
 -- Nodes: a packet in order advances the node, a gap may draw a NAK, and any
--- packet may draw a cumulative ack (acks are coalesced, so none is required)
+-- packet may draw a cumulative ack (acks are coalesced, so none is required).
+-- A packet of an earlier write in the slot may draw an ack of everything up
+-- to it, under its own generation.
 ruleset i: net_t; answer: boolean do
   rule "node takes a packet"
     network[i].valid & network[i].kind = DATA
@@ -539,19 +610,21 @@ ruleset i: net_t; answer: boolean do
   begin
     m := network[i];
     remove(i);
-    if in_use[m.slot] then
-    expected := received[m.slot][m.replica][m.node];
-    if m.offset = expected then
-      expected := expected + 1;
-      received[m.slot][m.replica][m.node] := expected;
-    end;
-    if answer then
-      if m.offset > expected then
-        send(NAK, m.slot, m.replica, m.node, expected);
-      elsif expected > 0 then
-        send(ACK, m.slot, m.replica, m.node, expected - 1);
+    if in_use[m.slot] & !m.earlier then
+      expected := received[m.slot][m.replica][m.node];
+      if m.offset = expected then
+        expected := expected + 1;
+        received[m.slot][m.replica][m.node] := expected;
       end;
-    end;
+      if answer then
+        if m.offset > expected then
+          send(NAK, m.slot, m.replica, m.node, expected, false);
+        elsif expected > 0 then
+          send(ACK, m.slot, m.replica, m.node, expected - 1, false);
+        end;
+      end;
+    elsif answer then
+      send(ACK, m.slot, m.replica, m.node, m.offset, m.earlier);
     end;
   end;
 end;
@@ -571,6 +644,8 @@ ruleset i: net_t do
     r := m.replica;
     if !in_use[s] then
       -- unused slot: dropped and counted
+    elsif GENERATION_CHECK & m.earlier then
+      -- earlier write in the slot: stale
     elsif m.node != replica[s][r].node then
       -- stale: dropped and counted
     elsif m.kind = ACK then
@@ -613,9 +688,11 @@ ruleset s: slot_t do
   end;
 end;
 
--- Tracker: expiry. Which armed replicas are due is left open (due), and so
--- is whether the membership table has a spare to give (spare).
-ruleset s: slot_t; due: 0..3; spare: boolean do
+-- Tracker: expiry. Which armed replicas are due is left open (due). A replica
+-- past its retries asks for a spare only while no search runs, so of two in
+-- one visit the lower asks. The other stays armed and the write goes back on
+-- the wheel, and its own search later sees the node the first one moved to.
+ruleset s: slot_t; due: 0..3 do
   rule "tracker takes an expiry"
     wheel[s] = PRESENTED
   ==>
@@ -628,20 +705,16 @@ ruleset s: slot_t; due: 0..3; spare: boolean do
     for r: replica_t do
       if replica[s][r].armed & !replica[s][r].done then
         if ((due / (r = 0 ? 1 : 2)) % 2) = 1 then
-          replica[s][r].armed := false;
           if replica[s][r].retries < RETRY_LIMIT then
+            replica[s][r].armed := false;
             replica[s][r].retries := replica[s][r].retries + 1;
             ask_stream(s, r, replica[s][r].acked);
-          elsif spare & replica[s][r].node = 0 then
-            replica[s][r].node := 1;
-            received[s][r][0] := 0;
-            if !REDIRECT_KEEPS_ACKED then
-              replica[s][r].acked := 0;
-            end;
-            replica[s][r].retries := 0;
-            ask_stream(s, r, replica[s][r].acked);
+          elsif ONE_SEARCH_AT_A_TIME & search_running() then
+            again := true;
           else
-            ask_stream(s, r, replica[s][r].acked);
+            replica[s][r].armed := false;
+            search[s][r].valid := true;
+            search[s][r].excluded := spare_excluded(s, r);
           end;
         else
           again := true;
@@ -650,6 +723,34 @@ ruleset s: slot_t; due: 0..3; spare: boolean do
     end;
     if again then
       insert(s);
+    end;
+    try_complete(s);
+  end;
+end;
+
+-- Membership: the search finds the spare unless it is left out, and the
+-- table may have no spare at all (spare). The redirect applies only to a
+-- replica that still waits for it.
+ruleset s: slot_t; r: replica_t; spare: boolean do
+  rule "tracker takes the answer of a spare search"
+    search[s][r].valid
+  ==>
+  var found: boolean;
+  begin
+    assert in_use[s] "spare search for a write that has completed";
+    found := spare & !search[s][r].excluded;
+    undefine search[s][r];
+    search[s][r].valid := false;
+    if !replica[s][r].done & !replica[s][r].armed then
+      if found then
+        replica[s][r].node := 1;
+        received[s][r][0] := 0;
+        if !REDIRECT_KEEPS_ACKED then
+          replica[s][r].acked := 0;
+        end;
+        replica[s][r].retries := 0;
+      end;
+      ask_stream(s, r, replica[s][r].acked);
     end;
     try_complete(s);
   end;

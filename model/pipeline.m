@@ -9,8 +9,15 @@ const
   LAST: 1;
   WHEEL_FIFO: 4;
 
+  -- Late acks of an earlier write in the slot
+  LATE_ACKS: true;
+
   -- Rules that the model adds (true), or the plain rule that fails (false)
   IDLE_IN_ORDER: true;
+  PASS_BEHIND_CHECK: true;
+  SAME_SLOT_SPACING: true;
+  FORWARD_BY_SLOT: true;
+  ACK_READS_WRITE_TABLE: true;
 
   -- Fault that the checks must catch (false in the design)
   NO_FORWARDING: false;
@@ -23,6 +30,14 @@ type
   length_t: 0..WRITES;
   fifo_t: 0..WHEEL_FIFO-1;
 
+  -- table 0 is the write table, table r+1 the table of replica r
+  table_t: 0..REPLICAS;
+
+  -- Two generations tell a late ack of the write before from one of the
+  -- write in the slot, which is all that the comparison needs. Their values
+  -- are interchangeable, which halves the states.
+  generation_t: scalarset(2);
+
   entry_t: record
     acked: count_t;
     armed: boolean;
@@ -31,12 +46,16 @@ type
 
   kind_t: enum { NEW, ACK, NAK, PASS, EXPIRY };
 
+  -- generation: of an ack or NAK; slot_generation: the write table entry
   op_t: record
     valid: boolean;
     kind: kind_t;
     write: write_t;
     replica: replica_t;
-    uses: array [replica_t] of boolean;
+    generation: generation_t;
+    reads: array [table_t] of boolean;
+    writes: array [table_t] of boolean;
+    slot_generation: generation_t;
     data: array [replica_t] of entry_t;
   end;
 
@@ -69,13 +88,21 @@ type
   history_t: array [1..3] of boolean;
 
 var
-  -- replica tables: macro, and the value every issued operation has made
+  -- tables: macros, and the value every operation up to the modify stage has left
+  write_table: array [write_t] of generation_t;
   table: array [replica_t] of array [write_t] of entry_t;
+  expected_generation: array [write_t] of generation_t;
   expected: array [replica_t] of array [write_t] of entry_t;
-  issued: array [replica_t] of history_t;
 
-  -- tracker pipeline: read, data, modify, write back
+  -- last write of each table, which the read register takes for its own slot
+  last_valid: array [table_t] of boolean;
+  last_slot: array [table_t] of write_t;
+  last_generation: generation_t;
+  last_entry: array [replica_t] of entry_t;
+
+  -- tracker pipeline: read, read register, modify, write back
   stage: array [1..3] of op_t;
+  result: op_t;
 
   -- per-write flops
   in_use: array [write_t] of boolean;
@@ -87,7 +114,7 @@ var
   ack_in: op_t;
   pass_in: op_t;
   new_in: op_t;
-  idle_line: array [1..2] of record valid: boolean; write: write_t; end;
+  idle_line: array [1..3] of record valid: boolean; write: write_t; end;
 
   -- scheduler
   stream: array [write_t] of array [replica_t] of stream_state_t;
@@ -108,6 +135,15 @@ var
   expiry_out: record valid: boolean; write: write_t; end;
 
 -- Helpers
+
+function next_generation(g: generation_t): generation_t;
+var n: generation_t;
+begin
+  for x: generation_t do
+    if x != g then n := x; end;
+  end;
+  return n;
+end;
 
 function entry_equal(a: entry_t; b: entry_t): boolean;
 begin
@@ -145,19 +181,50 @@ begin
   assert placed "wheel request lost";
 end;
 
--- Room in the wheel request queue for every operation in flight, so the
--- tracker holds issue rather than drop a request
+function may_request_wheel(op: op_t): boolean;
+begin
+  return op.kind = ACK | op.kind = PASS | op.kind = EXPIRY;
+end;
+
+-- Room in the wheel request queue for every operation before its modify
+-- stage and every idle event that may add a request, so the tracker holds
+-- issue rather than drop one
 function wheel_room(): boolean;
-var n: 0..WHEEL_FIFO+3;
+var n: 0..WHEEL_FIFO+4;
 begin
   n := fifo_count();
   for k: 1..2 do
-    if stage[k].valid then n := n + 1; end;
+    if stage[k].valid then
+      if may_request_wheel(stage[k]) then n := n + 1; end;
+    end;
+    if idle_line[k+1].valid then n := n + 1; end;
   end;
-  return n + 2 <= WHEEL_FIFO;
+  return n < WHEEL_FIFO;
+end;
+
+function unlink_waiting(): boolean;
+begin
+  for i: fifo_t do
+    if fifo[i].valid then
+      if fifo[i].unlink then return true; end;
+    end;
+  end;
+  return false;
 end;
 
 -- Tracker: completion and the modify stage
+
+-- A pass end taken by the tracker no longer counts in the scheduler's busy
+-- count, so the completion looks for one still before its modify stage
+function pass_behind(w: write_t): boolean;
+begin
+  for k: 1..2 do
+    if stage[k].valid then
+      if stage[k].kind = PASS & stage[k].write = w then return true; end;
+    end;
+  end;
+  return false;
+end;
 
 procedure try_complete(w: write_t);
 var all: boolean;
@@ -169,6 +236,7 @@ begin
     if !done[w][r] then all := false; end;
     if request[w][r] then waiting := true; end;
   end;
+  if PASS_BEHIND_CHECK & pass_behind(w) then waiting := true; end;
   if in_use[w] & all & !waiting & busy[w] = 0 then
     if on_wheel[w] then
       wheel_request(true, w, 0);
@@ -186,6 +254,14 @@ begin
   end;
 end;
 
+-- Whether an ack or NAK belongs to the write in its slot
+function ack_matches(op: op_t): boolean;
+begin
+  if !in_use[op.write] then return false; end;
+  if ACK_READS_WRITE_TABLE then return op.slot_generation = op.generation; end;
+  return true;
+end;
+
 procedure modify(var op: op_t);
 var w: write_t;
     r: replica_t;
@@ -197,11 +273,13 @@ begin
     r := op.replica;
   end;
 
-  if op.kind != NEW then
-    for x: replica_t do
-      if op.uses[x] then
-        assert entry_equal(op.data[x], expected[x][w]) "replica entry update lost";
-      end;
+  -- every entry read equals what all earlier operations left
+  if op.reads[0] then
+    assert op.slot_generation = expected_generation[w] "write table update lost";
+  end;
+  for x: replica_t do
+    if op.reads[x+1] then
+      assert entry_equal(op.data[x], expected[x][w]) "replica entry update lost";
     end;
   end;
 
@@ -209,6 +287,7 @@ begin
   case NEW:
     in_use[w] := true;
     on_wheel[w] := false;
+    op.slot_generation := next_generation(op.slot_generation);
     for x: replica_t do
       op.data[x].acked := 0;
       op.data[x].armed := false;
@@ -218,7 +297,8 @@ begin
     end;
 
   case ACK:
-    if in_use[w] & op.data[r].acked < LAST+1 then
+    if ack_matches(op) & op.data[r].acked < LAST+1 then
+      assert op.generation = expected_generation[w] "late ack of an earlier write taken";
       op.data[r].acked := LAST+1;
       op.data[r].armed := false;
       undefine op.data[r].deadline;
@@ -231,7 +311,8 @@ begin
 
   case NAK:
     -- NAK for PSN offset 1: acknowledges offset 0 and asks for 1 on
-    if in_use[w] & !done[w][r] then
+    if ack_matches(op) & !done[w][r] then
+      assert op.generation = expected_generation[w] "late NAK of an earlier write taken";
       if op.data[r].acked < LAST then
         op.data[r].acked := LAST;
       end;
@@ -275,8 +356,11 @@ begin
     end;
   end;
 
+  if op.writes[0] then
+    expected_generation[w] := op.slot_generation;
+  end;
   for x: replica_t do
-    if op.uses[x] then
+    if op.writes[x+1] then
       expected[x][w] := op.data[x];
     end;
   end;
@@ -313,29 +397,25 @@ begin
     list_of[w] := op.list;
 
   case UNLINK:
-    if linked[w] then
-      assert list_of[w] = op.list "unlink read the wrong wheel slot";
-      if prev_of[w].valid then
-        next_of[prev_of[w].write] := next_of[w];
-      elsif next_of[w].valid then
-        op.data.head := next_of[w].write;
-      end;
-      if next_of[w].valid then
-        prev_of[next_of[w].write] := prev_of[w];
-      elsif prev_of[w].valid then
-        op.data.tail := prev_of[w].write;
-      end;
-      op.data.length := op.data.length - 1;
-      linked[w] := false;
-      undefine list_of[w];
-      undefine next_of[w];
-      undefine prev_of[w];
-      next_of[w].valid := false;
-      prev_of[w].valid := false;
-    elsif expiry_out.valid & expiry_out.write = w then
-      expiry_out.valid := false;
-      undefine expiry_out.write;
+    assert linked[w] "unlink of a write that has left its list";
+    assert list_of[w] = op.list "unlink read the wrong wheel slot";
+    if prev_of[w].valid then
+      next_of[prev_of[w].write] := next_of[w];
+    elsif next_of[w].valid then
+      op.data.head := next_of[w].write;
     end;
+    if next_of[w].valid then
+      prev_of[next_of[w].write] := prev_of[w];
+    elsif prev_of[w].valid then
+      op.data.tail := prev_of[w].write;
+    end;
+    op.data.length := op.data.length - 1;
+    linked[w] := false;
+    undefine list_of[w];
+    undefine next_of[w];
+    undefine prev_of[w];
+    next_of[w].valid := false;
+    prev_of[w].valid := false;
 
   case POP:
     if op.data.length = 0 then
@@ -376,26 +456,37 @@ begin
   op.valid := false;
 end;
 
-function table_free(r: replica_t): boolean;
+-- An operation may not follow the one issued in the cycle before on a table
+-- entry that both use, and never reads a table in the cycle of its write-back
+function tables_free(op: op_t): boolean;
 begin
-  return !issued[r][3] & !issued[r][1];
-end;
-
-function op_tables_free(op: op_t): boolean;
-begin
-  for r: replica_t do
-    if op.uses[r] & !table_free(r) then return false; end;
+  for t: table_t do
+    if op.reads[t] | op.writes[t] then
+      if SAME_SLOT_SPACING & stage[1].valid then
+        if stage[1].write = op.write & (stage[1].reads[t] | stage[1].writes[t]) then return false; end;
+      end;
+    end;
+    if op.reads[t] & stage[3].valid then
+      if stage[3].writes[t] then return false; end;
+    end;
   end;
   return true;
 end;
 
-procedure forward(var op: op_t);
+function forwarded(t: table_t; w: write_t): boolean;
 begin
-  if stage[3].valid & !NO_FORWARDING then
-    for r: replica_t do
-      if op.uses[r] & stage[3].uses[r] & stage[3].write = op.write then
-        op.data[r] := stage[3].data[r];
-      end;
+  if NO_FORWARDING | !last_valid[t] then return false; end;
+  return !FORWARD_BY_SLOT | last_slot[t] = w;
+end;
+
+procedure read_register(var op: op_t);
+begin
+  if op.reads[0] & forwarded(0, op.write) then
+    op.slot_generation := last_generation;
+  end;
+  for r: replica_t do
+    if op.reads[r+1] & forwarded(r+1, op.write) then
+      op.data[r] := last_entry[r];
     end;
   end;
 end;
@@ -417,115 +508,185 @@ begin
   end;
 end;
 
+procedure ack_tables(var op: op_t; r: replica_t);
+begin
+  for t: table_t do
+    op.reads[t] := (t = r+1) | (t = 0 & ACK_READS_WRITE_TABLE);
+    op.writes[t] := (t = r+1);
+  end;
+end;
+
+function new_in_flight(): boolean;
+begin
+  for k: 1..3 do
+    if stage[k].valid then
+      if stage[k].kind = NEW then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function new_in_flight_for(w: write_t): boolean;
+begin
+  for k: 1..3 do
+    if stage[k].valid then
+      if stage[k].kind = NEW & stage[k].write = w then return true; end;
+    end;
+  end;
+  return false;
+end;
+
 procedure clock();
 var chosen: op_t;
     wheel_new: wheel_op_t;
     took: boolean;
     w: write_t;
 begin
-  -- write back
-  if stage[3].valid then
+  -- macro read of stage 1, which never shares its table with a write-back
+  if stage[1].valid then
+    if result.valid then
+      for t: table_t do
+        assert !(stage[1].reads[t] & result.writes[t]) "read and write-back on one table port";
+      end;
+    end;
+    if stage[1].reads[0] then
+      stage[1].slot_generation := write_table[stage[1].write];
+    end;
     for r: replica_t do
-      if stage[3].uses[r] then
-        table[r][stage[3].write] := stage[3].data[r];
+      if stage[1].reads[r+1] then
+        stage[1].data[r] := table[r][stage[1].write];
       end;
     end;
   end;
-  if wheel_stage[3].valid then
-    slot_table[wheel_stage[3].list] := wheel_stage[3].data;
+
+  -- read register, before the modify stage below loads the tables' last writes
+  if stage[2].valid then
+    read_register(stage[2]);
   end;
 
-  -- modify, with the forwarded entry
-  if stage[2].valid then
-    forward(stage[2]);
-    modify(stage[2]);
+  -- write back. Once the macro holds a table's last write, forwarding it
+  -- gives what the macro gives, so the model forgets it.
+  if result.valid then
+    if result.writes[0] then
+      write_table[result.write] := result.slot_generation;
+      last_valid[0] := false;
+      undefine last_slot[0];
+      undefine last_generation;
+    end;
+    for r: replica_t do
+      if result.writes[r+1] then
+        table[r][result.write] := result.data[r];
+        last_valid[r+1] := false;
+        undefine last_slot[r+1];
+        undefine last_entry[r];
+      end;
+    end;
   end;
-  if IDLE_IN_ORDER & idle_line[2].valid then
-    try_complete(idle_line[2].write);
+
+  -- modify
+  if stage[3].valid then
+    modify(stage[3]);
+    if stage[3].writes[0] then
+      last_valid[0] := true;
+      last_slot[0] := stage[3].write;
+      last_generation := stage[3].slot_generation;
+    end;
+    for r: replica_t do
+      if stage[3].writes[r+1] then
+        last_valid[r+1] := true;
+        last_slot[r+1] := stage[3].write;
+        last_entry[r] := stage[3].data[r];
+      end;
+    end;
   end;
+  if IDLE_IN_ORDER & idle_line[3].valid then
+    try_complete(idle_line[3].write);
+  end;
+  idle_line[3] := idle_line[2];
   idle_line[2] := idle_line[1];
   undefine idle_line[1];
   idle_line[1].valid := false;
+
+  -- wheel write-back, modify and read register
+  if wheel_stage[3].valid then
+    slot_table[wheel_stage[3].list] := wheel_stage[3].data;
+  end;
   if wheel_stage[2].valid then
     wheel_forward(wheel_stage[2]);
     wheel_modify(wheel_stage[2]);
-  end;
-
-  -- data register snoops the write port
-  if stage[1].valid then
-    forward(stage[1]);
   end;
   if wheel_stage[1].valid then
     wheel_forward(wheel_stage[1]);
   end;
 
-  -- tracker issue: pass end, expiry, ack, new write
+  -- tracker issue: new write, expiry, pass end, ack. A source whose tables are
+  -- busy holds back the sources below it.
   undefine chosen;
   chosen.valid := false;
   took := false;
-  if !wheel_room() then
-    -- hold issue
-  elsif pass_in.valid & op_tables_free(pass_in) then
-    chosen := pass_in;
-    clear_op(pass_in);
-    w := chosen.write;
-    busy[w] := busy[w] - 1;
-    if busy[w] = 0 then idle_event(w); end;
-    took := true;
-  elsif expiry_out.valid then
+  if new_in.valid & !new_in_flight() then
+    if tables_free(new_in) then
+      chosen := new_in;
+      clear_op(new_in);
+      took := true;
+    end;
+  elsif expiry_out.valid & !unlink_waiting() then
     chosen.valid := true;
     chosen.kind := EXPIRY;
     chosen.write := expiry_out.write;
     undefine chosen.replica;
-    for r: replica_t do chosen.uses[r] := true; end;
-    if op_tables_free(chosen) then
+    undefine chosen.generation;
+    for t: table_t do
+      chosen.reads[t] := true;
+      chosen.writes[t] := (t != 0);
+    end;
+    if wheel_room() & tables_free(chosen) then
       expiry_out.valid := false;
       undefine expiry_out.write;
       took := true;
     end;
-  end;
-  if !took & wheel_room() & ack_in.valid & op_tables_free(ack_in) then
-    chosen := ack_in;
-    clear_op(ack_in);
-    took := true;
-  end;
-  if !took & wheel_room() & new_in.valid & op_tables_free(new_in) then
-    chosen := new_in;
-    clear_op(new_in);
-    took := true;
-  end;
-  if took then
-    for r: replica_t do
-      if chosen.uses[r] then
-        chosen.data[r] := table[r][chosen.write];
-      end;
+  elsif pass_in.valid then
+    if wheel_room() & tables_free(pass_in) then
+      chosen := pass_in;
+      clear_op(pass_in);
+      w := chosen.write;
+      busy[w] := busy[w] - 1;
+      if busy[w] = 0 then idle_event(w); end;
+      took := true;
     end;
-  else
+  elsif ack_in.valid then
+    if wheel_room() & tables_free(ack_in) then
+      chosen := ack_in;
+      clear_op(ack_in);
+      took := true;
+    end;
+  end;
+  if !took then
     clear_op(chosen);
   end;
-  for r: replica_t do
-    issued[r][3] := issued[r][2];
-    issued[r][2] := issued[r][1];
-    issued[r][1] := took & chosen.uses[r];
-  end;
 
-  -- wheel issue: requests from the tracker, then the walk
+  -- wheel issue: requests from the tracker, then the walk. An unlink of a
+  -- write on no list withdraws it from the expiry register, or finds that
+  -- the tracker has its expiry already, which the tracker then drops.
   undefine wheel_new;
   wheel_new.valid := false;
   if !wheel_issued[3] & !wheel_issued[1] then
     if fifo[0].valid then
-      wheel_new.valid := true;
-      wheel_new.write := fifo[0].write;
-      if fifo[0].unlink then
-        wheel_new.kind := UNLINK;
-        if linked[fifo[0].write] then
-          wheel_new.list := list_of[fifo[0].write];
-        else
-          wheel_new.list := 0;
+      if fifo[0].unlink & !linked[fifo[0].write] then
+        if expiry_out.valid & expiry_out.write = fifo[0].write then
+          expiry_out.valid := false;
+          undefine expiry_out.write;
         end;
       else
-        wheel_new.kind := APPEND;
-        wheel_new.list := fifo[0].list;
+        wheel_new.valid := true;
+        wheel_new.write := fifo[0].write;
+        if fifo[0].unlink then
+          wheel_new.kind := UNLINK;
+          wheel_new.list := list_of[fifo[0].write];
+        else
+          wheel_new.kind := APPEND;
+          wheel_new.list := fifo[0].list;
+        end;
       end;
       for i: fifo_t do
         if i < WHEEL_FIFO-1 then fifo[i] := fifo[i+1]; end;
@@ -547,6 +708,7 @@ begin
   wheel_issued[1] := wheel_new.valid;
 
   -- advance
+  result := stage[3];
   stage[3] := stage[2];
   stage[2] := stage[1];
   stage[1] := chosen;
@@ -574,16 +736,24 @@ end;
 
 -- Checks
 
-function quiet(): boolean;
+function tracker_quiet(): boolean;
 begin
-  return !(exists k: 1..3 do stage[k].valid | wheel_stage[k].valid end);
+  return !result.valid & !(exists k: 1..3 do stage[k].valid end);
 end;
 
-invariant "replica tables hold every update"
-  !(exists k: 1..3 do stage[k].valid end) ->
-    forall r: replica_t do forall w: write_t do
-      in_use[w] -> entry_equal(table[r][w], expected[r][w])
-    end end;
+function quiet(): boolean;
+begin
+  return tracker_quiet() & !(exists k: 1..3 do wheel_stage[k].valid end);
+end;
+
+invariant "tables hold every update"
+  tracker_quiet() ->
+    forall w: write_t do
+      write_table[w] = expected_generation[w] &
+      forall r: replica_t do
+        in_use[w] -> entry_equal(table[r][w], expected[r][w])
+      end
+    end;
 
 invariant "wheel slots hold every update"
   !(exists k: 1..3 do wheel_stage[k].valid end) ->
@@ -650,7 +820,7 @@ begin
 end;
 
 invariant "a waiting replica stays on the wheel"
-  !(exists k: 1..3 do stage[k].valid end) ->
+  tracker_quiet() ->
     forall w: write_t do forall r: replica_t do
       (in_use[w] & table[r][w].armed & !done[w][r]) -> held_by_wheel(w)
     end end;
@@ -658,21 +828,33 @@ invariant "a waiting replica stays on the wheel"
 liveness "every write completes and the pipelines drain"
   (forall w: write_t do !in_use[w] end) & quiet() & !walking;
 
+-- The initialisation walk gives every slot the same generation
+ruleset first_generation: generation_t do
 startstate
 begin
-  for r: replica_t do
-    for w: write_t do
-      undefine table[r][w];
-      undefine expected[r][w];
+  for w: write_t do
+    write_table[w] := first_generation;
+    expected_generation[w] := first_generation;
+    for r: replica_t do
+      table[r][w].acked := 0;
+      table[r][w].armed := false;
+      undefine table[r][w].deadline;
+      expected[r][w] := table[r][w];
     end;
-    for k: 1..3 do issued[r][k] := false; end;
   end;
+  for t: table_t do
+    last_valid[t] := false;
+    undefine last_slot[t];
+  end;
+  undefine last_generation;
+  undefine last_entry;
   for k: 1..3 do
     clear_op(stage[k]);
     undefine wheel_stage[k];
     wheel_stage[k].valid := false;
     wheel_issued[k] := false;
   end;
+  clear_op(result);
   for w: write_t do
     in_use[w] := false;
     on_wheel[w] := false;
@@ -692,7 +874,7 @@ begin
   clear_op(ack_in);
   clear_op(pass_in);
   clear_op(new_in);
-  for k: 1..2 do
+  for k: 1..3 do
     undefine idle_line[k];
     idle_line[k].valid := false;
   end;
@@ -711,6 +893,7 @@ begin
   undefine expiry_out;
   expiry_out.valid := false;
 end;
+end;
 
 -- Each cycle at most one new input arrives: an ack or NAK, a pass end from
 -- the scheduler, a new write from intake, or a wheel tick.
@@ -721,9 +904,13 @@ begin
   clock();
 end;
 
-ruleset w: write_t; r: replica_t; nak: boolean do
+-- An ack or NAK of the write in the slot, or a late ack of an earlier write.
+-- An ack of the write that takes the slot next cannot come before its headers.
+ruleset w: write_t; r: replica_t; nak: boolean; g: generation_t do
   rule "cycle with an ack"
-    !ack_in.valid & in_use[w]
+    !ack_in.valid &
+    (in_use[w] & g = expected_generation[w] |
+     LATE_ACKS & !nak & (in_use[w] != (g = expected_generation[w])))
   ==>
   begin
     clock();
@@ -731,7 +918,8 @@ ruleset w: write_t; r: replica_t; nak: boolean do
     ack_in.kind := (nak ? NAK : ACK);
     ack_in.write := w;
     ack_in.replica := r;
-    for x: replica_t do ack_in.uses[x] := (x = r); end;
+    ack_in.generation := g;
+    ack_tables(ack_in, r);
   end;
 end;
 
@@ -747,7 +935,11 @@ ruleset w: write_t; r: replica_t do
       pass_in.kind := PASS;
       pass_in.write := w;
       pass_in.replica := r;
-      for x: replica_t do pass_in.uses[x] := (x = r); end;
+      undefine pass_in.generation;
+      for t: table_t do
+        pass_in.reads[t] := (t = r+1);
+        pass_in.writes[t] := (t = r+1);
+      end;
       stream[w][r] := NONE;
     end;
   end;
@@ -755,9 +947,7 @@ end;
 
 ruleset w: write_t do
   rule "cycle with a new write"
-    !new_in.valid & !in_use[w] & busy[w] = 0 &
-    !(exists k: 1..3 do stage[k].valid & stage[k].write = w end) &
-    !(ack_in.valid & ack_in.write = w)
+    !new_in.valid & !in_use[w] & busy[w] = 0 & !new_in_flight_for(w)
   ==>
   begin
     clock();
@@ -765,7 +955,11 @@ ruleset w: write_t do
     new_in.kind := NEW;
     new_in.write := w;
     undefine new_in.replica;
-    for x: replica_t do new_in.uses[x] := true; end;
+    undefine new_in.generation;
+    for t: table_t do
+      new_in.reads[t] := (t = 0);
+      new_in.writes[t] := true;
+    end;
   end;
 end;
 
