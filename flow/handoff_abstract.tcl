@@ -48,7 +48,7 @@ proc port_behind {net {gates 0}} {
     set master [[$cell getMaster] getName]
     if {$gates && [string match ICG* $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
       return ""
@@ -82,7 +82,7 @@ proc scan_loads {net inverted} {
       }
     } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[scan_loads [[$cell findITerm Y] getNet] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       lappend found {*}[scan_loads [[$cell findITerm Y] getNet] [expr {!$inverted}]]
     } elseif {[string match AND2* $master]} {
       set other [$cell findITerm [expr {$pin eq "A" ? "B" : "A"}]]

@@ -59,7 +59,7 @@ $1 ~ /_ASAP7_75t_(R|L|SL)$/ && NF >= 2 {
     present[instance] = 1
   } else if (cell ~ /^(BUF|HB)/) {
     kind = "buffer"
-  } else if (cell ~ /^INV/) {
+  } else if (cell ~ /^(CK)?INV/) {
     kind = "inverter"
   } else if (cell ~ /^AND2/) {
     kind = "gate"
