@@ -255,6 +255,7 @@ CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
 SCAN_CHAINS := $(CTS_DIR)/$(DESIGN_NAME).scan_chains
 CHECK_DIR := $(BUILD)/checks
 include tests/checks.mk
+include tests/latency.mk
 
 $(CHECK_NETLIST): $(FINAL_DB)
 $(SCAN_CHAINS): $(CTS_DB)
@@ -271,7 +272,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check handoff-check bench
+test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check handoff-check latency-check bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:

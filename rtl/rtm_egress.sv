@@ -241,4 +241,13 @@ module rtm_egress
   a_data_without_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     data_valid |-> ((entry_present & data_pointer) != '0) && ((data_present & data_pointer) == '0));
 
+  // An entry written into an empty buffer is the grant of the edge before, and it must reach the port
+  // register within 6 cycles of that grant unless the port is held meanwhile.
+  // Written with $past, because Verilator takes no delay range in a property.
+  a_grant_to_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(entry_valid && entry_present == '0, 5)
+    |-> (port_load || !port_free) || $past(port_load || !port_free, 1) || $past(port_load || !port_free, 2)
+        || $past(port_load || !port_free, 3) || $past(port_load || !port_free, 4))
+    else $error("egress: an uncontended segment missed the port register 6 cycles after its grant");
+
 endmodule

@@ -400,12 +400,19 @@
   initial begin
     wait (run_started);
     if (test_name == "plan") begin
+      // The cases together run for about 220,000 cycles
+      if (!$test$plusargs("watchdog="))
+        watchdog_cycles = 500000;
       test_late_ack();
       test_spare_pair();
       test_later_deadline();
       test_last_byte();
       test_fabric_cut();
       test_recycle();
+      test_egress_latency();
+      test_wheel_queue();
+      test_lookup_burst();
+      test_review();
       run_finished = 1;
     end
   end

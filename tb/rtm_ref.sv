@@ -105,6 +105,7 @@ package rtm_ref_pkg;
     int redirect_passes;
     int retained_segments;
     int busy_slots;
+    int open_writes;
     int completions;
     int errors;
 
@@ -163,6 +164,7 @@ package rtm_ref_pkg;
       end
       retained_segments = 0;
       busy_slots = 0;
+      open_writes = 0;
       spare_next = 0;
       if (registers_reset) begin
         clear_counters();
@@ -224,12 +226,9 @@ package rtm_ref_pkg;
       return w.state == STATE_INTAKE || w.state == STATE_ACTIVE;
     endfunction
 
+    // Kept as a count, since the bench asks for it in every cycle of a wait
     function int outstanding_count();
-      int count = 0;
-      foreach (writes[serial])
-        if (writes[serial].state == STATE_INTAKE || writes[serial].state == STATE_ACTIVE)
-          count++;
-      return count;
+      return open_writes;
     endfunction
 
     function bit replica_done(int serial, int replica);
@@ -283,6 +282,7 @@ package rtm_ref_pkg;
       if (writes.exists(int'(d.write_id)))
         error($sformatf("bench reuses write ID %0d", d.write_id));
       writes[int'(d.write_id)] = w;
+      open_writes++;
       intake_order.push_back(int'(d.write_id));
       expected[COUNT_WRITES]++;
       if (d.live == 0)
@@ -318,6 +318,8 @@ package rtm_ref_pkg;
         w.state = (w.live == 0) ? STATE_DROPPED : STATE_ACTIVE;
         if (w.live != 0)
           busy_slots++;
+        else
+          open_writes--;
       end
       writes[serial] = w;
     endfunction
@@ -514,6 +516,7 @@ package rtm_ref_pkg;
         if (w.live[r] && w.acked[r] != w.last_segment + 1)
           return $sformatf("write %0d completed with replica %0d at %0d of %0d segments acknowledged", serial, r, w.acked[r], w.last_segment + 1);
       w.state = STATE_COMPLETE;
+      open_writes--;
       writes[serial] = w;
       slot_owner[c.slot] = -1;
       retained_segments -= int'(w.last_segment) + 1;

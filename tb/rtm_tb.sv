@@ -2257,9 +2257,11 @@ module rtm_tb;
     end
   end
 
-  // Directed cases of the tracker rules and of the plan review
+  // Directed cases of the tracker rules, the plan review, load and latency, and the review of the changed rules
   `include "rtm_cases_tracker.svh"
   `include "rtm_cases_plan.svh"
+  `include "rtm_cases_load.svh"
+  `include "rtm_cases_review.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2279,7 +2281,8 @@ module rtm_tb;
     $display("test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
 
     if (!(test_name inside {"workload", "short", "bist", "bist_fault", "core_reset", "fabric_reset", "protocol",
-                            "redirect", "backpressure", "random"}) && !tracker_case(test_name) && !plan_case(test_name))
+                            "redirect", "backpressure", "random"}) && !tracker_case(test_name) && !plan_case(test_name)
+        && !load_case(test_name) && !review_case(test_name))
       fail($sformatf("unknown test %s", test_name));
     else begin
       run_started = 1;

@@ -33,6 +33,7 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 | Commit | Change | Reason |
 |---|---|---|
 | bfa01ea | lane select kept in one register per 32 bits in each slice | sign-off timing of the routed design missed setup by 120 ps on the read rails, 180 ps of it in the select's fan-out (run record "Post-route repair and the first sign-off timing") |
+| (this change) | assertion `a_grant_to_port` in the egress lane, no logic | the specification's 6 cycles from grant to port register had no check (block specification, egress pipeline); synthesis output unchanged, the layout equal cell for cell |
 
 ## Targets and results
 
