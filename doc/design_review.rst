@@ -237,3 +237,130 @@ Each was run on the design as it then stood, as a directed case of
        requested or not at all.
      - ``fabric_cut`` in ``test=plan``, a reset at each cycle of a write to
        every RW register.
+
+Review of the changed tracker rules
+===================================
+
+The tracker rules changed after the second review. Each slot got a generation,
+a spare search leaves out the nodes of every live replica of the write,
+operations on different slots may use one table in consecutive cycles, and
+every ack reads the write table. These rules were reviewed again against the
+requirements, both specifications and the RTL, with every case worked through
+the RTL cycle by cycle. The RTL was frozen by then, so each fix is a statement
+in the specifications and the RTL is unchanged. The directed cases named below
+run at the end of ``test=plan`` (each also alone by its name), and T4 stays
+open because its fix lies in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Every slot's generation starts again at 0 after a core reset or BIST.
+       A write in slot 0 to node 2 is lost by BIST while its final ack is in
+       the network. The first write in slot 0 afterwards goes to node 2 under
+       the same epoch with the same PSNs, carries generation 1 again, and the
+       late ack completes it although node 2 never acknowledged it.
+     - medium
+     - Software writes an ``EPOCH`` value that no header before the reset
+       carried after every core reset and BIST run, before new descriptors,
+       so acks from before count as stale. The interface specification states
+       this rule, the limit of the generation across a reset, and the outcome
+       when the epoch is kept.
+     - ``reset_generation``: BIST and a core reset with a new epoch (the late
+       ack counts under ``STALE``, no completion), and a core reset with the
+       epoch kept (the ack completes the new write, as stated).
+   * - T2
+     - A replica at its fourth expiry waits for its spare search and then for
+       room to queue the redirect, which lasts as long as egress holds the
+       streams ahead of it. It is not armed meanwhile. A NAK from the old node
+       restarted nothing, and a final ack dropped the redirect with no count
+       after the search pointer had moved. The interface specification called
+       such a replica armed and gave no outcome for either meeting.
+     - medium
+     - A replica is armed from the time the tracker takes its pass end until
+       an expiry, a NAK restart or its final ack, and not while its redirect
+       is pending. The interface specification gives the outcome of a NAK and
+       of a final ack against a pending redirect, of a NAK against a pass end
+       and of a NAK against an expiry, and the next search starts after the
+       node that a dropped redirect picked.
+     - ``pending_redirect``: every stream context filled with egress held, so
+       that the redirect waits. A final ack from the old node (no pass, no
+       count, the write completes, the next search takes the following spare),
+       and a NAK taken before the expiry and applied after it (no resend, then
+       the redirect from segment 0).
+   * - T3
+     - Writes A, due for its first resend, and B, due for a redirect, rest on
+       one list in that order. Every expiry holds the spare channel from issue
+       to commit, so B's expiry two cycles later found it taken although no
+       search ran, and B's redirect came one slot after A's resend.
+     - low
+     - A redirect due in an expiry that issues up to four cycles after another
+       expiry waits one slot, and on a list of many expiring writes it can wait
+       several. Holding the channel only for an exhausted replica would need an
+       RTL change, and the delay costs no data.
+     - ``deferred_redirect``: 611 cycles from A's resend to B's redirect at a
+       slot of 600 cycles.
+   * - T4
+     - A ``NODE_COMMAND`` write that clears the flags of the node that a running
+       search picks, taken in the cycle that fetches the node's group or the
+       next, makes the membership assertion ``spare_is_spare`` fail, although
+       the specification allows the change.
+     - low
+     - Open. The assertion compares with the flags of the cycle in which the
+       answer leaves, and must use those of the fetch. That is a change to a
+       frozen RTL file, so it waits for the next RTL change.
+     - Not covered. A run that reached the case would fail on the assertion,
+       so the directed cases clear a spare's flags only after its search.
+   * - T5
+     - A redirect waits for queue room after its search picked node N.
+       Software then clears N's flags and the ``NODE_COMMAND`` completes. The
+       redirect still moves the replica to N, because it never reads the flags
+       again.
+     - low
+     - A pending redirect applies the node that its search picked, and only
+       searches that start after the command use the new flags.
+     - ``pending_redirect``: node 252 loses its flags while the redirect waits,
+       and the replica moves there.
+   * - T6
+     - ``RESENDS`` counted a resend when the scheduler took it, not at the
+       expiry. With egress held the counter lagged the expiries, and a resend
+       that a final ack withdrew from the queue was never counted.
+     - low
+     - ``RESENDS`` counts a resend when its stream starts, and a resend that a
+       final ack cancels before then is not counted.
+     - ``pending_redirect``: ``RESENDS`` read with three resends waiting behind
+       held egress, one of which its final ack then cancels.
+   * - T7
+     - The slot is freed when the write completes in the block, before its
+       completion leaves. With ``cpl_ready`` low a duplicate final ack counted
+       as ``UNUSED``, and a new descriptor could take the slot while the
+       earlier completion still waited. The specification did not say when a
+       slot is in use.
+     - low
+     - A slot is in use from the record of its write until the block completes
+       it, at the latest when the completion is offered, and a new write may
+       take it while that completion waits. The testbench's reference model
+       keeps a slot until the completion transfer and is stricter than this.
+     - ``early_free``: a duplicate final ack while the completion waits counts
+       under ``UNUSED``, and the next descriptor takes the slot before the
+       completion leaves.
+   * - T8
+     - Acks to slots 3 and 4 on replica table 0 issued in consecutive cycles,
+       which the block specification's rule of one use per table every two
+       cycles forbids. With every ack reading the write table, that rule would
+       leave 0.467 acks per cycle against the workload's 0.47. The wheel
+       request queue has four entries, not two.
+     - low
+     - The block specification gives the issue rule as the RTL has it, the
+       redone cycle and occupancy tables (write table 52%, each live replica
+       table 38%) and the queue depth. The header comment of the tracker RTL
+       still states the old rule and waits for the next RTL change.
+     - ``test=workload`` measures 1.987 egress segments per cycle with every
+       ack reading the write table. The use of one table in consecutive cycles
+       cannot be seen at the ports.

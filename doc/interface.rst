@@ -312,6 +312,14 @@ interleave freely on both lanes, and a later pass may use the other lane.
   one, modulo 256, when a new write takes the slot. The first write in a slot
   after a reset thus carries 1, the next write in that slot 2, and so on.
 
+Since the generations start again after a datapath reset, a late ack of a write
+lost by the reset can match the first write in its slot afterwards when both
+went to the same node under the same epoch with the same PSNs. Software
+therefore writes ``EPOCH`` with a value that no header before the reset
+carried, after every core reset and every BIST run and before the first new
+descriptor, and acks from before the reset then count under ``STALE``. If the
+epoch is kept, such a late ack counts for the new write.
+
 A pass whose replica becomes fully acknowledged is stopped. Segments of it that
 were granted before the stop reached the stream still leave the port. These
 are at most the addresses already in the stream's queue and the segments
@@ -325,6 +333,47 @@ A write completes when every live replica has acknowledged its last segment
 and no pass of the write is queued or running. Its completion then goes out on
 ``cpl_data`` and its slot is free for a new descriptor. Completions leave in
 the order the writes complete, not in descriptor order.
+
+A slot is in use from the record of its write until the block completes the
+write, at the latest when its completion is offered on ``cpl_data``. A new
+descriptor may take the slot while that completion waits, and an ack to the
+slot in that time counts under ``UNUSED``.
+
+Latency through an idle block
+-----------------------------
+
+A segment must reach its egress port register within 6 cycles of its grant
+at the bank arbiter when nothing ahead of it holds the lane or the port. The
+grant is not seen at the ports, so we check it on the first segment of a
+write that meets no other traffic. Counted from the edge that takes the
+write's last beat, with the egress port ready, the steps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Step
+     - Cycles
+     - Edge
+   * - Intake records the write and hands it to the tracker
+     - 3
+     - 3
+   * - Tracker pipeline and stream request, taken by the scheduler
+     - 6
+     - 9
+   * - Route lookup and the first link read
+     - 5
+     - 14
+   * - Candidate, arbiter grant and grant register
+     - 3
+     - 17
+   * - Grant register to egress port register
+     - 5, at most 6
+     - 22
+
+The first segment therefore leaves a ready port 22 cycles after the last
+beat, and never later than 23. A write sent alone to an idle block, of any
+size and to any replica, must meet that.
 
 Acks, expiries and redirects
 ============================
@@ -368,8 +417,10 @@ An ack for PSN *p* acknowledges every segment up to *p*. When ``acked`` reaches
 stream is stopped. The stop also cancels a stream request of that replica that
 is still queued or being loaded, and such a stream sends nothing.
 
-A NAK restarts the replica only when it is armed, that is when a pass has
-ended and no stream of the replica is queued or running. The restart is a
+A replica is armed from the time the tracker takes its pass end until an
+expiry, a NAK restart or its final ack. It is not armed while a stream of it is
+queued or running, nor while its redirect is pending. A NAK restarts the
+replica only when it is armed. The restart is a
 resend from ``acked`` and does not raise the retry count. A NAK that arrives
 while a pass is queued or running only raises ``acked``. That pass continues,
 and the replica is resent when its deadline expires. A NAK for a done replica
@@ -386,8 +437,9 @@ not done. A deadline counts as reached when ``(now - deadline)`` modulo 256 is
 below 128. A replica whose deadline is not reached puts the write back on the
 wheel at that deadline. A replica whose deadline is reached expires:
 
-* With fewer than 3 retries, it is resent from ``acked``, its retry count rises
-  by one, and ``RESENDS`` rises.
+* With fewer than 3 retries, it is resent from ``acked`` and its retry count
+  rises by one. ``RESENDS`` rises when the resent stream starts, and a resend
+  that a final ack cancels before then is not counted.
 * With 3 retries it is redirected. The tracker asks for a spare, the first node
   after the one chosen last whose valid and spare flags are set and which is
   not the current node of any live replica of the write, the expiring one
@@ -402,9 +454,12 @@ wheel at that deadline. A replica whose deadline is reached expires:
   and the replica is resent to its current node from ``acked``. ``RESENDS``
   does not rise. The next expiry tries again.
 
-Only one spare search runs at a time. A replica that is due for a redirect
-while another search runs, including one for another replica of the same
-write, stays armed and is examined again one slot later. When several
+Only one spare search runs at a time, and every expiry holds the spare channel
+from its issue to its commit. A replica that is due for a redirect while
+another search runs, including one for another replica of the same write, or
+in an expiry that issues up to four cycles after another expiry, stays armed
+and is examined again one slot later. On a list of many expiring writes it can
+thus wait several slots. When several
 replicas of one write are due for a redirect in the same visit, the lowest
 replica number searches first, and each of the others searches in a later
 slot and sees the nodes that the earlier ones moved to. For example, replicas
@@ -413,6 +468,16 @@ fourth expiry together while nodes 40, 41 and 42 are valid spares. Replica 0
 moves to node 40, and one slot later replica 1 moves to node 42. With node 40
 as the only spare, replica 1 instead counts ``NO_SPARE`` and is resent to
 node 5.
+
+A redirect is pending from its expiry until its stream request is queued: the
+spare search runs first, and the request then waits for room in the stream
+queue for as long as egress holds the streams ahead of it. A pending redirect
+applies the node that its search picked, even if a ``NODE_COMMAND`` clears that
+node's flags meanwhile, and only searches that start after the command use the
+new flags. A NAK against a pending redirect only raises ``acked``, and the
+redirect then sends from segment 0. A final ack from the old node drops the
+redirect: no pass, no count under ``REDIRECTS``, and the write completes. The
+next search still starts after the node that the dropped redirect picked.
 
 A pass ends when its last segment is granted, at most 6 cycles before that
 segment leaves a ready port. The tracker acts on an expiry no earlier than
@@ -707,7 +772,7 @@ OKAY response, and a read of a write-only register returns 0.
      - ``RESENDS``
      - RO, clear
      - 0
-     - Expiry resends
+     - Expiry resends, counted when the resent stream starts
    * - 0x064
      - ``REDIRECTS``
      - RO, clear
@@ -887,6 +952,24 @@ checker must accept both outcomes.
    * - A NAK on an armed replica
      - A resend from ``acked`` starts at once, without raising the retry
        count.
+   * - A NAK against the pass end of its replica
+     - Order free. If the pass end is taken first, the replica is armed and
+       the NAK restarts it. Otherwise the NAK only raises ``acked`` and the
+       resend comes at the deadline.
+   * - A NAK against an expiry of its replica
+     - Order free. If the NAK is applied first, the replica restarts and the
+       expiry finds it not armed. If the expiry is applied first, its resend or
+       redirect goes ahead and the NAK only raises ``acked``.
+   * - A NAK or a final ack against a pending redirect
+     - A NAK only raises ``acked``, and the redirect sends from segment 0. A
+       final ack from the old node drops the redirect with no pass and no
+       count, and the write completes.
+   * - ``NODE_COMMAND`` against a pending redirect to that node
+     - The redirect moves the replica to the node its search picked, whatever
+       flags the command leaves.
+   * - Duplicate final ack while the write's completion waits
+     - The slot is no longer in use, so the ack counts under ``UNUSED``, and a
+       new descriptor may take the slot before the completion leaves.
    * - A redirect with no spare
      - Counted under ``NO_SPARE``, resent to the current node from ``acked``,
        retry count kept at 3. A spare on which a live replica of the same
@@ -937,6 +1020,10 @@ checker must accept both outcomes.
      - The lookup returns the old or the new route, order free. Passes that
        start after the transfer completes use the new route. Spare selection
        uses the new flags from then on.
+   * - ``NODE_COMMAND`` accesses against route lookups of other nodes
+     - The table access goes first and the lookups wait. Streams that start
+       meanwhile, however many and however close together, each get their
+       own node's route, and no stream is left without one.
    * - AHB access during the core reset
      - ERROR, as under Resets at the ports.
    * - AHB access during BIST or the walk

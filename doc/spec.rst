@@ -257,12 +257,17 @@ new entries are computed in *c+3*, and in *c+4* they are written back while the
 per-write flops and the outputs (stream requests, stops, wheel requests and
 completions) are updated.
 
-The pipeline issues at most one operation per cycle and uses each table at most
-once every two cycles, and a read never shares a cycle with a write-back of the
-same table. An operation can therefore miss only the write-back of the
-operation issued two cycles before it on the same table, and the read register
-then takes that value from the table's last write data. Back-to-back operations
-on one write or replica thus lose no update. When several sources hold an
+The pipeline issues at most one operation per cycle, and each table serves one
+read or one write-back per cycle. Two rules at issue keep it that way. Two
+operations on one slot that share a table issue at least two cycles apart, and
+an operation does not issue while the operation issued three cycles before it
+writes back a table that it reads, because that write-back falls in its read
+cycle. Operations on different slots may otherwise use one table in consecutive
+cycles, since each reads its own entry before the other writes back. An
+operation can therefore miss only the write-back of an operation on its own slot
+issued two cycles before it, and the read register then takes that value from
+the table's last write data. Back-to-back operations on one write or replica
+thus lose no update. When several sources hold an
 operation, the tracker issues in this order: a redirect, a completion, a new
 write, an expiry, a pass end, and then acks and NAKs, alternating between the
 two ports when both hold one. A source whose tables are busy in that cycle
@@ -272,7 +277,7 @@ not starved by a stream of acks.
 Each ack port has an edge register and a two-entry queue, and its ready counts
 the beat that may arrive while it is high. Pass ends wait in a one-entry
 register, stream requests in a four-entry queue with an output register, and
-wheel requests in a two-entry queue. An operation issues only when the queues
+wheel requests in a four-entry queue. An operation issues only when the queues
 it may fill have room for it.
 
 Per write, the tracker keeps two fields in flops. ``outstanding`` (3 bits) is 0
@@ -300,7 +305,12 @@ table, and one whose generation differs is stale. This is what keeps a late ack
 of a resent copy from completing the next write in the slot. Connections have
 PSN spaces of their own, so that next write can go to the same node, under the
 same epoch, with the same PSNs. Two acks of one write always share a table,
-so the second issues at least two cycles after the first.
+so the second issues at least two cycles after the first. After a core reset or
+BIST the generations start again, and a late ack from before can carry the
+generation of the write that takes its slot afterwards. Software therefore
+writes a new ``EPOCH`` value after every datapath reset (interface
+specification, section AHB-Lite access), and such an ack is then stale by its
+epoch.
 
 A redirect waits for the spare search in the membership unit, which runs one
 search at a time, while the tracker keeps issuing. The request carries the
@@ -312,6 +322,22 @@ replicas due for a redirect sends the lower one and puts the write back on the
 next slot, where the other sees its sibling's new node. When the answer is
 back, the redirect reads the replica entry again and applies only if the
 replica is still live, not done, not armed and on the node it left.
+
+The expiry clears ``armed`` when it asks for the spare, so until the redirect
+is applied a NAK only raises ``acked``, and an ack that finishes the replica
+leaves the redirect nothing to do. The redirect is then dropped without a
+count, although the search has already moved its pointer to the node it picked.
+The redirect also needs room in the stream request queue, and while the
+scheduler is stalled behind egress it waits for as long as the stall lasts. It
+never reads the node flags again, so it applies the node that the search picked
+even if software has cleared that node's flags in the meantime.
+
+Every expiry reserves the spare channel at issue and releases it at commit,
+whether or not it finds an exhausted replica, because issue does not yet know.
+An expiry that issues up to four cycles after another one therefore finds the
+channel taken, and a redirect that it would start waits one slot. Two writes
+handed over one after the other from one list are such a pair when nothing else
+holds the tracker.
 
 Timer wheel
 -----------
@@ -612,11 +638,11 @@ target leaves 10% of that for lost grants.
        reads, 0.6 release writes
      - 52.5%
    * - Replica table, each live one
-     - 0.0167 writes x 21.7 cycles
-     - 36%
+     - 0.0167 writes x 22.7 cycles
+     - 38%
    * - Write table
-     - 0.0167 writes x 2 cycles
-     - 3.3%
+     - 0.0167 writes x 31.1 cycles
+     - 52%
    * - Tracker issue
      - 0.0167 writes x 33.1 operations
      - 55%
@@ -640,36 +666,48 @@ Tracker and wheel cycles
 
 The workload issues 0.6 / 36 = 0.0167 writes per cycle. For a write of *n*
 segments and three live replicas, with ``a = ceil(n/4)`` acks per replica, the
-tracker spends these cycles:
+tracker spends these cycles. A table cycle is one read or one write-back of the
+macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Operation
      - Tracker issues
+     - Cycles of the write table
      - Cycles of each live replica table
-   * - New write (table writes only)
+   * - New write
      - 1
+     - 2
      - 1
    * - Pass end, one per replica
      - 3
+     -
      - 2
    * - Acks
      - 3a
+     - 3a
      - 2a
-   * - Completion (write table read)
+   * - Completion (reads every table)
      - 1
-     -
+     - 1
+     - 1
    * - Total
      - 5 + 3a
-     - 3 + 2a
+     - 3 + 3a
+     - 4 + 2a
 
-On the workload ``a`` averages 9.37, which gives 33.1 issues and 21.7 replica
-table cycles per write. The write table is written at intake and read at
-completion (2 cycles per write, 4 with a redirect). The wheel spends one append
-and one unlink per write, 4 cycles. Acks arrive at 0.47 per cycle for both
-ports together, under the tracker's limit of one per cycle.
+On the workload ``a`` averages 9.37, which gives 33.1 issues, 31.1 write table
+cycles and 22.7 cycles of each live replica table per write. Because every ack
+reads the write table for the generation, that table is the busiest, at 52% of
+cycles. This is only possible because acks of different slots may use it in
+consecutive cycles. Under a rule of one use every two cycles, the table would
+serve 0.5 operations per cycle, and the new writes and completions would leave
+0.467 for acks against the 0.47 that arrive. A redirect adds a read and a write
+of the write table. The wheel spends one append and one unlink per write, 4
+cycles. Acks arrive at 0.47 per cycle for both ports together, under the
+tracker's limit of one per cycle.
 
 Short writes
 ------------
