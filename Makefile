@@ -156,7 +156,7 @@ gds: $(GDS)
 
 # Whole sign-off of the level, from the sources to GDS
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record
 
 # Layout picture for the documents
 picture: $(PLACE_DB)
