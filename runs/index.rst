@@ -20,6 +20,24 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Flow and sign-off correlation (comparison layout)
+     - post-route repair, sign-off slack and electrical
+     - bfa01ea
+     - +14.1 (flow), +14.3 (sign-off)
+     - 0
+     - +7.3 at FF (both)
+     - not recorded
+     - 0
+     - not recorded
+   * - Hold buffers, cell count and congestion (closure layout)
+     - post-route repair
+     - bfa01ea
+     - +16.2
+     - 0
+     - +7.3 at FF
+     - 2,961 before rerouting
+     - 0
+     - 22,467
    * - Post-route repair and the first sign-off timing
      - sign-off timing
      - e64e997
