@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Whole sign-off of the closure layout
+     - whole sign-off, SIGNOFF PASS
+     - bfa01ea
+     - +15.3 (sign-off)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 85 edges after rerouting
+     - 0
+     - 22,467
    * - Flow and sign-off correlation (comparison layout)
      - post-route repair, sign-off slack and electrical
      - bfa01ea
