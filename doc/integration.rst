@@ -10,10 +10,10 @@ Every port is registered at the block edge. The top level feeds the block two
 clocks, two resets and one supply pair on M9, and routes top-level buses across it
 in bands of M7 that the block leaves free.
 
-The figures here are for the frozen RTL (commit bfa01ea), and each names the run
-that measured it, as in the README's table of targets. The block is not signed off
-yet. Its open items are listed in the README, and the one that concerns scan is
-described under Scan.
+The figures here are for release 1.0, the frozen RTL (commit bfa01ea) on the closure
+layout, and each names the run that measured it, as in the README's table of
+targets. The block is signed off at its own level (run record "Whole sign-off of the
+closure layout"). The items that stay open are listed in the README.
 
 Placement in the NIC
 ====================
@@ -66,7 +66,7 @@ first pin to the centre of its last, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The pin placer
 interleaves the ports of an edge, and their spans overlap. The position of each
 bit is in the final DEF and the LEF. The figures are from the final DEF of the
-run "Layout of the frozen RTL (scan enable tree repaired)", whose pins the
+closure layout, whose pins the
 floorplan script placed (``flow/floorplan.tcl``).
 
 West edge
@@ -351,8 +351,8 @@ The floorplan script derives the bands from the die width. It fits as many bands
 of 3.2 um on the 9.6 um pitch as the width allows, centres them, and moves them
 to the nearest track boundary.
 
-The block has no wire or via in any band (``make check-final`` on the run "Layout
-of the frozen RTL"). A top-level wire in a band must stay on M7 for the whole
+The block has no wire or via in any band (``make check-final`` on the closure
+layout). A top-level wire in a band must stay on M7 for the whole
 crossing, because M6 below it and M8 above it belong to the block, and it enters
 and leaves at the north and south edges. The block's M7 power straps stand in
 the 6.4 um between bands, 1 um east of each band. The DEF holds each band as an
@@ -437,10 +437,10 @@ all along its M9 straps and count only the drop below the pins. The top must hol
 the straps within its share of the drop (see Static IR drop). The top runs no
 other wire on M8 or M9 over the block.
 
-The block draws about 372 mW on the functional workload at TT (sign-off power
-check on the bench run ``test=workload``, run "Whole sign-off of the frozen RTL")
-and about 348 mW in BIST at SS (``make ir-check``, run "Layout of the frozen
-RTL"), 591 mA and 552 mA at 0.63 V. Both figures are estimates, because the macro
+The block draws about 374 mW on the functional workload at TT (sign-off power
+check on the bench run ``test=workload``, run "Whole sign-off of the closure layout")
+and about 368 mW in BIST at SS (``make ir-check`` on the closure layout), 594 mA
+and 584 mA at 0.63 V. Both figures are estimates, because the macro
 power is the specification's figure (see Estimates).
 
 Clocks
@@ -468,10 +468,10 @@ M5 and feeds a separate tree.
 
 The port budgets count from the mean clock arrival at the port registers. The top
 therefore balances the registers next to the block against that mean. At SS it is
-339.0 ps after the ``core_clk`` pin and 94.1 ps after the ``fabric_clk`` pin. The
+369.1 ps after the ``core_clk`` pin and 93.3 ps after the ``fabric_clk`` pin. The
 port registers stay within 30 ps of the mean, which ``make check-clocks`` checks.
-The table gives the figures of ``make check-clocks`` on the run "Layout of the
-frozen RTL".
+The table gives the figures of ``make check-clocks`` on the closure layout (run
+"Hold buffers, cell count and congestion").
 
 .. list-table::
    :header-rows: 1
@@ -485,32 +485,32 @@ frozen RTL".
      - Widest from the mean
    * - ``core_clk``, SS
      - 29,989
-     - 323.7 to 387.6 ps (341.0 ps)
-     - 63.9 ps
-     - 339.0 ps (2,066)
-     - 20.0 ps
+     - 353.6 to 401.1 ps (367.9 ps)
+     - 47.5 ps
+     - 369.1 ps (2,066)
+     - 22.0 ps
    * - ``core_clk``, FF
      - 29,989
-     - 190.4 to 236.5 ps (201.5 ps)
-     - 46.1 ps
-     - 203.6 ps
-     - 13.3 ps
+     - 208.6 to 242.4 ps (218.9 ps)
+     - 33.8 ps
+     - 220.7 ps
+     - 15.3 ps
    * - ``fabric_clk``, SS
      - 79
-     - 93.2 to 95.2 ps (94.1 ps)
-     - 2.1 ps
-     - 94.1 ps (75)
-     - 1.1 ps
+     - 92.5 to 94.6 ps (93.3 ps)
+     - 2.2 ps
+     - 93.3 ps (75)
+     - 1.3 ps
    * - ``fabric_clk``, FF
      - 79
-     - 56.2 to 58.8 ps (57.5 ps)
-     - 2.6 ps
-     - 57.5 ps
-     - 1.3 ps
+     - 57.1 to 59.7 ps (58.3 ps)
+     - 2.7 ps
+     - 58.3 ps
+     - 1.5 ps
 
-At TT the sign-off run "Whole sign-off of the frozen RTL" puts the port registers'
-mean at 251.5 ps on ``core_clk`` and 67.9 ps on ``fabric_clk``. The 47 SRAM clock
-pins see ``core_clk`` at 341.8 to 402.2 ps at SS, which is inside the block and
+At TT the run "Whole sign-off of the closure layout" puts the port registers' mean
+at 272.6 ps on ``core_clk`` and 70.7 ps on ``fabric_clk``. The 47 SRAM clock
+pins see ``core_clk`` at 369.7 to 415.5 ps at SS, which is inside the block and
 does not concern the top. The two clocks need no balance against each other.
 
 Resets
@@ -627,7 +627,8 @@ Scan
 Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
 ``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
 clocks. The collar flops are in the chains. The figures are from ``make
-scan-check`` on the routed netlist of the run "Layout of the frozen RTL".
+scan-check`` and ``make handoff`` on the routed netlist of the closure layout (run
+"Hold buffers, cell count and congestion").
 
 .. list-table::
    :header-rows: 1
@@ -637,20 +638,24 @@ scan-check`` on the routed netlist of the run "Layout of the frozen RTL".
      - Clock
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 13, 14, 16, 17, 19, 21, 22, 24, 26, 27, 29
+   * - 0, 1, 2, 3, 4, 8, 9, 10, 12, 14, 15, 16, 17, 20, 23, 24, 25, 26, 27,
+       28, 29
      - ``core_clk``
-     - 967
+     - odd, 955 to 979
      - inverted
-   * - 2, 5, 7, 10, 12, 15, 18, 20, 23, 25, 28, 30
+   * - 5, 6, 7, 11, 13, 18, 19, 21, 22, 30
      - ``core_clk``
-     - 968
+     - even, 958 to 974
      - not inverted
    * - 31
      - ``fabric_clk``
      - 79
      - inverted
 
-The chains hold all 30,068 flops, within the limit of 1,000 per chain. The kit's
+The chains hold all 30,068 flops, within the limit of 1,000 per chain. The flow
+orders them again after the clock tree, by clock leaf and location, so the length
+of each chain follows its leaves, and the scan order file gives each chain's
+length. The kit's
 scan flop has an inverted output only, and a chain with an odd number of flops
 returns the complement of what was shifted in. The scan order file gives, for
 each position of each chain, the flop and whether its output is inverted
@@ -663,8 +668,8 @@ The shift procedure is:
    the gates in front of ``scan_out``.
 2. Run ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns) from one source. The
    tester has 40% of the period (4,000 ps) each way at the scan ports.
-3. Shift 968 cycles to load or unload the longest chain (9.68 us). The fabric
-   chain needs 79.
+3. Shift 979 cycles to load or unload the longest chain, chain 2 (9.79 us). The
+   fabric chain needs 79.
 
 The project's shift simulation holds both resets inactive and the functional
 inputs idle. It shifts the core chains with ``fabric_clk`` stopped and then the
@@ -672,10 +677,9 @@ fabric chain with ``core_clk`` stopped, so a flop on the wrong clock in any chai
 would fail it. No capture mode is constrained, and capture timing is not part of
 this hand-off.
 
-The scan enable tree is still an open item. At SS 7 pins see 354 ps of slew
-against the 320 ps limit, the SE pins of lane 0's egress clock gates on one leaf
-net. TT and FF are clean (run "Layout of the frozen RTL (scan enable tree
-repaired)").
+The scan enable and test mode trees are built by location and load, and every
+pin on them keeps at least 10% of its slew limit in hand at SS in the flow's
+final report (run "Hold buffers, cell count and congestion").
 
 BIST schedule
 =============
@@ -732,8 +736,8 @@ w0 and r0 operations and 1 for w1 and r1.
        cycles of ``bist_done``.
 
 The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
-``make bist-check`` measures 5,149 on the routed netlist of the run "Layout of
-the frozen RTL". With all 47 macros active the macros draw 155.5 mW at the
+``make bist-check`` measures 5,149 on the routed netlist of the closure layout.
+With all 47 macros active the macros draw 155.5 mW at the
 specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
 of this case is given under Static IR drop.
 
@@ -820,27 +824,28 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Whole sign-off of the frozen RTL"
+     - Sign-off IR check, run "Whole sign-off of the closure layout"
      - 1.11% (7.77 mV)
      - 1.03% (7.19 mV)
-     - 1.89% (11.1 mV)
-     - 1.97% (11.7 mV)
+     - 1.89% (13.2 mV)
+     - 1.97% (13.8 mV)
    * - BIST, all 47 macros active
-     - ``make ir-check``, run "Layout of the frozen RTL"
-     - 1.45% (9.10 mV)
-     - 2.46% (15.52 mV)
-     - 1.55% (9.8 mV)
-     - 0.54% (3.4 mV)
+     - ``make ir-check``, closure layout
+     - 1.55% (9.79 mV)
+     - 2.72% (17.12 mV)
+     - 1.45% (9.1 mV)
+     - 0.28% (1.8 mV)
 
-While BIST runs, the top therefore has 9.8 mV on VDD and 3.4 mV on VSS from its
-supply to the block's M9 straps. The functional figure uses the activity of the
+While BIST runs, the top therefore has 9.1 mV on VDD and 1.8 mV on VSS from its
+supply to the block's M9 straps. The functional analysis runs at TT (0.70 V), and
+its percentages and the top's share are of that supply. It uses the activity of the
 bench run ``test=workload``. Its worst points are at the wheel's slot table macro
 on VDD (x = 336.6, y = 114.4 um) and at the link macro of slice 0 on VSS
 (x = 13.3, y = 187.8 um). The BIST analysis sets each macro at its full figure in
 each cycle and lets all inputs toggle in a tenth of the cycles, which overstates
 the cells, since the datapath is held in reset through the march. Its worst points
-are a buffer at x = 285.0, y = 136.4 um on VDD and a tap cell at the east edge,
-x = 364.7, y = 191.2 um, on VSS. All of these figures are estimates (see
+are a buffer at x = 242.4, y = 136.9 um on VDD and a tap cell at the east edge,
+x = 364.7, y = 202.0 um, on VSS. All of these figures are estimates (see
 Estimates).
 
 Hand-off views
@@ -862,7 +867,9 @@ Hand-off views
        obstructions
    * - Liberty
      - Port timing of the block in func mode, one file for each of the SS, TT
-       and FF corners
+       and FF corners, and in shift mode at FF. Each is written in a session
+       with only its own corner loaded, from constraints without the driving
+       cell, so the FF model carries the fast clock-to-output delays
    * - Netlist
      - Verilog of the final database, with the scan chains stitched
    * - SPEF
@@ -889,20 +896,20 @@ estimates:
      - Run
    * - Setup slack of the functional paths into and out of the macros, with
        the BIST muxing in place, at SS (30 ps required)
-     - +47.6 ps in, +48.3 ps out
-     - Layout of the frozen RTL
+     - +37.0 ps in, +67.8 ps out
+     - Hold buffers, cell count and congestion (flow's report)
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
-     - no worse than the sign-off's worst, +29.7 ps setup and +7.6 ps hold
-     - Whole sign-off of the frozen RTL
+     - no worse than the sign-off's worst, +15.3 ps setup and +7.3 ps hold
+     - Whole sign-off of the closure layout
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
      - met at SS, TT and FF
-     - Whole sign-off of the frozen RTL
+     - Whole sign-off of the closure layout
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there
    * - Power
-     - 372 mW functional at TT, 348 mW in BIST at SS
+     - 374 mW functional at TT, 368 mW in BIST at SS
      - as given under Power
 
 The macros are timed with twice the cells' derate (10% OCV) to cover the missing

@@ -3,10 +3,10 @@ Whole sign-off of the closure layout
 
 ``make signoff`` on a clean checkout of commit 2428dd9 rebuilt the block from the RTL to GDS
 at 8 threads and ran ``signoff run signoff/rtm.toml -j 4 --record``. The flow took 20 minutes
-and the sign-off 1 h 43 min, 2 h 4 min in all, with at most 27 GB in use. The layout is the
-one of the record "Hold buffers, cell count and congestion", cell for cell: the flow's final
-report gave the same +16.2 ps setup, +7.3 ps hold and 141,496 cells, and the pending list
-was empty. The verdict:
+and the sign-off 1 h 43 min, 2 h 4 min in all. Memory in use on the machine, read from time
+to time, stayed at or below 27 GB. The layout is the one of the record "Hold buffers, cell
+count and congestion", cell for cell: the flow's final report gave the same +16.2 ps
+setup, +7.3 ps hold and 141,496 cells, and the pending list was empty. The verdict:
 
 .. code-block:: text
 
