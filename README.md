@@ -23,7 +23,7 @@ extracted parasitics, no slew or load over its limit, the testbench on the RTL a
 netlists, coverage, mutants, equivalence, crossings, placement, routing, power grid, IR drop,
 DRC and LVS. The project's own checks (`make test`) pass on the same layout, which every run
 at 8 threads rebuilds cell for cell. The tag `v1.0` marks the commit of this README; the
-commits after 2428dd9 change only documents and run records, and no input of the flow or of
+commits after 2428dd9 change only documents, pictures and run records, and no input of the flow or of
 sign-off.
 
 What is signed off stands on the limits of the locked specification. What stays open, none of
