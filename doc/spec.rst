@@ -965,7 +965,8 @@ Four slices would remove about a third of the cells, but they give 27 macros
 and about 1.5 egress segments per cycle, against the 47 macros and 1.8 that the
 block must have. ``SLICES`` therefore stays at 8 (run record "Trial synthesis
 and the slice count"). The layout adds its buffers to these, and the routed
-design holds 157,520 cells (run record "Layout of the frozen RTL").
+design holds 141,496 cells, 5,187 of them hold buffers and 17,654 repair
+buffers (run record "Hold buffers, cell count and congestion").
 
 At 63% starting utilisation the core is then (17,387 + 51,990) / 0.63 =
 110,122 um2, which at 1.2:1 is 363.6 x 302.9 um. On the rows and sites of the

@@ -22,9 +22,9 @@ closure layout"): setup and hold met in the func, bist and shift modes at SS, TT
 extracted parasitics, no slew or load over its limit, the testbench on the RTL and on both
 netlists, coverage, mutants, equivalence, crossings, placement, routing, power grid, IR drop,
 DRC and LVS. The project's own checks (`make test`) pass on the same layout, which every run
-at 8 threads rebuilds cell for cell. The tag `v1.0` marks the commit of this README; the
-commits after 2428dd9 change only documents, pictures and run records, and no input of the flow or of
-sign-off.
+at 8 threads rebuilds cell for cell. The tag `v1.0` marks the commit of this README. The
+commits after 2428dd9 change only documents, pictures and run records, and no RTL,
+testbench, constraint, flow script or sign-off setting.
 
 What is signed off stands on the limits of the locked specification. What stays open, none of
 it a failing check, is listed under Open items: a design bound on short writes that no limit
