@@ -19,7 +19,6 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE := constraints/rtm_layout.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-SYNTH_LEAK_PRICE ?= 0.04
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -66,13 +65,12 @@ endef
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_LEAK_PRICE),$(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT))
+	$(call stamp,$(RTL_FILES),$(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	DESIGN_TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) \
-	  SYNTH_THREADS=$(NUM_CORES) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	  $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
+	  SYNTH_THREADS=$(NUM_CORES) $(SYNTH) > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/counts.txt
 
 synth: $(NETLIST)

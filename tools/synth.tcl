@@ -1,7 +1,7 @@
 # Synthesis of rtm for the slow corner
 #   gatesyn tools/synth.tcl
-# Reads PLATFORM_DIR, DESIGN_TOP, RTL_FILES, SDC_FILE, SYNTH_DIR, SYNTH_THREADS and
-# SYNTH_LEAK_PRICE from the environment.
+# Reads PLATFORM_DIR, DESIGN_TOP, RTL_FILES, SDC_FILE, SYNTH_DIR and SYNTH_THREADS from
+# the environment.
 
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -47,7 +47,7 @@ set_keep_registers
 
 # Flavour mix
 # A leakier twin counts as larger by this share, which holds SLVT under its limit.
-set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+set_layout_estimate -figures [list leak_price 0.04]
 
 read_rtl -top $env(DESIGN_TOP) -ignore_assertions $env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
