@@ -183,6 +183,11 @@ check: $(PLACE_DB)
 	@grep -q "^check_floorplan: FAIL" $(REPORTS)/check_bad_case.txt \
 	  || { echo "the bad floorplan case was not caught"; exit 1; }
 	@echo "bad floorplan case fails as it must:"; grep "^FAIL" $(REPORTS)/check_bad_case.txt
+	DEF_IN=$(PLACE_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=/dev/null CASE_TCL=tests/cases/release_1_0_bands.tcl \
+	  openroad -exit -no_splash flow/check_floorplan.tcl > $(REPORTS)/check_bands_case.txt 2>&1 || true
+	@grep -q "^FAIL m7_share:" $(REPORTS)/check_bands_case.txt \
+	  || { echo "the bands of release 1.0 were not caught"; exit 1; }
+	@echo "bands of release 1.0 fail as they must:"; grep "^FAIL m7_share:" $(REPORTS)/check_bands_case.txt
 
 # The same targets on the routed design, with its wires,
 # and the router's and timing reports of the last stage; a placed DEF with bad reports must fail.

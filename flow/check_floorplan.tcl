@@ -1,5 +1,5 @@
 # Holds a placed rtm layout and the flow's settings to the floorplan and scan targets
-#   openroad -exit flow/check_floorplan.tcl, with DEF_IN, SYNTH_COUNTS, PENDING and PLATFORM_DIR set
+#   openroad -exit flow/check_floorplan.tcl, with DEF_IN, SYNTH_COUNTS, PENDING and PLATFORM_DIR set, CASE_TCL optional
 # Prints PASS, OPEN or FAIL for each target and exits with 1 if any fails.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -13,6 +13,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x34} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF_IN)
+if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} {
+  source $::env(CASE_TCL)
+}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -61,8 +64,7 @@ proc overlaps {a b} {
 # Targets of the specification
 set target_utilisation 0.63
 set target_aspect 1.2
-set target_band_width 3.2
-set target_band_pitch 9.6
+set target_band_share [expr {1.0 / 3}]
 set top_signal_layer 7
 set supply_layers {M8 M9}
 set scan_chains 32
@@ -71,8 +73,6 @@ set scan_chain_limit 1000
 # Flow settings
 judge settings_utilisation [expr {abs($core_utilisation - $target_utilisation) < 1e-6}] "core_utilisation $core_utilisation"
 judge settings_aspect [expr {abs($aspect_ratio - $target_aspect) < 1e-6}] "aspect_ratio $aspect_ratio"
-judge settings_bands [expr {abs($band_width - $target_band_width) < 1e-6 && abs($band_pitch - $target_band_pitch) < 1e-6}] \
-  "bands of $band_width um every $band_pitch um"
 set highest_signal [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
 set highest_clock [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel]
 judge settings_layers [expr {$highest_signal <= $top_signal_layer && $highest_clock <= $top_signal_layer}] \
@@ -274,23 +274,44 @@ foreach obstruction [$block getObstructions] {
 }
 set bands [lsort -integer -index 0 $bands]
 set band_faults {}
-set blocked 0
 set previous ""
 foreach band $bands {
   lassign $band x1 x2
-  set blocked [expr {$blocked + $x2 - $x1}]
-  if {abs([um [expr {$x2 - $x1}]] - $target_band_width) > 0.001} {
+  if {abs([um [expr {$x2 - $x1}]] - $band_width) > 0.001} {
     lappend band_faults "width [um [expr {$x2 - $x1}]] at [um $x1]"
   }
-  if {$previous ne "" && abs([um [expr {$x1 - $previous}]] - $target_band_pitch) > 0.001} {
+  if {$previous ne "" && abs([um [expr {$x1 - $previous}]] - $band_pitch) > 0.001} {
     lappend band_faults "pitch [um [expr {$x1 - $previous}]] at [um $x1]"
   }
   set previous $x1
 }
-set share [expr {double($blocked) / [$die dx]}]
-judge m7_bands [expr {[llength $bands] > 0 && [llength $band_faults] == 0 && $share > 0.3}] \
-  [format "%d bands over the die height, %.1f%% of the width%s" [llength $bands] [expr {100 * $share}] \
+judge m7_bands [expr {[llength $bands] > 0 && [llength $band_faults] == 0}] \
+  [format "%d bands of %.3f um every %.3f um over the die height%s" [llength $bands] $band_width $band_pitch \
     [expr {[llength $band_faults] ? ", faults: [lrange $band_faults 0 2]" : ""}]]
+
+# Share of the die's M7 tracks that lie inside a band, on the layout's own track grid
+set m7_grid [$block findTrackGrid $m7]
+set die_tracks 0
+set band_tracks 0
+if {$m7_grid ne "NULL"} {
+  foreach x [$m7_grid getGridX] {
+    if {$x < [$die xMin] || $x > [$die xMax]} {
+      continue
+    }
+    incr die_tracks
+    foreach band $bands {
+      if {$x > [lindex $band 0] && $x < [lindex $band 1]} {
+        incr band_tracks
+        break
+      }
+    }
+  }
+}
+set owed_tracks [expr {int(ceil($die_tracks * $target_band_share))}]
+judge m7_share [expr {$die_tracks > 0 && $band_tracks >= $owed_tracks}] \
+  [expr {$die_tracks == 0 ? "no M7 track grid in the layout" : \
+    [format "%d of the die's %d M7 tracks in bands, %.2f%% (a third is %d)" $band_tracks $die_tracks \
+      [expr {100.0 * $band_tracks / $die_tracks}] $owed_tracks]}]
 
 # Nothing of ours on M7 in a band: supply wires, vias into M7, pins
 set in_band {}

@@ -46,7 +46,7 @@ source $flow_dir/macro_placement.tcl
 
 # Top-level bands on M7
 # Band edges lie halfway between M7 tracks (0.016 + k * 0.064), so each band
-# covers 50 whole tracks.
+# covers 51 whole tracks.
 set m7 [[ord::get_db_tech] findLayer M7]
 set band_count [expr {int(($die_width - $band_width) / $band_pitch) + 1}]
 set band_start [expr {($die_width - ($band_count - 1) * $band_pitch - $band_width) / 2}]

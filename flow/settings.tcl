@@ -16,8 +16,10 @@ set tap_distance 25
 set side_layers {M4 M6}
 set edge_layers {M5}
 
-# Top-level tracks on M7: bands of 3.2 um every 9.6 um, a third of the tracks
-set band_width 3.2
+# Top-level tracks on M7: bands of 51 tracks (3.264 um) every 150 tracks (9.6 um). With
+# 38 bands across the die that is 1,938 of its 5,716 tracks, above a third; bands of 50
+# tracks left the top six tracks short.
+set band_width 3.264
 set band_pitch 9.6
 
 # Routing
