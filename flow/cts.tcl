@@ -105,8 +105,10 @@ read_sdc $::env(SDC_FILE)
 # Hold is repaired with a margin here, while cells can still move, so that post-route
 # repair has few buffers left to fit between routed wires.
 estimate_parasitics -placement
+reserve_macro_margin 1
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+reserve_macro_margin 0
 detailed_placement
 check_placement
 

@@ -34,8 +34,10 @@ read_sdc $::env(SDC_FILE)
 keep_test_trees 1
 
 repair_design
+reserve_macro_margin 1
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+reserve_macro_margin 0
 detailed_placement
 global_route -end_incremental -allow_congestion
 
@@ -66,10 +68,11 @@ proc stronger_cell {master} {
   return $best
 }
 
+set slew_limit 320
 set slew_in_hand 0.9
 read_extracted_parasitics $results/${design}_eco_round.spef
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition [expr {$slew_in_hand * 320}] [current_design]
+set_max_transition [expr {$slew_in_hand * $slew_limit}] [current_design]
 report_check_types -max_slew -violators > $reports/eco_near_slew.rpt
 # A design limit above every cell's own gives the Liberty limits back.
 set_max_transition 1000 [current_design]
@@ -78,7 +81,7 @@ read_sdc $::env(SDC_FILE)
 set drivers [dict create]
 set near [open $reports/eco_near_slew.rpt]
 foreach line [split [read $near] \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
     continue
   }
   set pin [get_pins -quiet $pin_name]
@@ -88,8 +91,13 @@ foreach line [split [read $near] \n] {
   if {[get_property $pin direction] ne "output"} {
     set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
+  # A pin over the limit itself, not just over the part in hand, gets two sizes.
   if {$pin ne ""} {
-    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    set steps [expr {$slew > $slew_limit ? 2 : 1}]
+    set driver [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $steps} {
+      dict set drivers $driver $steps
+    }
   }
 }
 close $near
@@ -97,12 +105,18 @@ close $near
 keep_test_trees 0
 global_route -start_incremental
 set stronger 0
-foreach name [dict keys $drivers] {
+dict for {name steps} $drivers {
   set cell [get_cells $name]
   set db_inst [sta::sta_to_db_inst $cell]
   set master [get_property $cell ref_name]
-  set better [stronger_cell $master]
-  if {$better ne "" && ![$db_inst isDoNotTouch]} {
+  set better $master
+  for {set step 0} {$step < $steps} {incr step} {
+    set next [stronger_cell $better]
+    if {$next ne ""} {
+      set better $next
+    }
+  }
+  if {$better ne $master && ![$db_inst isDoNotTouch]} {
     replace_cell $cell $better
     incr stronger
   }

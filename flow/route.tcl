@@ -18,8 +18,10 @@ global_route -allow_congestion -congestion_report_file $reports/route_congestion
   -congestion_report_iter_step 1
 
 estimate_parasitics -global_routing
+reserve_macro_margin 1
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+reserve_macro_margin 0
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -28,3 +28,9 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.55
+
+# Repair
+# The SDC's setup uncertainty, and the setup slack that every path into or out of a macro
+# keeps by the specification
+set setup_uncertainty 25
+set macro_margin 30

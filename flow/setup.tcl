@@ -55,3 +55,32 @@ source $platform/setRC.tcl
 
 # Cells that repair may not use
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# Macro paths
+# Repairs keep less setup slack on most paths than the specification's margin on paths into
+# and out of a macro. While a repair runs, the clock pins that capture those paths, the
+# macros' own and those of the registers that the macros feed, carry that much more setup
+# uncertainty. Hold repair then also leaves them the margin, because it breaks no setup check.
+proc reserve_macro_margin {on} {
+  global setup_uncertainty macro_margin
+  set macros [get_cells -filter "ref_name =~ fakeram*" *]
+  set pins [dict create]
+  foreach pin [get_pins -of_objects $macros -filter "direction == input && is_clock"] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach end [get_fanout -from [get_pins -of_objects $macros -filter "direction == output"] -endpoints_only] {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq ""} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock"] {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {$on} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $macro_margin}] [dict values $pins]
+    puts "Macro margin: [dict size $pins] capturing clock pins"
+  } else {
+    unset_clock_uncertainty -setup [dict values $pins]
+  }
+}
