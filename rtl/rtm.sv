@@ -279,6 +279,8 @@ module rtm
   logic [1:0] idle_valid;
   logic [1:0][7:0] idle_slot;
   logic [255:0] write_busy;
+  logic [3:0] pass_waiting;
+  logic [3:0][7:0] pass_waiting_slot;
   logic route_req_valid;
   logic route_req_ready;
   logic [7:0] route_req_node;
@@ -321,6 +323,8 @@ module rtm
     .idle_valid(idle_valid),
     .idle_slot(idle_slot),
     .write_busy(write_busy),
+    .pass_waiting(pass_waiting),
+    .pass_waiting_slot(pass_waiting_slot),
     .route_req_valid(route_req_valid),
     .route_req_ready(route_req_ready),
     .route_req_node(route_req_node),
@@ -507,6 +511,8 @@ module rtm
     .idle_valid(idle_valid),
     .idle_slot(idle_slot),
     .write_busy(write_busy),
+    .pass_waiting(pass_waiting),
+    .pass_waiting_slot(pass_waiting_slot),
     .wheel_valid(wheel_valid),
     .wheel_ready(wheel_ready),
     .wheel_unlink(wheel_unlink),

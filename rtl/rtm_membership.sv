@@ -242,8 +242,11 @@ module rtm_membership (
   one_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     !(node_take && route_take));
 
+  // The answer leaves two cycles after its group was fetched, and a node command
+  // in between may clear the flags that the search saw, which the specification
+  // allows. The node is checked against the flags of the fetch cycle.
   spare_is_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
-    spare_rsp_valid && spare_rsp_found |-> node_valid[spare_rsp_node] && node_spare[spare_rsp_node]);
+    spare_rsp_valid && spare_rsp_found |-> ($past(node_valid & node_spare, 2) & (256'd1 << spare_rsp_node)) != '0);
 
   spare_is_new: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     spare_rsp_valid && spare_rsp_found |-> !(exclude_live[0] && spare_rsp_node == exclude[0])

@@ -4,14 +4,17 @@
 // tables (single-port 256x64 macros indexed by write slot) and a few flops per
 // write. Acks, NAKs, pass ends, expiries, redirects, new writes and completions
 // all run through one pipeline: issue, table read, read register, modify and
-// write back, then commit of the per-write flops and the outputs. A table takes
-// at most one operation every two cycles, so an operation can miss only the
-// write-back of the operation issued two cycles before it, and the read
-// register takes that value from the last write of the table instead. The live
-// mask is kept in the replica tables themselves: a replica that is not live
-// holds an acked count that no live replica can reach. The write table also
-// keeps the slot's generation, raised when a new write takes the slot, which
-// every header carries and every ack must bring back.
+// write back, then commit of the per-write flops and the outputs. Two
+// operations on one slot that share a table issue at least two cycles apart,
+// while operations on different slots may use a table in consecutive cycles,
+// since each reads its own entry before the other writes back. An operation
+// can thus miss only the write-back of an operation on its own slot issued two
+// cycles before it, and the read register takes that value from the last write
+// of the table instead. The live mask is kept in the replica tables
+// themselves: a replica that is not live holds an acked count that no live
+// replica can reach. The write table also keeps the slot's generation, raised
+// when a new write takes the slot, which every header carries and every ack
+// must bring back.
 module rtm_tracker (
   input  logic                       clk,
   input  logic                       rst,
@@ -46,6 +49,8 @@ module rtm_tracker (
   input  logic [1:0]                 idle_valid,
   input  logic [1:0][7:0]            idle_slot,
   input  logic [255:0]               write_busy,
+  input  logic [3:0]                 pass_waiting,
+  input  logic [3:0][7:0]            pass_waiting_slot,
   output logic                       wheel_valid,
   input  logic                       wheel_ready,
   output logic                       wheel_unlink,
@@ -1496,6 +1501,17 @@ module rtm_tracker (
 
   spare_answer_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     spare_rsp_valid |-> spare_state == SPARE_WAIT);
+
+  // A write must not complete, nor its slot and segments be released, while a
+  // pass end of it still waits in the scheduler's queue. The segments would be
+  // freed under a stream that has just read them, and a new write in the slot
+  // would take the old pass end as its own (design review R3).
+  complete_after_pass_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    finish_push || free_now |-> !(pass_waiting[0] && pass_waiting_slot[0] == result.slot)
+                                && !(pass_waiting[1] && pass_waiting_slot[1] == result.slot)
+                                && !(pass_waiting[2] && pass_waiting_slot[2] == result.slot)
+                                && !(pass_waiting[3] && pass_waiting_slot[3] == result.slot))
+    else $error("tracker: slot %0d completes while a pass end of it waits in the scheduler", result.slot);
 
 `ifndef SYNTHESIS
   // Every entry that the modify stage works on equals the table's content at

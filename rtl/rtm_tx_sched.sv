@@ -26,6 +26,8 @@ module rtm_tx_sched
   output logic [1:0] idle_valid,
   output logic [1:0][7:0] idle_slot,
   output logic [255:0] write_busy,
+  output logic [PASS_DEPTH-1:0] pass_waiting,
+  output logic [PASS_DEPTH-1:0][7:0] pass_waiting_slot,
 
   output logic route_req_valid,
   input  logic route_req_ready,
@@ -534,6 +536,15 @@ module rtm_tx_sched
   assign pass_slot = pass_queue[0].slot;
   assign pass_replica = pass_queue[0].replica;
   assign pass_leave = pass_valid & pass_ready;
+
+  // The queue's entries, for the tracker's completion check
+  always_comb begin
+    for (int k = 0; k < PASS_DEPTH; k++) begin
+      pass_waiting[k] = pass_queue_valid[k];
+      pass_waiting_slot[k] = pass_queue[k].slot;
+    end
+  end
+
   assign stop_candidate = active & stop_settled & route_ok & ~chase_busy & ~pop;
   assign stop_leave = lowest_total(stop_candidate);
   assign leave = stop_leave | (pass_pick & {TOTAL{pass_push}});

@@ -1,7 +1,7 @@
 // Directed cases: load and latency
 
   function automatic bit load_case(string name);
-    return name inside {"egress_latency", "wheel_queue", "lookup_burst"};
+    return name inside {"egress_latency", "wheel_queue", "lookup_burst", "stale_unlink"};
   endfunction
 
   // Settings that earlier cases of a run may have changed
@@ -87,7 +87,7 @@
   // The wheel's request queue filled with appends and unlinks, then a quiet expiry
 
   // A write on dead nodes, resent within T x K + 600 of its pass end
-  task automatic quiet_resend(string what);
+  task automatic quiet_resend(string what, int psn = -1);
     int s;
     int ended;
     int retransmit_before;
@@ -96,7 +96,7 @@
     model.settle();
     for (int n = 20; n <= 22; n++)
       node_dead[n] = 1;
-    plan_write(2, 4'b0111, {8'd0, 8'd22, 8'd21, 8'd20}, pick_psn());
+    plan_write(2, 4'b0111, {8'd0, 8'd22, 8'd21, 8'd20}, psn < 0 ? pick_psn() : 24'(psn));
     s = next_serial - 1;
     for (int r = 0; r < 3; r++)
       wait_passes(s, r, 1, 2000, what);
@@ -176,6 +176,32 @@
     check_counters("wheel queue");
   endtask
 
+  // Floods of one-segment writes, all on replica 0 and acknowledged as they leave, fill the wheel's request
+  // queue with an unlink as its fourth entry. That entry stays behind in the queue's storage once the queue
+  // has drained, and the quiet expiry that follows must not wait for it. Nodes and PSNs are fixed, so the
+  // case takes no draw from the stimulus, and what ran before it moves only the fabric clock's phase.
+  task automatic test_stale_unlink();
+    logic [3:0][7:0] nodes;
+    string what;
+    what = "stale unlink";
+    plan_start();
+    load_start();
+    for (int round = 0; round < 6; round++) begin
+      configure(120, 100);
+      model.settle();
+      round_trip = 1;
+      wait_cycles(round);
+      for (int i = 0; i < 400; i++) begin
+        nodes = '0;
+        nodes[0] = 8'(1 + (i * (1 + 2 * round)) % 15);
+        plan_write(1, 4'b0001, nodes, 24'(300000 + 1000 * round + i));
+      end
+      wait_idle(20000, what);
+      quiet_resend(what, 400000 + round);
+    end
+    check_counters(what);
+  endtask
+
   // ------------------------------------------------------------------
   // Route lookups held back by node table accesses
 
@@ -249,6 +275,14 @@
     wait (run_started);
     if (test_name == "lookup_burst") begin
       test_lookup_burst();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stale_unlink") begin
+      test_stale_unlink();
       run_finished = 1;
     end
   end

@@ -413,6 +413,7 @@
       test_wheel_queue();
       test_lookup_burst();
       test_review();
+      test_stale_unlink();
       run_finished = 1;
     end
   end

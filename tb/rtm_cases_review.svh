@@ -1,7 +1,8 @@
 // Directed cases: review of the changed tracker rules
 
   function automatic bit review_case(string name);
-    return name inside {"review", "reset_generation", "pending_redirect", "deferred_redirect", "early_free"};
+    return name inside {"review", "reset_generation", "pending_redirect", "deferred_redirect", "early_free",
+                        "spare_fetch"};
   endfunction
 
   task automatic expect_counter(int index, int value, string what);
@@ -353,6 +354,76 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Flags of a spare cleared while a running search fetches its group
+
+  // Cycles from the start of the last resend to the NODE_COMMAND write of the first round, and the rounds
+  localparam int SPARE_FETCH_LEAD = 50;
+  localparam int SPARE_FETCH_ROUNDS = 24;
+
+  // The replica of a write on dead node 4 has used its three resends, and node 40 is the only spare. Each
+  // round clears node 40's flags with a NODE_COMMAND written one cycle later than in the round before,
+  // timed from the start of the last resend, so the expiry that searches comes at the same distance. While
+  // the command lands before the search fetches node 40's group, no spare is found, NO_SPARE rises and the
+  // replica is resent to node 4. The first round in which the command lands later moves the replica to
+  // node 40, which the interface specification allows for a search that started before the command. The
+  // sweep moves by less than two cycles a round, so that round's command lands in the fetch cycle or the
+  // next, where the membership assertion spare_is_spare must hold (design review, case T4).
+  task automatic test_spare_fetch();
+    int w;
+    int resent_at;
+    int round;
+    int passes;
+    string what;
+    what = "spare flags cleared during the search";
+    plan_start();
+    configure(1, REVIEW_TICK);
+    for (int n = 1; n <= 15; n++)
+      node_write(n, 1, 0, node_route_of(n));
+    clear_counters();
+    wait_cycles(1300);
+    model.settle();
+    round_trip = 300;
+    node_dead[4] = 1;
+    node_dead[40] = 1;
+    exhaust_replica(w, resent_at, what);
+
+    // A first search without a spare, so that every round starts from a resend that a search began
+    wait_pass_start(w, 0, 5, 2 * REVIEW_TICK, what);
+    resent_at = cycle;
+    model.expected[COUNT_NO_SPARE] += 1;
+    wait_passes(w, 0, 5, 200, what);
+    passes = 5;
+    for (round = 0; round < SPARE_FETCH_ROUNDS; round++) begin
+      node_write(40, 1, 1, node_route_of(40));
+      ahb_write(REG_NODE_INDEX, 32'd40);
+      ahb_write(REG_NODE_ROUTE, node_route_of(40));
+      ahb_write(REG_NODE_FLAGS, 32'h0);
+      while (cycle < resent_at + REVIEW_TICK - SPARE_FETCH_LEAD + round)
+        @(posedge core_clk);
+      ahb_write(REG_NODE_COMMAND, 32'h1);
+      passes++;
+      wait_pass_start(w, 0, passes, 2 * REVIEW_TICK, what);
+      resent_at = cycle;
+      model.node_write(40, 0, 0, node_route_of(40));
+      if (model.get(w).redirected[0])
+        break;
+      model.expected[COUNT_NO_SPARE] += 1;
+      wait_passes(w, 0, passes, 200, what);
+    end
+    if (round == 0 || round == SPARE_FETCH_ROUNDS)
+      fail($sformatf("%s: the replica moved to node 40 in round %0d of %0d, the sweep must start before the fetch and reach it",
+                     what, round, SPARE_FETCH_ROUNDS));
+    $display("[%0d] spare fetch: redirect to node 40 in round %0d, after %0d rounds without a spare", cycle, round, round);
+    send_replica_ack(w, 0, 4, 0, ACK_ACCEPTED);
+    wait_idle(5000, what);
+    node_dead[4] = 0;
+    node_dead[40] = 0;
+    model.expected[COUNT_RESENDS] += 3;
+    model.expected[COUNT_REDIRECTS] += 1;
+    check_counters(what);
+  endtask
+
+  // ------------------------------------------------------------------
   // Dispatch
 
   task automatic test_review();
@@ -362,6 +433,7 @@
     test_pending_redirect();
     test_deferred_redirect();
     test_early_free();
+    test_spare_fetch();
   endtask
 
   initial begin
@@ -400,6 +472,14 @@
     wait (run_started);
     if (test_name == "early_free") begin
       test_early_free();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "spare_fetch") begin
+      test_spare_fetch();
       run_finished = 1;
     end
   end
