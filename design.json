@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=short",
       "+test=bist",
-      "+test=bist_fault +sram_fault=fakeram7_256x34",
+      "+test=bist_fault +sram_fault=g_slice[1].u_slice.u_link",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=protocol",

@@ -1211,30 +1211,39 @@ module rtm_tb;
     end
   endtask
 
-  function automatic logic [46:0] fault_mask(string macro);
-    logic [46:0] mask;
-    mask = '0;
+  // Macro numbering from RTM interface specification, section BIST results
+  function automatic int bist_macro_number(string path);
     for (int s = 0; s < 8; s++) begin
-      if (macro == "fakeram_256x128")
-        for (int k = 0; k < 4; k++)
-          mask[5 * s + k] = 1;
-      if (macro == "fakeram7_256x32")
-        mask[5 * s + 4] = 1;
+      for (int k = 0; k < 4; k++)
+        if (path == $sformatf("g_slice[%0d].u_slice.g_data[%0d].u_data", s, k))
+          return 5 * s + k;
+      if (path == $sformatf("g_slice[%0d].u_slice.u_link", s))
+        return 5 * s + 4;
     end
-    if (macro == "fakeram7_256x32")
-      mask[45] = 1;
-    if (macro == "fakeram_256x64")
-      mask[44:40] = '1;
-    if (macro == "fakeram7_256x34")
-      mask[46] = 1;
-    return mask;
+    if (path == "u_tracker.u_write_table")
+      return 40;
+    for (int r = 0; r < 4; r++)
+      if (path == $sformatf("u_tracker.g_replica[%0d].u_replica_table", r))
+        return 41 + r;
+    if (path == "u_wheel.u_slot_table")
+      return 45;
+    if (path == "u_membership.u_node_table")
+      return 46;
+    return -1;
   endfunction
 
   task automatic check_bist_result(logic [46:0] mask);
+    logic [31:0] low;
+    logic [31:0] high;
+    if (bist_done !== 1'b1)
+      fail($sformatf("bist_done %b at the result check", bist_done));
     if (bist_fail !== mask)
       fail($sformatf("bist_fail %h, expected %h", bist_fail, mask));
-    ahb_expect(REG_BIST_FAIL_LO, mask[31:0]);
-    ahb_expect(REG_BIST_FAIL_HI, {17'b0, mask[46:32]});
+    ahb_read(REG_BIST_FAIL_LO, low);
+    ahb_read(REG_BIST_FAIL_HI, high);
+    $display("BIST_REGISTERS fail_mask %h", {high, low});
+    if ({high, low} !== {17'b0, mask})
+      fail($sformatf("BIST_FAIL_HI %h BIST_FAIL_LO %h, expected %h", high, low, {17'b0, mask}));
     ahb_expect(REG_STATUS, {27'b0, |mask, 1'b1, 1'b0, 2'b00}, 32'h1C);
   endtask
 
@@ -1570,14 +1579,20 @@ module rtm_tb;
   endtask
 
   task automatic test_bist_fault();
-    string macro;
+    string macro_path;
+    int number;
     logic [46:0] mask;
     int start;
-    macro = "";
-    void'($value$plusargs("sram_fault=%s", macro));
-    mask = fault_mask(macro);
-    if (mask == '0)
-      fail($sformatf("bist_fault needs +sram_fault with a macro model name, got '%s'", macro));
+    macro_path = "";
+    void'($value$plusargs("sram_fault=%s", macro_path));
+    number = bist_macro_number(macro_path);
+    if (number < 0) begin
+      fail($sformatf("bist_fault needs +sram_fault with a macro instance of the BIST table, got '%s'", macro_path));
+      return;
+    end
+    mask = '0;
+    mask[number] = 1'b1;
+    $display("BIST_EXPECTED macro %0d %s", number, macro_path);
     bring_up();
     pulse_bist_pin();
     start = cycle;

@@ -1,4 +1,4 @@
-# Scan shift, control outputs after reset and BIST, on one netlist of the block
+# Scan shift, control outputs after reset and BIST on one netlist of the block, and BIST per macro on the RTL
 
 include tools/sim.mk
 
@@ -94,37 +94,105 @@ x-check: $(CHECK_DIR)/xcheck/files.f | check-inputs
 
 # BIST
 # The testbench's BIST runs on the netlist. The clean run must pass with no failing
-# macro within the cycle limit. The fault runs make every macro of one type fail,
-# by the model's stuck bit, and must report exactly the bits of that type in the
-# interface specification's table of BIST results. The clean run with the
-# membership macro failing is the bad case.
+# macro within the cycle limit. The fault runs make one macro instance fail, by the
+# model's stuck bit, and must report exactly that instance's bit of the interface
+# specification's table on bist_fail and in the BIST_FAIL registers. They cover
+# every macro type and every slice. The clean run with the membership macro failing
+# is the bad case.
 BIST_BENCH := rtl/rtm_pkg.sv tb/rtm_stimulus.sv tb/rtm_ref.sv tb/rtm_tb.sv tests/bist_gate/bist_monitor.sv
+BIST_MACROS := tests/bist_gate/macro_bits.txt
 NO_FAIL_MASK := 000000000000
-BIST_FAULTS := fakeram7_256x34:400000000000 fakeram_256x128:007bdef7bdef fakeram7_256x32:208421084210 \
-  fakeram_256x64:1f0000000000
+BIST_NETLIST_FAULTS := g_slice[0].u_slice.g_data[0].u_data g_slice[1].u_slice.u_link \
+  g_slice[2].u_slice.g_data[1].u_data g_slice[3].u_slice.u_link g_slice[4].u_slice.g_data[2].u_data \
+  g_slice[5].u_slice.u_link g_slice[6].u_slice.g_data[3].u_data g_slice[7].u_slice.u_link \
+  u_tracker.u_write_table u_tracker.g_replica[2].u_replica_table u_wheel.u_slot_table u_membership.u_node_table
 
 $(CHECK_DIR)/bist/files.f: $(CHECK_DIR)/cells/cells.f $(CHECK_NETLIST) $(MACRO_MODELS) $(BIST_BENCH)
 	@mkdir -p $(@D)
 	$(call netlist_files,$(BIST_BENCH))
 
-# $(call bist_verdict,log,run name,expected mask,cycle limit or 0)
-bist_verdict = awk -v run="$(2)" -v expected=$(3) -v limit=$(4) -f tests/bist_gate/bist_result.awk $(1)
+# $(call bist_verdict,log,run name,expected mask,cycle limit or 0,faulted instance or empty)
+bist_verdict = awk -v run="$(2)" -v expected=$(3) -v limit=$(4) -v instance="$(5)" -f tests/bist_gate/bist_result.awk $(1)
 
-bist-check: $(CHECK_DIR)/bist/files.f tests/bist_gate/bist_result.awk | check-inputs
+# The table's lines of some instances, in table order: $(call bist_table,instances)
+bist_table = awk -v names='$(1)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1 } \
+  /^\#/ || wanted[$$2] { print }' $(BIST_MACROS) > $@
+
+# Runs of a table: $(call bist_runs,table)
+bist_runs = awk '!/^\#/ && NF { print "+test=bist_fault +sram_fault=" $$2 }' $(1) > $@
+
+$(CHECK_DIR)/bist/faults/table.txt: $(BIST_MACROS) tests/checks.mk
+	@mkdir -p $(@D)
+	@$(call bist_table,$(BIST_NETLIST_FAULTS))
+	@test $$(grep -c -v '^#' $@) -eq $(words $(BIST_NETLIST_FAULTS)) \
+	  || { echo "bist-check: an instance of BIST_NETLIST_FAULTS is not in $(BIST_MACROS)"; rm $@; exit 1; }
+
+$(CHECK_DIR)/bist/faults/runs.txt: $(CHECK_DIR)/bist/faults/table.txt
+	@$(call bist_runs,$<)
+
+bist-check: $(CHECK_DIR)/bist/files.f $(CHECK_DIR)/bist/faults/runs.txt tests/bist_gate/bist_result.awk \
+    tests/bist_gate/check_runs.sh | check-inputs
 	$(call simulate_cells,$<,rtm_tb,tb,+test=bist) > $(CHECK_DIR)/bist/clean.log 2>&1; status=$$?; \
-	  $(call bist_verdict,$(CHECK_DIR)/bist/clean.log,clean run,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT)) || exit 1; \
+	  $(call bist_verdict,$(CHECK_DIR)/bist/clean.log,clean run,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT),) || exit 1; \
 	  test $$status -eq 0 || { echo "bist-check: the simulator ended the clean run with status $$status"; exit 1; }
-	@for fault in $(BIST_FAULTS); do \
-	  macro=$${fault%%:*}; \
-	  mask=$${fault##*:}; \
-	  echo "$(call simulate_cells,$<,rtm_tb,tb,+test=bist_fault +sram_fault=$$macro)"; \
-	  $(call simulate_cells,$<,rtm_tb,tb,+test=bist_fault +sram_fault=$$macro) > $(CHECK_DIR)/bist/fault_$$macro.log 2>&1; status=$$?; \
-	  $(call bist_verdict,$(CHECK_DIR)/bist/fault_$$macro.log,$$macro fault,$$mask,0) || exit 1; \
-	  test $$status -eq 0 || { echo "bist-check: the simulator ended the $$macro fault run with status $$status"; exit 1; }; \
-	done
-	-$(call simulate_cells,$<,rtm_tb,tb,+test=bist +sram_fault=fakeram7_256x34) > $(CHECK_DIR)/bist/bad.log 2>&1
-	@! $(call bist_verdict,$(CHECK_DIR)/bist/bad.log,bad case,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT)) > $(CHECK_DIR)/bist/bad.txt \
+	$(call simulate_each,$<,rtm_tb,tb,$(CHECK_DIR)/bist/faults/runs.txt,$(CHECK_DIR)/bist/faults,-nospecify)
+	sh tests/bist_gate/check_runs.sh $(CHECK_DIR)/bist/faults $(CHECK_DIR)/bist/faults/table.txt "bist-check faults"
+	-$(call simulate_cells,$<,rtm_tb,tb,+test=bist +sram_fault=u_membership.u_node_table) > $(CHECK_DIR)/bist/bad.log 2>&1
+	@! $(call bist_verdict,$(CHECK_DIR)/bist/bad.log,bad case,$(NO_FAIL_MASK),$(BIST_CYCLE_LIMIT),u_membership.u_node_table) \
+	  > $(CHECK_DIR)/bist/bad.txt \
 	  && grep -q "^bad case: result 1, failing bits 46 (expected none)" $(CHECK_DIR)/bist/bad.txt \
+	  && grep -q "^bad case: register read 1, failing bits 46 (expected none)" $(CHECK_DIR)/bist/bad.txt \
 	  || { cat $(CHECK_DIR)/bist/bad.txt; echo "bist-check: the bad case did not fail on bit 46"; exit 1; }
 	@echo "bist-check: clean run with a failing membership macro caught"
-	@grep -E "bench result|result 1|: FAIL" $(CHECK_DIR)/bist/bad.txt
+	@grep -E "bench result|result 1|register read 1|: FAIL" $(CHECK_DIR)/bist/bad.txt
+
+# BIST result of each macro instance, on the RTL
+# Each instance of the table is faulted alone and must fail exactly its own bit on
+# bist_fail and in the BIST_FAIL registers. The bad case is a copy of the RTL whose
+# results of macros 4 and 9 are swapped, which must fail on those two instances alone.
+BIST_MACRO_DIR ?= $(BUILD)/bist_macro
+BIST_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BIST_RTL_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  tests/bist_gate/bist_monitor.sv
+
+# The clock gate model of the testbench maps onto the kit's RVT cell
+BIST_RTL_CELLS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+
+# File list of the testbench on the RTL under a folder: $(call bist_rtl_files,folder)
+bist_rtl_files = { ls tb/models/*.sv; echo $(BIST_RTL_CELLS); for file in $(BIST_RTL); do echo $(1)/$$file; done; \
+  echo $(BIST_RTL_BENCH) | tr ' ' '\n'; } > $@
+
+.PHONY: bist-macro-check
+
+$(BIST_MACRO_DIR)/rtl/files.f: $(BIST_RTL) $(BIST_RTL_BENCH) $(wildcard tb/models/*.sv) design.json
+	@mkdir -p $(@D)
+	@$(call bist_rtl_files,.)
+
+$(BIST_MACRO_DIR)/swapped/files.f: tests/cases/bist_fail_swapped.awk $(BIST_RTL) $(BIST_RTL_BENCH) $(wildcard tb/models/*.sv) design.json
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(BIST_RTL) $(@D)/rtl/
+	awk -f tests/cases/bist_fail_swapped.awk rtl/rtm_mbist.sv > $(@D)/rtl/rtm_mbist.sv
+	@$(call bist_rtl_files,$(@D))
+
+$(BIST_MACRO_DIR)/runs.txt: $(BIST_MACROS)
+	@mkdir -p $(@D)
+	@$(call bist_runs,$<)
+	@test $$(wc -l < $@) -eq 47 || { echo "bist-macro-check: $(BIST_MACROS) does not list 47 instances"; rm $@; exit 1; }
+
+bist-macro-check: $(BIST_MACRO_DIR)/rtl/files.f $(BIST_MACRO_DIR)/swapped/files.f $(BIST_MACRO_DIR)/runs.txt \
+    tests/bist_gate/check_runs.sh tests/bist_gate/bist_result.awk
+	@test -n "$(BIST_RTL_CELLS)" || { echo "bist-macro-check: no clock gate model under $(PLATFORM_DIR)"; exit 1; }
+	$(call simulate_each,$(BIST_MACRO_DIR)/swapped/files.f,rtm_tb,tb,$(BIST_MACRO_DIR)/runs.txt,$(BIST_MACRO_DIR)/swapped,)
+	@! sh tests/bist_gate/check_runs.sh $(BIST_MACRO_DIR)/swapped $(BIST_MACROS) "swapped results" \
+	    > $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  && grep -q "^swapped results: 45 of 47 instances pass, failing macros 4 9$$" $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  && grep -q "^macro 4: result 1, failing bits 9 (expected 4)$$" $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  && grep -q "^macro 4: register read 1, failing bits 9 (expected 4)$$" $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  && grep -q "^macro 9: result 1, failing bits 4 (expected 9)$$" $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  && grep -q "^macro 9: register read 1, failing bits 4 (expected 9)$$" $(BIST_MACRO_DIR)/swapped/verdict.txt \
+	  || { cat $(BIST_MACRO_DIR)/swapped/verdict.txt; \
+	       echo "bist-macro-check: the RTL copy with the results of macros 4 and 9 swapped was not caught"; exit 1; }
+	@echo "bist-macro-check: RTL copy with the results of macros 4 and 9 swapped caught:"
+	@grep -E "^macro (4|9): (result 1|register read 1)|^swapped results" $(BIST_MACRO_DIR)/swapped/verdict.txt
+	$(call simulate_each,$(BIST_MACRO_DIR)/rtl/files.f,rtm_tb,tb,$(BIST_MACRO_DIR)/runs.txt,$(BIST_MACRO_DIR)/rtl,)
+	sh tests/bist_gate/check_runs.sh $(BIST_MACRO_DIR)/rtl $(BIST_MACROS) bist-macro-check

@@ -13,19 +13,39 @@ module fakeram7_256x32 (
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  // Stuck-at-one read fault, chosen by plusargs
-  string fault_module = "";
+  // Stuck-at-one read fault of one instance, chosen by plusargs
+  string fault_instance = "";
   int    fault_bit = 5;
   int    fault_address = 17;
   bit    fault_enable = 1'b0;
 
+  function automatic bit ends_with(string text, string tail);
+    return text.len() > tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  // +sram_fault names the collar wrapper that holds this model (or the model itself)
+  // by its path below the block, as in the table of BIST results.
+  function automatic bit selected(string path, string target);
+    int last_dot;
+    last_dot = 0;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.getc(i) == ".") begin
+        last_dot = i;
+      end
+    end
+    return target != "" && (ends_with(path, {".", target}) || ends_with(path.substr(0, last_dot - 1), {".", target}));
+  endfunction
+
   initial begin
-    void'($value$plusargs("sram_fault=%s", fault_module));
+    void'($value$plusargs("sram_fault=%s", fault_instance));
     void'($value$plusargs("sram_fault_bit=%d", fault_bit));
     void'($value$plusargs("sram_fault_addr=%d", fault_address));
-    fault_enable = (fault_module == "fakeram7_256x32");
+    fault_enable = selected($sformatf("%m"), fault_instance);
     if (fault_enable && (fault_bit < 0 || fault_bit >= WIDTH || fault_address < 0 || fault_address >= DEPTH)) begin
       $fatal(1, "fakeram7_256x32: fault bit %0d or address %0d out of range", fault_bit, fault_address);
+    end
+    if (fault_enable) begin
+      $display("SRAM_FAULT %m bit %0d address %0d", fault_bit, fault_address);
     end
   end
 
