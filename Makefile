@@ -205,15 +205,70 @@ check-final: $(FINAL_DB)
 	@echo "check-final: bad routed case fails as it must:"; grep -E "^FAIL (nets_routed|router_drc|setup_slack|hold_slack)" $(REPORTS)/check_final_bad_case.txt
 
 # Clock insertion, skew and port registers within 30 ps of their clock's mean arrival on the
-# routed design, then a late port register that must fail
+# routed design at SS, TT and FF, then a late port register and every port register late by
+# the same amount, each of which must fail
+CHECK_CLOCKS = DEF_IN=$(FINAL_DEF) $(PNR)
+
 check-clocks: $(FINAL_DB)
-	DEF_IN=$(FINAL_DEF) SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef \
-	  openroad -exit -no_splash flow/check_clocks.tcl 2>&1 | tee $(REPORTS)/check_clocks.txt | grep -E "^(INFO|PASS|FAIL)|check_clocks"
+	@mkdir -p $(LOGS) $(REPORTS)
+	SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef $(CHECK_CLOCKS) $(LOGS)/check_clocks.log flow/check_clocks.tcl 2>&1 \
+	  | tee $(REPORTS)/check_clocks.txt | grep -E "^(INFO|PASS|FAIL)|check_clocks"
 	@grep -q "^check_clocks: PASS" $(REPORTS)/check_clocks.txt
-	DEF_IN=$(FINAL_DEF) CASE_TCL=tests/cases/late_port_register.tcl \
-	  openroad -exit -no_splash flow/check_clocks.tcl > $(REPORTS)/check_clocks_bad.txt 2>&1 || true
+	CASE_TCL=tests/cases/late_port_register.tcl $(CHECK_CLOCKS) $(LOGS)/check_clocks_bad.log flow/check_clocks.tcl \
+	  > $(REPORTS)/check_clocks_bad.txt 2>&1 || true
 	@grep -q "^check_clocks: FAIL" $(REPORTS)/check_clocks_bad.txt || { echo "check-clocks: the late port register case was not caught"; exit 1; }
 	@echo "check-clocks: late port register caught:"; grep "^FAIL" $(REPORTS)/check_clocks_bad.txt | head -n 3
+	SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef CASE_TCL=tests/cases/shifted_port_registers.tcl \
+	  $(CHECK_CLOCKS) $(LOGS)/check_clocks_shifted.log flow/check_clocks.tcl > $(REPORTS)/check_clocks_shifted.txt 2>&1 || true
+	@for corner in slow typical fast; do \
+	  grep -q "^FAIL port_registers_core_clk_$$corner:" $(REPORTS)/check_clocks_shifted.txt \
+	    || { echo "check-clocks: the shifted port registers were not caught at $$corner"; exit 1; }; \
+	done
+	@echo "check-clocks: port registers shifted together caught:"; grep "^FAIL" $(REPORTS)/check_clocks_shifted.txt | cut -c 1-160
+
+# Setup slack of the functional paths into and out of every SRAM macro in func mode, and of the
+# collar select paths in the layout constraints, at SS, TT and FF on the final layout. Then a
+# late macro clock and a slow select wire, which must fail.
+MACRO_CHECK_DIR := $(BUILD)/macro_paths
+MACRO_CORNERS := SS TT FF
+# The specification's setup margin on the functional macro paths
+MACRO_MARGIN_PS := 30
+MACRO_CHECK = DEF_IN=$(FINAL_DEF) SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef MACRO_MARGIN_PS=$(MACRO_MARGIN_PS) $(PNR)
+
+# $(call macro_check,paths,constraints,corner,run name,case)
+define macro_check
+	@mkdir -p $(MACRO_CHECK_DIR)
+	CHECK_PATHS=$(1) SDC_FILE=$(2) CORNER=$(3) CASE_TCL=$(5) $(MACRO_CHECK) $(MACRO_CHECK_DIR)/$(4).log \
+	  flow/check_macro_paths.tcl > $(MACRO_CHECK_DIR)/$(4).txt 2>&1; echo $$? > $(MACRO_CHECK_DIR)/$(4).status
+	@grep -E "^(case|INFO|NOTE|PASS|FAIL)|^check_macro_paths" $(MACRO_CHECK_DIR)/$(4).txt | cut -c 1-200
+endef
+
+# $(call macro_check_passed,run name)
+macro_check_passed = test "$$(cat $(MACRO_CHECK_DIR)/$(1).status)" = 0 && grep -q "^check_macro_paths: PASS" $(MACRO_CHECK_DIR)/$(1).txt
+
+.PHONY: check-macros check-macro-faults
+
+check-macros: $(foreach corner,$(MACRO_CORNERS),check-macros-$(corner) check-select-$(corner)) check-macro-faults
+
+check-macros-%: $(FINAL_DB)
+	$(call macro_check,macros,constraints/rtm_func.sdc,$*,macros_$*)
+	@$(call macro_check_passed,macros_$*)
+
+check-select-%: $(FINAL_DB)
+	$(call macro_check,collar_select,constraints/rtm_layout.sdc,$*,select_$*)
+	@$(call macro_check_passed,select_$*)
+
+check-macro-faults: $(FINAL_DB)
+	$(call macro_check,macros,constraints/rtm_func.sdc,SS,macros_late_clock,tests/cases/late_macro_clock.tcl)
+	@grep -q "^FAIL macro_paths_SS: .*u_tracker.u_write_table.u_macro/rd_out" $(MACRO_CHECK_DIR)/macros_late_clock.txt \
+	  && ! { $(call macro_check_passed,macros_late_clock); } \
+	  || { echo "check-macros: the late macro clock was not caught"; exit 1; }
+	$(call macro_check,collar_select,constraints/rtm_layout.sdc,SS,select_faults,tests/cases/collar_select_faults.tcl)
+	@grep -q "^FAIL collar_select_setup_SS:" $(MACRO_CHECK_DIR)/select_faults.txt \
+	  && grep -q "^FAIL collar_select_hold_SS:" $(MACRO_CHECK_DIR)/select_faults.txt \
+	  && ! { $(call macro_check_passed,select_faults); } \
+	  || { echo "check-macros: the slow select wire or the late macro clock was not caught"; exit 1; }
+	@echo "check-macros: late macro clock and slow select wire caught"
 
 # Static IR drop in BIST mode on the final layout, then tenfold macro power that must fail
 IR_DIR := $(BUILD)/ir
@@ -259,6 +314,7 @@ SCAN_CHAINS := $(CTS_DIR)/$(DESIGN_NAME).scan_chains
 CHECK_DIR := $(BUILD)/checks
 include tests/checks.mk
 include tests/latency.mk
+include tests/formal.mk
 
 $(CHECK_NETLIST): $(FINAL_DB)
 $(SCAN_CHAINS): $(CTS_DB)
@@ -275,7 +331,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check check-final check-clocks ir-check equiv early scan-check x-check bist-check handoff-check latency-check bench
+test: check timing-check check-final check-clocks check-macros ir-check equiv early scan-check x-check bist-check bist-macro-check handoff-check latency-check formal bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:

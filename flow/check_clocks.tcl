@@ -1,5 +1,5 @@
 # Holds the clock trees of a routed rtm layout to the port register window, and prints skew and insertion
-#   openroad -exit flow/check_clocks.tcl, with DEF_IN, SDC_FILE and PLATFORM_DIR set, SPEF_IN and CASE_TCL optional
+#   DEF_IN, SDC_FILE and PLATFORM_DIR set, SPEF_IN and CASE_TCL optional
 # Prints PASS or FAIL for each clock at each corner and exits with 1 if any fails.
 
 set platform $::env(PLATFORM_DIR)
@@ -14,9 +14,9 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-set corners {slow fast}
+set corners {slow typical fast}
 define_corners {*}$corners
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS typical TT fast FF} {
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
@@ -117,18 +117,25 @@ foreach clock {core_clk fabric_clk} {
       incr failures
       continue
     }
-    set centre [mean [lmap entry $port_times { lindex $entry 0 }]]
+    # The port budgets count from the mean of every register of the clock, not of the port
+    # registers alone, so a shift of all port registers together must show here too.
+    set centre [mean $times]
+    set port_mean [mean [lmap entry $port_times { lindex $entry 0 }]]
     set outside {}
     set widest 0.0
+    set spread 0.0
     foreach entry $port_times {
       lassign $entry time name
       set offset [expr {$time - $centre}]
       set widest [expr {max($widest, abs($offset))}]
+      set spread [expr {max($spread, abs($time - $port_mean))}]
       if {abs($offset) > $port_window} {
         lappend outside [format "%s %+.1f ps" $name $offset]
       }
     }
-    set detail [format "%d port registers about a mean of %.1f ps, widest %.1f ps, window %.0f ps" \
+    puts [format "INFO %s %s: port registers at a mean of %.1f ps, %+.1f ps from the register mean, %.1f ps about their own" \
+      $clock $corner $port_mean [expr {$port_mean - $centre}] $spread]
+    set detail [format "%d port registers about the register mean of %.1f ps, widest %.1f ps, window %.0f ps" \
       [llength $port_times] $centre $widest $port_window]
     if {[llength $outside]} {
       puts "FAIL $item: $detail; outside: [lrange $outside 0 4]"
