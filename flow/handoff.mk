@@ -13,8 +13,8 @@ HANDOFF_SPEF_IN := $(FINAL_DIR)/$(DESIGN_NAME)_final.spef
 INTEGRATION_NOTES ?= doc/integration.rst
 BIST_SCHEDULE_TITLE := BIST schedule
 
-# Timing models: func at every corner, shift at the fast corner, where its hold binds
-HANDOFF_MODELS := func_ss func_tt func_ff shift_ff
+# Timing models: every mode at SS and FF, where the top level signs it off, and func at TT
+HANDOFF_MODELS := func_ss func_tt func_ff bist_ss bist_ff shift_ss shift_ff
 HANDOFF_MODES := func bist shift
 HANDOFF_SPEFS := $(foreach corner,ss tt ff,$(HANDOFF)_$(corner).spef)
 
@@ -66,7 +66,7 @@ $(HANDOFF_WORK)/sdc_models/stamp: $(SDC_FILES)
 	! grep -l set_driving_cell $(@D)/*.sdc
 	touch $@
 
-# Timing models, one session a corner
+# Timing models, one session a model with only its own corner loaded
 $(HANDOFF)_%.lib: $(FINAL_DB) $(HANDOFF_WORK)/sdc_models/stamp flow/handoff_model.tcl flow/handoff_libraries.tcl
 	DB_IN=$(FINAL_DB) SPEF_IN=$(HANDOFF_SPEF_IN) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  SDC_FILE=$(HANDOFF_WORK)/sdc_models/$(DESIGN_NAME)_$(call handoff_mode,$*).sdc \
@@ -136,20 +136,32 @@ $(HANDOFF_CHECK)/flat_%_slacks.txt $(HANDOFF_CHECK)/flat_%.sdc: $(HANDOFF).v $(H
 # $(call handoff_model_check,model file,flat name,log name)
 handoff_model_check = FLOW_DIR=flow MODEL_IN=$(1) LEF_IN=$(HANDOFF).lef NETLIST=$(HANDOFF).v SDC_IN=$(HANDOFF_CHECK)/flat_$(2).sdc \
   FLAT_SLACKS=$(HANDOFF_CHECK)/flat_$(2)_slacks.txt SLACKS_OUT=$(HANDOFF_CHECK)/$(3)_slacks.txt \
-  TOLERANCE_PS=$(HANDOFF_MODEL_TOLERANCE_PS) WORK_DIR=$(HANDOFF_CHECK) $(PNR) $(HANDOFF_CHECK)/$(3).log tests/handoff/model_check.tcl
+  TOLERANCE_PS=$(HANDOFF_MODEL_TOLERANCE_PS) $(PNR) $(HANDOFF_CHECK)/$(3).log tests/handoff/model_check.tcl
 
-handoff-check-liberty: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)_$(model).lib $(HANDOFF_CHECK)/flat_$(model)_slacks.txt) \
-    $(HANDOFF).lef tests/handoff/model_check.tcl tests/handoff/slack_files.tcl tests/cases/handoff_liberty_shifted.awk
-	@for model in $(HANDOFF_MODELS); do \
-	  $(call handoff_model_check,$(HANDOFF)_$${model}.lib,$${model},model_$${model}) > $(HANDOFF_CHECK)/model_$${model}.txt 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|INFO)" $(HANDOFF_CHECK)/model_$${model}.txt; \
-	  test $$status -eq 0 && grep -q "^PASS" $(HANDOFF_CHECK)/model_$${model}.txt || exit 1; \
-	done
+# One target a model, so that the read-backs run side by side too
+HANDOFF_MODEL_CHECKS := $(addprefix handoff-check-model-,$(HANDOFF_MODELS))
+.PHONY: $(HANDOFF_MODEL_CHECKS)
+
+$(HANDOFF_MODEL_CHECKS): handoff-check-model-%: $(HANDOFF)_%.lib $(HANDOFF_CHECK)/flat_%_slacks.txt $(HANDOFF).lef \
+    tests/handoff/model_check.tcl tests/handoff/slack_files.tcl
+	@$(call handoff_model_check,$(HANDOFF)_$*.lib,$*,model_$*) > $(HANDOFF_CHECK)/model_$*.txt 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|INFO)" $(HANDOFF_CHECK)/model_$*.txt; \
+	  test $$status -eq 0 && grep -q "^PASS" $(HANDOFF_CHECK)/model_$*.txt
+
+# Bad cases: the SS func model with a slower egr0_valid, and the SS bist model read back
+# at FF, as a model written with the slow corner loaded would read there
+handoff-check-liberty: $(HANDOFF_MODEL_CHECKS) $(HANDOFF)_func_ss.lib $(HANDOFF)_bist_ss.lib $(HANDOFF_CHECK)/flat_bist_ff_slacks.txt \
+    tests/cases/handoff_liberty_shifted.awk
 	awk -f tests/cases/handoff_liberty_shifted.awk $(HANDOFF)_func_ss.lib > $(HANDOFF_CHECK)/shifted.lib
 	-$(call handoff_model_check,$(HANDOFF_CHECK)/shifted.lib,func_ss,model_shifted) > $(HANDOFF_CHECK)/model_shifted.txt 2>&1
 	@grep -q "^FAIL shifted: .* at egr0_valid " $(HANDOFF_CHECK)/model_shifted.txt \
 	  || { echo "handoff-check-liberty: the model with a slower egr0_valid was not caught"; exit 1; }
 	@echo "handoff-check-liberty: slower egr0_valid caught:"; grep "^FAIL" $(HANDOFF_CHECK)/model_shifted.txt
+	cp $(HANDOFF)_bist_ss.lib $(HANDOFF_CHECK)/slow_at_fast.lib
+	-$(call handoff_model_check,$(HANDOFF_CHECK)/slow_at_fast.lib,bist_ff,model_slow_at_fast) > $(HANDOFF_CHECK)/model_slow_at_fast.txt 2>&1
+	@grep -Eq "^FAIL slow_at_fast: [0-9]+ port slacks more than" $(HANDOFF_CHECK)/model_slow_at_fast.txt \
+	  || { echo "handoff-check-liberty: the SS model read back at FF was not caught"; exit 1; }
+	@echo "handoff-check-liberty: SS model at FF caught:"; grep "^FAIL" $(HANDOFF_CHECK)/model_slow_at_fast.txt
 
 # Netlist and SPEF timed as the post-route repair's last report, and against the last
 # sign-off run where that run read the same layout. The flow's setup slack and sign-off's

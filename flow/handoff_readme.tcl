@@ -20,11 +20,43 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-set models [lmap path [lsort [glob $views/${design}_*.lib]] {file tail $path}]
+proc spoken {items} {
+  if {[llength $items] < 2} {
+    return [join $items]
+  }
+  return "[join [lrange $items 0 end-1] {, }] and [lindex $items end]"
+}
+
+# Timing models, one row a mode
+set liberty_rows {}
+set listed {}
+foreach mode {func bist shift} {
+  set files {}
+  set corners {}
+  foreach corner {SS TT FF} {
+    set name ${design}_${mode}_[string tolower $corner].lib
+    if {[file exists $views/$name]} {
+      lappend files $name
+      lappend corners $corner
+    }
+  }
+  if {[llength $files]} {
+    lappend liberty_rows "Liberty ($mode)" [join $files {, }] "Port timing in $mode mode at [spoken $corners]"
+    lappend listed {*}$files
+  }
+}
+set unlisted [lmap path [glob -nocomplain $views/${design}_*.lib] {
+  if {[file tail $path] in $listed} continue
+  file tail $path
+}]
+if {[llength $listed] == 0 || [llength $unlisted]} {
+  error "no timing models in $views, or models of no mode and corner: $unlisted"
+}
+
 set rows [list \
   GDS $design.gds "The flow's stream-out of the final layout" \
   LEF $design.lef "Abstract of $width x $height um: $pins signal pins, VDD and VSS on M9, the M7 bands open" \
-  Liberty [join $models {, }] "Port timing in func mode at SS, TT and FF, and in shift mode at FF" \
+  {*}$liberty_rows \
   Netlist $design.v "Verilog of the final layout, scan chains stitched, fill and tap cells included" \
   SPEF "${design}_ss.spef, ${design}_tt.spef, ${design}_ff.spef" "Parasitics of the final layout" \
   SDC "${design}_func.sdc, ${design}_bist.sdc, ${design}_shift.sdc" "Constraints of each mode on the final layout" \
@@ -65,10 +97,12 @@ an estimate.
 Timing models
 -------------
 
-Each model was written in a session of its own at one corner, from the mode's SDC
-without its set_driving_cell lines. Setup and hold arcs include the SDC's derates but
-not its clock uncertainty, and delay arcs are nominal. The top level therefore applies
-its own derate to the delay arcs and its own uncertainty to every check. The ports bounded by set_max_delay -ignore_clock_latency (scan_in, bist_start,
+There is a model for each mode at SS, for setup at the top level, and at FF, for hold,
+and one of the func mode at TT. Each was written in a session of its own at one corner,
+from the mode's SDC without its set_driving_cell lines. Setup and hold arcs include the
+SDC's derates but not its clock uncertainty, and delay arcs are nominal. The top level
+therefore applies its own derate to the delay arcs and its own uncertainty to every
+check. The ports bounded by set_max_delay -ignore_clock_latency (scan_in, bist_start,
 core_rst_n, bist_done and bist_fail) keep that bound only in the SDC, because a model
 holds the clock tree's latency inside its arcs.
 

@@ -5,7 +5,8 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(LEF_IN)
 read_liberty $::env(MODEL_IN)
 
-# Wrapper with the ports of the hand-off netlist
+# Wrapper with the ports of the hand-off netlist, named after this check's slack file
+# because the model checks run side by side
 set netlist [open $::env(NETLIST)]
 set declarations {}
 set names {}
@@ -18,7 +19,7 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set wrapper [file join $::env(WORK_DIR) model_wrapper.v]
+set wrapper [file rootname $::env(SLACKS_OUT)]_wrapper.v
 set file [open $wrapper w]
 puts $file "module model_wrapper ([join $names {, }]);"
 puts $file [join $declarations \n]
