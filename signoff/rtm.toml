@@ -1,6 +1,14 @@
 include = "signoff/rtm.limits.toml"
 design = "design.json"
 
+# Time-outs
+# The constraint audit of each mode is one single-threaded session over the 141,000 cells and
+# 2,059 ports. At SS it ran 12 minutes here before its per-port pass and about 35 in all with
+# the machine loaded, and over an hour on a machine of the same kind at about half the speed,
+# where the default time-out of an hour stopped it. Every tool's time-out is tripled so that
+# such a machine also finishes.
+patience = 3
+
 [files]
 synth = "build/flow/synth/rtm.v"
 def = "build/flow/final/rtm_final.def"
