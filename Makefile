@@ -207,7 +207,9 @@ check-final: $(FINAL_DB)
 # Clock insertion, skew and port registers within 30 ps of their clock's mean arrival on the
 # routed design at SS, TT and FF, then a late port register and every port register late by
 # the same amount, each of which must fail
-CHECK_CLOCKS = DEF_IN=$(FINAL_DEF) $(PNR)
+# The func constraints give the port budgets. The layout constraints also give the scan
+# inputs a clocked delay, for hold repair, which would count the first flop of each chain.
+CHECK_CLOCKS = DEF_IN=$(FINAL_DEF) SDC_FILE=constraints/rtm_func.sdc $(PNR)
 
 check-clocks: $(FINAL_DB)
 	@mkdir -p $(LOGS) $(REPORTS)

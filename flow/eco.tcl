@@ -143,6 +143,10 @@ write_db $results/${design}_final.odb
 write_def $results/${design}_final.def
 write_verilog $results/${design}_final.v
 
+# The port delays count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. They are read again on the final wires, so that this
+# report and a session that reads the final netlist and SPEF pick the same register.
 read_extracted_parasitics $results/${design}_final.spef
+read_sdc $::env(SDC_FILE)
 set stage eco
 source $flow_dir/report_timing.tcl

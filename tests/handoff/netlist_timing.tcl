@@ -4,10 +4,12 @@ set corners {slow fast}
 source [file join $::env(FLOW_DIR) setup.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_IN)
 }
+# The constraints pick the register that the port delays count from, so they are read on
+# the final wires, as the post-route repair's last report reads them.
+read_sdc $::env(SDC_FILE)
 
 set stage handoff
 source $flow_dir/report_timing.tcl
