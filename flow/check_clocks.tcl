@@ -43,14 +43,19 @@ if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
 }
 
 # Port registers: those that take an input port with an input delay, or drive an output
-# port with an output delay. Ports under a bare max_delay have no clock and stay out.
+# port with an output delay, on the west, east and north edges, whose ports have budgets.
+# The south ports have none outside shift: the scan inputs are only bounded, but the timer
+# still gives their paths to the first flop of each chain a clock.
+set budget_ports {desc_* pay_* cpl_* ack0_* ack1_* egr0_* egr1_* ahb_*}
 set port_registers {}
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -from [get_ports -filter "direction == input" $budget_ports] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
   if {[get_property $path_end startpoint_clock] ne "NULL"} {
     dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
   }
 }
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -to [get_ports -filter "direction == output" $budget_ports] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1] {
   if {[get_property $path_end endpoint_clock] ne "NULL"} {
     dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
   }
