@@ -246,10 +246,10 @@ a spare search leaves out the nodes of every live replica of the write,
 operations on different slots may use one table in consecutive cycles, and
 every ack reads the write table. These rules were reviewed again against the
 requirements, both specifications and the RTL, with every case worked through
-the RTL cycle by cycle. The RTL was frozen by then, so each fix is a statement
-in the specifications and the RTL is unchanged. The directed cases named below
-run at the end of ``test=plan`` (each also alone by its name), and T4 stays
-open because its fix lies in the RTL.
+the RTL cycle by cycle. The RTL was frozen by then, so each fix was first a
+statement in the specifications. The directed cases named below
+run at the end of ``test=plan`` (each also alone by its name). T4 and T8 needed
+an RTL change, which came later and adds no logic.
 
 .. list-table::
    :header-rows: 1
@@ -312,11 +312,13 @@ open because its fix lies in the RTL.
        next, makes the membership assertion ``spare_is_spare`` fail, although
        the specification allows the change.
      - low
-     - Open. The assertion compares with the flags of the cycle in which the
-       answer leaves, and must use those of the fetch. That is a change to a
-       frozen RTL file, so it waits for the next RTL change.
-     - Not covered. A run that reached the case would fail on the assertion,
-       so the directed cases clear a spare's flags only after its search.
+     - Fixed. The assertion now compares with the flags of the cycle that
+       fetched the node's group, two cycles before the answer leaves. The
+       synthesised netlist is unchanged.
+     - ``spare_fetch``: a command clearing the only spare, written one cycle
+       later in each round, until a search fetches the spare's group in the
+       cycle the command lands and moves the replica there. The assertion of
+       release 1.0 fails in that round.
    * - T5
      - A redirect waits for queue room after its search picked node N.
        Software then clears N's flags and the ``NODE_COMMAND`` completes. The
@@ -357,10 +359,129 @@ open because its fix lies in the RTL.
        leave 0.467 acks per cycle against the workload's 0.47. The wheel
        request queue has four entries, not two.
      - low
-     - The block specification gives the issue rule as the RTL has it, the
-       redone cycle and occupancy tables (write table 52%, each live replica
-       table 38%) and the queue depth. The header comment of the tracker RTL
-       still states the old rule and waits for the next RTL change.
+     - Fixed. The block specification gives the issue rule as the RTL has
+       it, the redone cycle and occupancy tables (write table 52%, each live
+       replica table 38%) and the queue depth, and the header comment of the
+       tracker RTL now states the same rule.
      - ``test=workload`` measures 1.987 egress segments per cycle with every
        ack reading the write table. The use of one table in consecutive cycles
-       cannot be seen at the ports.
+       cannot be seen at the ports. The tracker's assertions ``table_spacing``
+       and ``table_port`` check the rule in every run.
+
+Hand-off review of release 1.0
+==============================
+
+Release 1.0 was read as the chip team's integrator would read it, target by target,
+against the requirements, the locked limits and the hand-off views, and a clean checkout
+of it was signed off on a second machine of the same kind. Each finding below was shown on
+the release itself. Release 1.1 fixes each at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The 38 M7 bands of 50 tracks held 1,900 of the die's 5,716 M7 tracks,
+       33.24%, six tracks short of the third owed to the top level. The floorplan
+       check passed any share above 30%.
+     - medium
+     - Bands of 51 tracks at the same pitch, 1,938 tracks (33.9%). The floorplan
+       check counts the tracks inside the bands on the layout's track grid and
+       fails below a third.
+     - ``make check`` (``m7_share``), which also fails release 1.0's bands as a
+       bad case; ``make check-final``; the LEF read-back.
+   * - H2
+     - BIST-mode IR drop read 2.72% on VSS against 1.55% on VDD, at a tap cell on
+       the core's east edge. The M7 pair after the last band had room for its
+       VDD strap only, and the last VSS strap on M5 stood 2 um in, so the east
+       edge drew its ground current sideways from 9 um away.
+     - medium
+     - M7 pairs 0.5 um apart and 0.5 um after each band, so that the last pair
+       fits, one more pair in the west margin, and an M5 offset that puts a VSS
+       strap at the east edge. VSS 1.54% and VDD 1.50% in BIST mode.
+     - ``make ir-check`` and the sign-off IR check; run record "M7 bands, the
+       ground grid at the east edge and the macro margin".
+   * - H3
+     - The SRAM models chose a fault by macro type, and the checks compared the
+       type's bits. With ``bist_fail`` bits 4 and 9 swapped, or a slice's four
+       data macros ORed into one bit, every run still passed.
+     - medium
+     - A fault is chosen by instance, and each run expects exactly that
+       instance's bit from the interface specification on the port and on the
+       AHB-Lite registers.
+     - ``make bist-macro-check``: all 47 instances alone on the RTL, and a copy
+       of the RTL with bits 4 and 9 swapped, which must fail on both;
+       ``make bist-check``: 12 instances, every type and slice, on the routed
+       netlist.
+   * - H4
+     - The 30 ps that every functional macro path must keep was read only from
+       the flow's two worst slacks at SS with the layout constraints. Two trial
+       layouts of release 1.1 ended at 22.8 ps into a data macro and 17.6 ps out
+       of one while the flow passed.
+     - high
+     - The repairs of the clock tree, route and post-route stages keep the
+       margin on every path into or out of a macro (30 ps more setup
+       uncertainty on the clock pins that capture them while they run).
+     - ``make check-macros``: func constraints, the final SPEF, SS, TT and FF,
+       failing on a late macro clock.
+   * - H5
+     - The clock check centred the port registers on their own mean arrival,
+       while the port budgets count from the mean over all registers, so a
+       uniform shift of every port register passed. It read 22.0 ps at SS where
+       sign-off read 23.2 ps.
+     - low
+     - The check centres on the mean arrival of all registers of the clock.
+     - ``make check-clocks``, with every port register shifted by 50 ps as a
+       bad case; the README gives the sign-off's figure beside it.
+   * - H6
+     - Mutant 27, which leaves pass end queue entry 3 out of a write's busy
+       flag (the hazard of R3), survived with no check of the hazard, and the
+       catch of mutant 26 depended on the runs ahead of it.
+     - medium
+     - Assertion ``complete_after_pass_end`` in the tracker. No directed case
+       holds a finishing write in entry 3 long enough, so the property is
+       proved on the scheduler by k-induction. Mutant 26 gets a case of its
+       own. T4 and T8 are fixed in the same RTL change, which adds no logic.
+     - ``make formal``, with mutant 27's change as the bad case;
+       ``stale_unlink`` and ``spare_fetch`` in ``test=plan``; the netlist is
+       byte for byte that of release 1.0.
+   * - H7
+     - ``make signoff`` on a clean checkout on a second machine of the same kind
+       ended SIGNOFF FAIL: the constraint audit of each mode ran past its hour
+       at SS, most of it in per-port work over the 2,059 ports.
+     - high
+     - Every sign-off time-out is tripled (``patience = 3``). The SDC's own
+       procedures take under a second once the timing graph is built, so none
+       was changed.
+     - The run of record gives the duration of each check.
+   * - H8
+     - The hand-off Liberty set had func at SS, TT and FF and shift at FF only,
+       while the top signs off all three modes at both corners.
+     - medium
+     - Models of bist at SS and FF and of shift at SS added, each written in a
+       session of its own corner.
+     - ``make handoff-check`` reads back each of the seven models in its own
+       mode and corner, and fails on a model read at the wrong corner.
+   * - H9
+     - Case analysis in the func and bist constraints leaves the BIST collar
+       select path untimed in sign-off; only the layout constraints timed it.
+     - low
+     - A check on the final layout holds it to its two-cycle bound, which the
+       RTL gives and the assertion ``select_while_idle`` checks, and to hold.
+     - ``make check-macros`` (``collar_select``), failing on a slow select wire.
+   * - H10
+     - The README gave 311.7 mW of macro power "at the specification's
+       figures", which total 155.5 mW; it named a release tag that no
+       checkout of main carries; and a synthesis tool setting stood in the
+       Makefile.
+     - low
+     - The power record states that sign-off adds the configured macro power
+       to the Liberty's own, and gives the block's power at the specification's
+       figures. Each release is named by its commit. The setting is in the
+       synthesis script under ``tools/``.
+     - Run record of the whole sign-off of release 1.1; README.
