@@ -24,16 +24,29 @@ module fakeram_256x128 (
   endfunction
 
   // +sram_fault names the collar wrapper that holds this model (or the model itself)
-  // by its path below the block, as in the table of BIST results.
+  // by its path below the block, as in the table of BIST results. In a flat netlist the
+  // path is one escaped name, which a flattening tool may also prefix (u_g_slice[1]...),
+  // so escapes and spaces are dropped and the name may follow a dot or an underscore.
+  function automatic bit follows(string text, string tail);
+    return ends_with(text, {".", tail}) || ends_with(text, {"_", tail});
+  endfunction
+
   function automatic bit selected(string path, string target);
+    string plain;
     int last_dot;
-    last_dot = 0;
+    plain = "";
     for (int i = 0; i < path.len(); i++) begin
-      if (path.getc(i) == ".") begin
+      if (path.getc(i) != "\\" && path.getc(i) != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    last_dot = 0;
+    for (int i = 0; i < plain.len(); i++) begin
+      if (plain.getc(i) == ".") begin
         last_dot = i;
       end
     end
-    return target != "" && (ends_with(path, {".", target}) || ends_with(path.substr(0, last_dot - 1), {".", target}));
+    return target != "" && (follows(plain, target) || follows(plain.substr(0, last_dot - 1), target));
   endfunction
 
   initial begin
