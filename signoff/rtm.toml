@@ -2,11 +2,11 @@ include = "signoff/rtm.limits.toml"
 design = "design.json"
 
 # Time-outs
-# The constraint audit of each mode is one single-threaded session over the 141,000 cells and
-# 2,059 ports. At SS it ran 12 minutes here before its per-port pass and about 35 in all with
-# the machine loaded, and over an hour on a machine of the same kind at about half the speed,
-# where the default time-out of an hour stopped it. Every tool's time-out is tripled so that
-# such a machine also finishes.
+# The constraint audit of each mode is one single-threaded session over the 142,000 cells
+# and 2,059 ports. In the whole sign-off of release 1.1 the audits took 45 minutes (func),
+# 44 (bist, beside func) and 36 (shift) at SS, against a default time-out of an hour, and
+# on a machine of the same kind at about half the speed they ran past it. Every tool's
+# time-out is tripled so that such a machine also finishes.
 patience = 3
 
 [files]
