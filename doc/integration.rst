@@ -10,10 +10,13 @@ Every port is registered at the block edge. The top level feeds the block two
 clocks, two resets and one supply pair on M9, and routes top-level buses across it
 in bands of M7 that the block leaves free.
 
-The figures here are for release 1.0, the frozen RTL (commit bfa01ea) on the closure
-layout, and each names the run that measured it, as in the README's table of
-targets. The block is signed off at its own level (run record "Whole sign-off of the
-closure layout"). The items that stay open are listed in the README.
+The figures here are for release 1.1, the frozen RTL (commit bfa01ea, with the
+assertions added since) on the final layout of release 1.1 (commit f61ccec), and
+each names the run that measured it, as in the README's table of targets. The
+block passed every check of its own level in the run of record "Whole sign-off of
+release 1.1" but the gate-level bench's fault run, whose SRAM models were mended in
+commit 8a7923e and then passed on the same layout. The items that stay open are listed
+in the README.
 
 Placement in the NIC
 ====================
@@ -66,8 +69,8 @@ first pin to the centre of its last, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The pin placer
 interleaves the ports of an edge, and their spans overlap. The position of each
 bit is in the final DEF and the LEF. The figures are from the final DEF of the
-closure layout, whose pins the
-floorplan script placed (``flow/floorplan.tcl``).
+final layout of release 1.1, whose pins the floorplan script placed
+(``flow/floorplan.tcl``), and the hand-off LEF gives the same pins.
 
 West edge
 ---------
@@ -340,22 +343,27 @@ M7 bands for the top level
 
 A third of the M7 tracks over the block belong to the top level, for the buses
 that cross it. M7 is vertical in the kit, so the bands run north to south over
-the full height of the die, y = 0 to 304.830 um. There are 38 bands, each 3.2 um
-wide on a pitch of 9.6 um. Band *k* (k = 0 to 37) covers x = 3.696 + 9.6k to
-6.896 + 9.6k um. The first band is 3.696 to 6.896 um and the last 358.896 to
+the full height of the die, y = 0 to 304.830 um. There are 38 bands, each 3.264 um
+wide on a pitch of 9.6 um. Band *k* (k = 0 to 37) covers x = 3.632 + 9.6k to
+6.896 + 9.6k um. The first band is 3.632 to 6.896 um and the last 358.832 to
 362.096 um. The band edges lie halfway between M7 tracks (x = 0.016 + 0.064n um),
-so each band holds 50 whole tracks and the bands 1,900 in all, 33.2% of the die
-width.
+so each band holds 51 whole tracks and the bands 1,938 of the die's 5,716 M7
+tracks, 33.9%. A third would be 1,906 tracks. Release 1.0 had bands of 50 tracks,
+1,900 in all, six short of a third.
 
 The floorplan script derives the bands from the die width. It fits as many bands
-of 3.2 um on the 9.6 um pitch as the width allows, centres them, and moves them
-to the nearest track boundary.
+of 51 tracks on the 9.6 um pitch as the width allows, centres them, and moves them
+to the nearest track boundary. ``make check`` counts the tracks inside the bands on
+the layout's own M7 track grid and fails below a third.
 
-The block has no wire or via in any band (``make check-final`` on the closure
-layout). A top-level wire in a band must stay on M7 for the whole
+The block has no wire or via in any band (``make check-final`` on the final
+layout of release 1.1). A top-level wire in a band must stay on M7 for the whole
 crossing, because M6 below it and M8 above it belong to the block, and it enters
 and leaves at the north and south edges. The block's M7 power straps stand in
-the 6.4 um between bands, 1 um east of each band. The DEF holds each band as an
+the 6.336 um between bands, a VDD and a VSS strap 0.5 um apart, starting 0.5 um
+east of each band (VDD at x = 7.396 + 9.6k to 7.940 + 9.6k um, VSS at
+8.440 + 9.6k to 8.984 + 9.6k um), and one more pair stands ahead of the first
+band (VDD at 1.562 to 2.106 um, VSS at 2.606 to 3.150 um). The DEF holds each band as an
 M7 routing blockage, which keeps the block's router out of it. It is not an
 obstruction for the top.
 
@@ -419,7 +427,7 @@ and from there to the M8 and M9 mesh.
      - vertical
      - 0.544
      - 9.6
-     - A VDD and VSS pair, 2.0 um apart, between the bands
+     - A VDD and VSS pair, 0.5 um apart, after each band and ahead of the first
    * - M8
      - horizontal
      - 1.6
@@ -437,11 +445,15 @@ all along its M9 straps and count only the drop below the pins. The top must hol
 the straps within its share of the drop (see Static IR drop). The top runs no
 other wire on M8 or M9 over the block.
 
-The block draws about 374 mW on the functional workload at TT (sign-off power
-check on the bench run ``test=workload``, run "Whole sign-off of the closure layout")
-and about 368 mW in BIST at SS (``make ir-check`` on the closure layout), 594 mA
-and 584 mA at 0.63 V. Both figures are estimates, because the macro
-power is the specification's figure (see Estimates).
+The block draws about 373 mW on the
+functional workload at TT (sign-off power check on the bench run
+``test=workload``, run "Whole sign-off of release 1.1") and about 363 mW in BIST
+at SS (``make ir-check`` on the final layout of release 1.1). These are 592 mA
+and 576 mA at 0.63 V. The functional figure holds each macro twice: the
+sign-off adds the specification's figures (155.5 mW for the 47) to the 156.2 mW
+that the macros' Liberty views give on the workload. At the specification's macro
+figures alone the block draws 216.6 mW on the workload (61.1 mW of cells), which
+is the figure for the top's budget. Both figures are estimates (see Estimates).
 
 Clocks
 ======
@@ -466,12 +478,20 @@ M5 and feeds a separate tree.
      - 1,250 ps (800 MHz)
      - 10 ns
 
-The port budgets count from the mean clock arrival at the port registers. The top
-therefore balances the registers next to the block against that mean. At SS it is
-369.1 ps after the ``core_clk`` pin and 93.3 ps after the ``fabric_clk`` pin. The
-port registers stay within 30 ps of the mean, which ``make check-clocks`` checks.
-The table gives the figures of ``make check-clocks`` on the closure layout (run
-"Hold buffers, cell count and congestion").
+The port budgets count from the mean clock arrival over every register of the
+clock, with clock gates and SRAMs left out. The top therefore balances the
+registers next to the block against that mean. At SS it is 368.0 ps after the
+``core_clk`` pin and 91.6 ps after the ``fabric_clk`` pin. The port registers
+are those of the ports with budgets, on the west, east and north edges, which
+are 2,066 registers on ``core_clk`` and 75 on ``fabric_clk``. The registers at
+the south pins (scan, BIST and reset) are not counted, because those pins have
+no budget in func mode. Every port register stays within 30 ps of the mean at
+SS, TT and FF, which ``make check-clocks`` checks. Because the check counts from
+the mean of all registers, as the budgets do, it also fails when the port
+registers move together. Its bad case puts a 50 ps clock wire on all 2,141 of
+them, which leaves the ``core_clk`` port registers within 27.0 ps of their own
+mean at SS but moves them 43.9 ps after the mean of all registers. The table
+gives the figures of ``make check-clocks`` on the final layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -482,36 +502,47 @@ The table gives the figures of ``make check-clocks`` on the closure layout (run
      - Insertion, min to max (mean)
      - Skew
      - Port registers, mean
-     - Widest from the mean
+     - Widest from the register mean
    * - ``core_clk``, SS
      - 29,989
-     - 353.6 to 401.1 ps (367.9 ps)
-     - 47.5 ps
-     - 369.1 ps (2,066)
-     - 22.0 ps
+     - 350.5 to 408.5 ps (368.0 ps)
+     - 58.0 ps
+     - 366.8 ps (2,066)
+     - 24.3 ps
+   * - ``core_clk``, TT
+     - 29,989
+     - 258.6 to 300.8 ps (272.7 ps)
+     - 42.2 ps
+     - 272.3 ps
+     - 23.7 ps
    * - ``core_clk``, FF
      - 29,989
-     - 208.6 to 242.4 ps (218.9 ps)
-     - 33.8 ps
-     - 220.7 ps
-     - 15.3 ps
+     - 206.6 to 244.0 ps (218.8 ps)
+     - 37.4 ps
+     - 219.1 ps
+     - 23.1 ps
    * - ``fabric_clk``, SS
      - 79
-     - 92.5 to 94.6 ps (93.3 ps)
-     - 2.2 ps
-     - 93.3 ps (75)
-     - 1.3 ps
+     - 91.0 to 92.2 ps (91.6 ps)
+     - 1.2 ps
+     - 91.6 ps (75)
+     - 0.6 ps
+   * - ``fabric_clk``, TT
+     - 79
+     - 66.7 to 68.2 ps (67.6 ps)
+     - 1.5 ps
+     - 67.5 ps
+     - 0.8 ps
    * - ``fabric_clk``, FF
      - 79
-     - 57.1 to 59.7 ps (58.3 ps)
-     - 2.7 ps
-     - 58.3 ps
-     - 1.5 ps
+     - 53.4 to 55.1 ps (54.4 ps)
+     - 1.8 ps
+     - 54.4 ps
+     - 1.0 ps
 
-At TT the run "Whole sign-off of the closure layout" puts the port registers' mean
-at 272.6 ps on ``core_clk`` and 70.7 ps on ``fabric_clk``. The 47 SRAM clock
-pins see ``core_clk`` at 369.7 to 415.5 ps at SS, which is inside the block and
-does not concern the top. The two clocks need no balance against each other.
+In the same run the 47 SRAM clock pins see ``core_clk`` at 364.5 to 418.2 ps at
+SS, which is inside the block and does not concern the top. The two clocks need
+no balance against each other.
 
 Resets
 ======
@@ -567,7 +598,8 @@ The budgets are the specification's, as the interface specification (section
 Ports) gives them and the constraints of each mode set them. An input budget is
 the delay outside the block, from the clock edge to the pin, and an output budget
 is the delay outside the block from the pin to the capturing edge, both counted
-from the mean arrival at the port registers. Minimum delays are 0.
+from the mean clock arrival over the registers of the clock (see Clocks). Minimum
+delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +659,8 @@ Scan
 Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
 ``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
 clocks. The collar flops are in the chains. The figures are from ``make
-scan-check`` and ``make handoff`` on the routed netlist of the closure layout (run
-"Hold buffers, cell count and congestion").
+scan-check`` and ``make handoff`` on the routed netlist of the final layout of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -638,14 +670,13 @@ scan-check`` and ``make handoff`` on the routed netlist of the closure layout (r
      - Clock
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 3, 4, 8, 9, 10, 12, 14, 15, 16, 17, 20, 23, 24, 25, 26, 27,
-       28, 29
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13, 15, 16, 23, 24, 26, 27, 29, 30
      - ``core_clk``
      - odd, 955 to 979
      - inverted
-   * - 5, 6, 7, 11, 13, 18, 19, 21, 22, 30
+   * - 2, 4, 7, 9, 12, 14, 17, 18, 19, 20, 21, 22, 25, 28
      - ``core_clk``
-     - even, 958 to 974
+     - even, 952 to 982
      - not inverted
    * - 31
      - ``fabric_clk``
@@ -668,7 +699,7 @@ The shift procedure is:
    the gates in front of ``scan_out``.
 2. Run ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns) from one source. The
    tester has 40% of the period (4,000 ps) each way at the scan ports.
-3. Shift 979 cycles to load or unload the longest chain, chain 2 (9.79 us). The
+3. Shift 982 cycles to load or unload the longest chain, chain 18 (9.82 us). The
    fabric chain needs 79.
 
 The project's shift simulation holds both resets inactive and the functional
@@ -677,9 +708,9 @@ fabric chain with ``core_clk`` stopped, so a flop on the wrong clock in any chai
 would fail it. No capture mode is constrained, and capture timing is not part of
 this hand-off.
 
-The scan enable and test mode trees are built by location and load, and every
-pin on them keeps at least 10% of its slew limit in hand at SS in the flow's
-final report (run "Hold buffers, cell count and congestion").
+The scan enable and test mode trees are built by location and load. In the
+flow's final report on the final layout of release 1.1 every pin of the block,
+those of these trees included, has at least 21.9 ps of its slew limit in hand.
 
 BIST schedule
 =============
@@ -736,7 +767,8 @@ w0 and r0 operations and 1 for w1 and r1.
        cycles of ``bist_done``.
 
 The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
-``make bist-check`` measures 5,149 on the routed netlist of the closure layout.
+``make bist-check`` measures 5,149 on the routed netlist of the final layout of
+release 1.1.
 With all 47 macros active the macros draw 155.5 mW at the
 specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
 of this case is given under Static IR drop.
@@ -801,8 +833,62 @@ For example, a fault in the link macro of slice 3 sets bit 19 alone, which reads
 as ``BIST_FAIL_LO`` = 0x0008_0000 and ``BIST_FAIL_HI`` = 0. A fault in all
 instances of one type sets that type's bits: 4, 9, 14, 19, 24, 29, 34, 39 and 45
 for fakeram7_256x32, 40 to 44 for fakeram_256x64, 46 for fakeram7_256x34, and the
-remaining 32 bits for fakeram_256x128. The bench run ``test=bist_fault`` and
-``make bist-check`` show this for each type, on the RTL and on the routed netlist.
+remaining 32 bits for fakeram_256x128.
+
+The testbench faults one instance at a time, named by its path in the table
+(``+sram_fault=g_slice[3].u_slice.u_link``), and expects exactly that bit on
+``bist_fail`` and in the registers. ``make bist-macro-check`` runs all 47
+instances this way on the RTL, and ``make bist-check`` runs twelve of them on
+the routed netlist, which cover every macro type and every slice. Both pass on
+the RTL and on the routed netlist of the final layout of release 1.1.
+
+Collar select timing
+--------------------
+
+Each strip of collars takes its select from one register in the BIST
+controller, nine registers for the 47 collars. The func and bist constraints
+hold the select constant by case analysis, so sign-off leaves its paths untimed,
+and only the layout constraints time them, in one cycle like any other path. The
+select has two cycles. The controller raises it two cycles before the first BIST
+enable and drops it four cycles after the last enable has fallen, with the
+datapath held in reset throughout. The assertion ``select_while_idle`` in every
+SRAM wrapper checks in each testbench run that the functional and the BIST
+enable of the macro are both low in the cycle in which the select changes and in
+the cycle before, so the first edge after a change finds every macro disabled.
+
+``make check-macros`` times every path from the select registers with the
+layout constraints on the final layout at SS, TT and FF. It fails if setup
+slack at two cycles or hold slack at the launch edge is below 0, and it prints
+the one-cycle slack as well. The paths reach 5,264 endpoints: the enable, write
+enable, address and write data pins of the 47 macros, the 47 compare flags, and
+the scan inputs of the nine flops that follow the select registers in their
+chains. The figures are from ``make check-macros`` on the final layout of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Setup, one cycle (not required)
+     - Setup, two cycles
+     - Hold
+   * - SS
+     - +71.1 ps
+     - +922.1 ps
+     - +32.7 ps
+   * - TT
+     - +281.3 ps
+     - +1,132.3 ps
+     - +21.4 ps
+   * - FF
+     - +397.9 ps
+     - +1,248.9 ps
+     - +12.5 ps
+
+The worst hold at each corner is at the scan input of a flop after a select
+register. The worst setup is at the address pins of the macros, whose
+checks come from the SRAMs' typical view, so the setup figures are estimates.
 
 Static IR drop
 ==============
@@ -824,29 +910,29 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Whole sign-off of the closure layout"
-     - 1.11% (7.77 mV)
-     - 1.03% (7.19 mV)
-     - 1.89% (13.2 mV)
+     - Sign-off IR check, run "Whole sign-off of release 1.1"
+     - 1.12% (7.82 mV)
+     - 1.03% (7.18 mV)
+     - 1.88% (13.2 mV)
      - 1.97% (13.8 mV)
    * - BIST, all 47 macros active
-     - ``make ir-check``, closure layout
-     - 1.55% (9.79 mV)
-     - 2.72% (17.12 mV)
-     - 1.45% (9.1 mV)
-     - 0.28% (1.8 mV)
+     - ``make ir-check`` on the final layout of release 1.1
+     - 1.50% (9.45 mV)
+     - 1.54% (9.70 mV)
+     - 1.50% (9.45 mV)
+     - 1.46% (9.20 mV)
 
-While BIST runs, the top therefore has 9.1 mV on VDD and 1.8 mV on VSS from its
-supply to the block's M9 straps. The functional analysis runs at TT (0.70 V), and
-its percentages and the top's share are of that supply. It uses the activity of the
-bench run ``test=workload``. Its worst points are at the wheel's slot table macro
-on VDD (x = 336.6, y = 114.4 um) and at the link macro of slice 0 on VSS
-(x = 13.3, y = 187.8 um). The BIST analysis sets each macro at its full figure in
-each cycle and lets all inputs toggle in a tenth of the cycles, which overstates
-the cells, since the datapath is held in reset through the march. Its worst points
-are a buffer at x = 242.4, y = 136.9 um on VDD and a tap cell at the east edge,
-x = 364.7, y = 202.0 um, on VSS. All of these figures are estimates (see
-Estimates).
+While BIST runs, the top therefore has 9.45 mV on VDD and 9.20 mV on VSS from
+its supply to the block's M9 straps. The functional analysis runs at TT (0.70 V),
+and its percentages and the top's share are of that supply. It uses the activity
+of the bench run ``test=workload``. Its worst points are at the wheel's slot table
+macro on VDD (x = 336.6, y = 114.4 um) and at the link macro of slice 6 on VSS
+(x = 272.5, y = 187.8 um). The BIST analysis sets each macro at its
+full figure in each cycle and lets all inputs toggle in a tenth of the cycles,
+which overstates the cells, since the datapath is held in reset through the
+march. Its worst points are an OA21 gate at x = 242.1, y = 137.4 um on VDD and a
+repair inverter at x = 266.4, y = 136.6 um on VSS, both in the spine. All of
+these figures are estimates (see Estimates).
 
 Hand-off views
 ==============
@@ -866,10 +952,8 @@ Hand-off views
      - Abstract of the block: outline, signal pins, the M9 supply pins and the
        obstructions
    * - Liberty
-     - Port timing of the block in func mode, one file for each of the SS, TT
-       and FF corners, and in shift mode at FF. Each is written in a session
-       with only its own corner loaded, from constraints without the driving
-       cell, so the FF model carries the fast clock-to-output delays
+     - Port timing of the block, one model for each mode at SS and FF and one
+       of the func mode at TT (see Timing models)
    * - Netlist
      - Verilog of the final database, with the scan chains stitched
    * - SPEF
@@ -879,6 +963,81 @@ Hand-off views
        drivers, loads and derates that the modes share
    * - Scan order
      - Chain, position, flop and polarity for each scan flop of the 32 chains
+
+Timing models
+-------------
+
+The top level signs off func, bist and shift at SS and FF, so each mode has a
+model at both corners. The TT model of the func mode is for typical-corner
+estimates. The last column gives the read-back of ``make handoff-check`` on the
+final layout of release 1.1, as the largest difference of a port slack between
+the model and the flat block, setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 20 43 18
+
+   * - Mode
+     - Corner
+     - File
+     - Use at the top level
+     - Read-back (ps)
+   * - func
+     - SS
+     - ``rtm_func_ss.lib``
+     - Setup of the functional ports at 1.175 GHz
+     - 1.22 / 0.56
+   * - func
+     - TT
+     - ``rtm_func_tt.lib``
+     - Typical-corner estimates, not signed off
+     - 0.89 / 0.38
+   * - func
+     - FF
+     - ``rtm_func_ff.lib``
+     - Hold of the functional ports
+     - 0.66 / 0.32
+   * - bist
+     - SS
+     - ``rtm_bist_ss.lib``
+     - Setup in memory BIST mode, at speed on the core clock
+     - 1.22 / 0.56
+   * - bist
+     - FF
+     - ``rtm_bist_ff.lib``
+     - Hold in memory BIST mode
+     - 0.66 / 0.32
+   * - shift
+     - SS
+     - ``rtm_shift_ss.lib``
+     - Setup in scan shift at 100 MHz
+     - 1.52 / 0.80
+   * - shift
+     - FF
+     - ``rtm_shift_ff.lib``
+     - Hold in scan shift, where that mode binds
+     - 0.82 / 0.44
+
+Every port is registered, and the collar selects that tell bist from func only
+change paths into and out of the macros. The port arcs of a bist model are
+therefore those of the func model at the same corner. On the final layout of
+release 1.1 the two are the same but for the library name, with a minimum period
+of 811.8 ps for the core clock at SS and 676.5 ps at FF in both. We still write
+the bist models, so that the top level reads each mode's own model.
+
+Each model is written in a session with only its own corner loaded, from the
+mode's constraints without the driving cell. With several corners loaded, the FF
+model would carry the SS clock-to-output delays and hide hold misses at the top.
+The sessions are independent, so ``make -j 4 handoff`` writes four at a time.
+
+``make handoff-check`` times each model in a wrapper at its own corner and holds
+the setup and hold slack of every port to within 3 ps of the flat block, timed
+from the hand-off netlist and SPEF in the same mode and at the same corner. The
+clock ports and the ports under ``set_max_delay -ignore_clock_latency`` are left
+out, because a model holds the clock tree's latency inside its arcs. Two broken
+models must fail: the SS func model with a slower ``egr0_valid``, and the SS bist
+model held to the flat block at FF, which is how a model written with the slow
+corner loaded would read there.
 
 Estimates
 =========
@@ -895,21 +1054,26 @@ estimates:
      - Value
      - Run
    * - Setup slack of the functional paths into and out of the macros, with
-       the BIST muxing in place, at SS (30 ps required)
-     - +37.0 ps in, +67.8 ps out
-     - Hold buffers, cell count and congestion (flow's report)
+       the BIST muxing in place (30 ps required)
+     - SS +81.8 ps in, +44.2 ps out; TT +292.2 ps in, +129.2 ps out;
+       FF +369.8 ps in, +174.5 ps out
+     - ``make check-macros`` on the final layout of release 1.1
+   * - Setup of the collar select paths at two cycles
+     - +922.1 ps at SS (see Collar select timing)
+     - ``make check-macros`` on the final layout of release 1.1
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
-     - no worse than the sign-off's worst, +15.3 ps setup and +7.3 ps hold
-     - Whole sign-off of the closure layout
+     - no worse than the sign-off's worst, +41.8 ps setup and +7.4 ps hold
+     - Whole sign-off of release 1.1
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
-     - met at SS, TT and FF
-     - Whole sign-off of the closure layout
+     - met at SS, TT and FF (+41.8 ps setup at SS, +7.4 ps hold at FF)
+     - Whole sign-off of release 1.1
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there
    * - Power
-     - 374 mW functional at TT, 368 mW in BIST at SS
+     - 373 mW functional at TT (216.6 mW at the specification's macro figures),
+       363 mW in BIST at SS
      - as given under Power
 
 The macros are timed with twice the cells' derate (10% OCV) to cover the missing

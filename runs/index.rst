@@ -20,6 +20,33 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Whole sign-off of release 1.1
+     - whole sign-off, SIGNOFF FAIL on gatesim alone (mended in 8a7923e)
+     - 617b368
+     - +41.8 (sign-off)
+     - 0
+     - +7.4 at FF (sign-off)
+     - 5,441 before rerouting, 68 edges after
+     - 0
+     - 22,426
+   * - M7 bands, the ground grid at the east edge and the macro margin (committed flow)
+     - post-route repair, project checks
+     - 617b368
+     - +22.9 (flow)
+     - 0
+     - +7.4 at FF (flow)
+     - 5,441 before rerouting, 68 edges after
+     - 0
+     - 22,426
+   * - M7 bands, the ground grid at the east edge and the macro margin (first trial)
+     - post-route repair, project checks
+     - bfa01ea
+     - +12.8 (flow); macro paths +22.8 in, +29.7 out
+     - 0
+     - +7.2 at FF (flow)
+     - 9,571 before rerouting
+     - 0
+     - 22,430
    * - Whole sign-off of the closure layout
      - whole sign-off, SIGNOFF PASS
      - bfa01ea
