@@ -149,6 +149,17 @@ The last slew pass of the post-route repair also gives a driver two sizes where 
 pins is over the limit itself, not only over 90% of it: one scan enable net of the first
 layout detoured 55 um round the spine's congestion and stayed at 380 ps after one size.
 
+The committed flow rebuilt the fourth layout cell for cell in the whole sign-off of release
+1.1, where the sign-off's IR check read 1.12% on VDD and 1.03% on VSS on the functional
+workload (1.11% and 1.03% in release 1.0), and its timing +41.8 ps setup and +7.4 ps hold
+(record "Whole sign-off of release 1.1").
+
+Two later changes touched only reports. The hand-off netlist check read the constraints
+before the parasitics, so the register that the port budgets count from was picked
+without wires, and it read +29.9 ps where the flow's last report read +22.9 ps; it now
+reads them after the parasitics and agrees. The post-route stage also reads the
+constraints again after the final parasitics, which left its report at +22.9 ps.
+
 Not run
 -------
 
