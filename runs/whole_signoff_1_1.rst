@@ -174,7 +174,10 @@ DRC with other seeds
 
 The deck runs on a sample of the die's 1,147 windows. Besides the run's own draw, it ran
 with ``--seed 2`` and ``--seed 3`` on the same GDS, each with its own output folder:
-DRC_SEEDS.
+both passed (3 of 3 items each, 284,688 and 278,837 stock markers not judged). Each draw
+holds 230 windows. The window files carry no name of their place, so each window was
+known by the centre of its small shapes, in bins of 5 um: the three draws covered 467
+distinct windows of the 1,147, and the other 680 were not checked.
 
 What the run leaves out, in its own notes: equivalence and the RTL proof compare with
 ``scan_en`` at 0, and the scan outputs are not compared, so the project's scan shift

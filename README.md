@@ -16,21 +16,37 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ## Status
 
-**Release 1.0, signed off.** `make signoff` on a clean checkout of commit 2428dd9 gave
-SIGNOFF PASS at level `rtm` with an empty pending list (run record "Whole sign-off of the
-closure layout"): setup and hold met in the func, bist and shift modes at SS, TT and FF with
-extracted parasitics, no slew or load over its limit, the testbench on the RTL and on both
-netlists, coverage, mutants, equivalence, crossings, placement, routing, power grid, IR drop,
-DRC and LVS. The project's own checks (`make test`) pass on the same layout, which every run
-at 8 threads rebuilds cell for cell. The tag `v1.0` marks the commit of this README. The
-commits after 2428dd9 change only documents, pictures and run records, and no RTL,
-testbench, constraint, flow script or sign-off setting.
+**Release 1.1, not yet signed off in one run.** `make signoff` on a clean checkout of commit
+f61ccec gave SIGNOFF FAIL at level `rtm` with 27 checks passed and one failed (run record
+"Whole sign-off of release 1.1"): the gate-level bench's `test=bist_fault` on both netlists,
+because the SRAM models did not find their instance under the names of the sign-off's
+flattened netlist. Commit 8a7923e mends the models, a testbench file only, and on the same
+layout `signoff run --only gatesim,bench` then passed 24 of 24 and 16 of 16. Every other
+check passed in the whole run: setup and hold in the func, bist and shift modes at SS, TT
+and FF with extracted parasitics, no slew or load over its limit, the testbench on the RTL,
+coverage, mutants, equivalence, crossings, placement, routing, power grid, IR drop, the
+constraint audits, DRC and LVS. A whole run at 8a7923e is the first step of the next
+release. `signoff/pending` is empty, because nothing fails at 8a7923e.
 
-What is signed off stands on the limits of the locked specification. What stays open, none of
-it a failing check, is listed under Open items: a design bound on short writes that no limit
-holds, one mutant survivor without a catching test, one review case (T4) and one stale
-header comment that wait for the next RTL change, and figures that rest on the SRAMs'
-typical-only view.
+Release 1.1 gives the top level a full third of the M7 tracks, puts the VSS grid at the
+east edge on equal terms with VDD, checks BIST results per macro instance, holds the macro
+paths, the port registers and the collar select in checks of their own, hands off a timing
+model for every mode and corner that the top signs off, and sets the sign-off time-outs for
+a slower machine (design review, section Hand-off review of release 1.0). The project's own
+checks (`make test`) pass on the same layout at 8a7923e; every run at 8 threads rebuilds it
+cell for cell. The commits after f61ccec change the clock check's choice of port registers,
+the SRAM models' name match, a comment in the sign-off configuration, documents, pictures
+and run records, and no RTL, constraint, flow stage or sign-off setting.
+
+| Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
+|---|---|---|---|---|---|
+| 1.1 | f61ccec, models mended in 8a7923e | `make signoff` on a clean checkout, SIGNOFF FAIL on gatesim alone; gatesim and bench passed at 8a7923e | +41.8 ps, +7.4 ps | 1,938 of 5,716 (33.9%) | 1.50%, 1.54% |
+| 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
+
+Every check stands on the limits of the locked specification. What stays open besides the
+whole run, none of it a failing check, is listed under Open items: a design bound on short writes that no limit
+holds, one mutant survivor that no run reaches, whose hazard is proved instead, and figures
+that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
 
@@ -45,12 +61,14 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 |---|---|---|
 | bfa01ea | lane select kept in one register per 32 bits in each slice | sign-off timing of the routed design missed setup by 120 ps on the read rails, 180 ps of it in the select's fan-out (run record "Post-route repair and the first sign-off timing") |
 | 71aa2bf | assertion `a_grant_to_port` in the egress lane, no logic | the specification's 6 cycles from grant to port register had no check (block specification, egress pipeline); the synthesised netlist and the layout are unchanged, cell for cell |
+| 617b368 | assertion `complete_after_pass_end` in the tracker, with the scheduler's pass end queue entries brought to it as ports; `spare_is_spare` checks the flags of the group's fetch cycle; the tracker's header states the issue rule as built; no logic | design review R3 had no check that a write never completes while a pass end of it is queued, and mutant 27 (the queue's last entry left out of the busy flag) survived; review case T4 (the assertion was stricter than the interface specification) and T8 (stale header comment); the synthesised netlist is unchanged, byte for byte |
 
 ## Targets and results
 
 Each figure names the run that made it. "Sign-off of record" is `make signoff` on a clean
-checkout of commit 2428dd9 (run record "Whole sign-off of the closure layout"); "closure
-layout" is the flow's final database of the same commit, which the project's own checks read
+checkout of commit f61ccec, with gatesim and bench again at 8a7923e (run record "Whole
+sign-off of release 1.1"); "final layout" is
+the flow's final database of the same commit, which the project's own checks read
 (`make test`). Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -58,28 +76,29 @@ layout" is the flow's final database of the same commit, which the project's own
 | Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987; 1.993 after two full recyclings of the buffer | bench test=workload, test=plan, sign-off of record |
 | Grant to egress port register, uncontended | at most 6 cycles | 5 (22 from last beat to port); an added stage of 7 is caught | bench test=plan (egress_latency), make latency-check |
 | BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
-| BIST fault reported per macro | the failing macro alone | exactly the macro type's bits, on the RTL and the routed netlist | bench test=bist_fault, make bist-check |
+| BIST fault reported per macro | the failing macro alone | exactly the instance's own bit on `bist_fail` and in the registers, for all 47 instances on the RTL and 12 (every type and slice) on the routed netlist; swapped bits 4 and 9 caught | bench test=bist_fault, make bist-macro-check, make bist-check |
 | Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.779 segments per cycle, **open** | bench test=short |
 | Coverage, lines and branches | 90% each | 99.04%, 97.89% | sign-off of record |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivor 27 listed under Open items | sign-off of record |
-| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.0% | closure layout, make check |
-| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, core 955 to 979 flops, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make handoff |
-| M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 3.2 um every 9.6 um, 33.2%, no wire or via in a band | make check-final |
+| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.0% | final layout, make check |
+| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 982 flops, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make handoff |
+| M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 51 tracks every 9.6 um, 1,938 of the die's 5,716 tracks (33.9%), no wire or via in a band | make check, make check-final |
 | Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
-| SLVT share | at most 35% of cells | 11.2% | closure layout |
-| Setup and hold, every mode and corner | no negative slack | +15.3 ps setup (func and bist, SS), +7.3 ps hold (FF), met in func, bist and shift at SS, TT and FF | sign-off of record |
-| Flow's own final report | no negative slack | +16.2 ps setup at SS, +7.3 ps hold at FF | closure layout |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +37.0 ps in, +67.8 ps out (flow's report, SS, estimate) | closure layout |
-| Port registers about the mean clock arrival | within 30 ps | 22.0 ps at SS, 15.3 ps at FF | make check-clocks |
-| Clock insertion and skew, core_clk | no limit stated | 353.6 to 401.1 ps, 47.5 ps at SS | make check-clocks |
-| Static IR drop, functional workload | 3% per rail | 1.11% VDD (7.77 mV), 1.03% VSS (7.19 mV) (estimate) | sign-off of record |
-| Static IR drop, BIST with all macros active | 3% per rail | 1.55% VDD, 2.72% VSS (estimate) | make ir-check |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over; worst slew 307.8 ps at SS, 302.9 ps at TT; in the flow every scan and test mode tree pin has 10% in hand | sign-off of record; flow's final report |
-| Router DRC, DRC and LVS of the GDS | none | 0, passed (230 of 1,147 windows), passed (without devices) | closure layout, sign-off of record |
+| SLVT share | at most 35% of cells | 7.8% | final layout |
+| Setup and hold, every mode and corner | no negative slack | +41.8 ps setup (func and bist, SS), +7.4 ps hold (FF), met in func, bist and shift at SS, TT and FF | sign-off of record |
+| Flow's own final report | no negative slack | +22.9 ps setup at SS, +7.4 ps hold at FF | final layout |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +81.8 ps in and +44.2 ps out at SS, +292.2 and +129.2 at TT, +369.8 and +174.5 at FF, over all 9,922 macro pins (estimates) | make check-macros |
+| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +922.1 ps setup, +12.5 ps hold (FF) | make check-macros |
+| Port registers about the mean arrival of all registers | within 30 ps | 24.3 ps at SS, 23.7 at TT, 23.1 at FF; sign-off's port skew 24.2, 23.7 and 23.0 ps in func (and 40.5 ps in shift, at most 500, at the first flop of scan chain 26) | make check-clocks, sign-off of record |
+| Clock insertion and skew, core_clk | no limit stated | 350.5 to 408.5 ps, 58.0 ps at SS | make check-clocks |
+| Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.82 mV), 1.03% VSS (7.18 mV) (estimate) | sign-off of record |
+| Static IR drop, BIST with all macros active | 3% per rail | 1.50% VDD (9.45 mV), 1.54% VSS (9.70 mV) (estimate); release 1.0 read 2.72% on VSS | make ir-check |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over; in the flow every pin has 21.9 ps in hand | sign-off of record; flow's final report |
+| Router DRC, DRC and LVS of the GDS | none | 0, passed (230 windows in the run, 467 distinct over three draws), passed (without devices) | final layout, sign-off of record |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
-| Cells | about 85,000 planned | 113,151 synthesised, 141,496 routed (5,187 hold and 17,654 repair buffers) | closure layout (run record "Hold buffers, cell count and congestion") |
-| Power, functional workload at TT | no limit stated | 373.9 mW, 311.7 mW of it in the macros (estimate) | sign-off of record |
-| Sign-off in func, bist and shift | SIGNOFF PASS | **SIGNOFF PASS** | sign-off of record |
+| Cells | about 85,000 planned | 113,151 synthesised, 142,883 routed | final layout |
+| Power, functional workload at TT | no limit stated | 372.8 mW, of which the macros 311.7 mW: the specification's 155.5 mW added to 156.2 mW from their Liberty views; 216.6 mW at the specification's macro figures (estimate) | sign-off of record |
+| Sign-off in func, bist and shift | SIGNOFF PASS | **SIGNOFF FAIL** on gatesim alone at f61ccec; gatesim 24 of 24 at 8a7923e; no single whole run passed yet | sign-off of record |
 
 ## Building and testing
 
@@ -90,14 +109,19 @@ The test command, which CI runs, is
 It synthesises the block and takes it through floorplan, placement, clock tree, routing and
 post-route repair, at 8 threads, which the Makefile fixes so that every run gives the same
 layout. On the way it holds the placed and the routed design to the floorplan, band, scan,
-wiring, supply, router and slack targets (`flow/check_floorplan.tcl`), checks clock insertion
-and the port registers' arrival (`flow/check_clocks.tcl`), static IR drop in BIST mode
-(`flow/check_ir.tcl`), the final netlist's equivalence with the RTL, scan shift, the reset
-X-check and BIST on the routed netlist, the egress latency on the RTL, the sign-off command's
-early check on the placed DEF, and reads back every hand-off view. Each of these must also
-fail on a bad case under `tests/cases/` or `tests/latency/`. Beside the flow, the sign-off
-command runs the testbench, coverage and the mutants on the RTL with four jobs. A clean run took 27 minutes on
-this machine's 15 cores at commit 0a35650.
+wiring, supply, router and slack targets, among them the count of M7 tracks left to the top
+(`flow/check_floorplan.tcl`), checks clock insertion and the port registers' arrival about the
+mean of all registers (`flow/check_clocks.tcl`), the 30 ps on every path into and out of a
+macro and the collar select's two cycles at SS, TT and FF (`flow/check_macro_paths.tcl`),
+static IR drop in BIST mode (`flow/check_ir.tcl`), the final netlist's equivalence with the
+RTL, scan shift, the reset X-check and BIST on the routed netlist, BIST per macro instance on
+the RTL, the egress latency on the RTL, a proof that every
+queued pass end holds its write's busy flag (`make formal`), the sign-off command's early
+check on the placed DEF, and reads back every hand-off view. Each of these must also fail on
+a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the flow, the sign-off
+command runs the testbench, coverage and the mutants on the RTL with four jobs. At commit
+8a7923e, on the run of record's layout with the flow already built, `make -k -j 4 test`
+passed in 22 minutes on this machine's 15 cores; a clean run of release 1.0 took 27.
 
 `make signoff` rebuilds the level from the sources to GDS and runs the whole sign-off, which
 writes its figures to `runs/signoff.csv`. `make handoff` builds the views for the top level
@@ -111,15 +135,16 @@ The project needs:
 - the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and
   uses are in `tools/README.rst`;
 - OpenROAD (extraction, pictures and the layout checks), KLayout with its Python module (the
-  GDS), Verilator (through the sign-off command), the ASAP7 platform of OpenROAD-flow-scripts
+  GDS), Verilator (through the sign-off command), SymbiYosys with Yosys and Yices (the
+  proof), the ASAP7 platform of OpenROAD-flow-scripts
   in `$FLOW_HOME`, and two Debian packages outside CI: rumur for `make model` and imagemagick
   for the pictures.
 
 ## Hand-off
 
 `make handoff` writes, from the final database: the GDS with the SRAMs as empty abstracts, a
-LEF abstract with the M7 bands open, Liberty models of the func mode at SS, TT and FF and of
-the shift mode at FF (each written in a session of its own corner, from constraints without
+LEF abstract with the M7 bands open, Liberty models of every mode at SS and FF and of the
+func mode at TT (each written in a session of its own corner, from constraints without
 the driving cell), the netlist, SPEF per corner, SDC per mode, the scan chain order traced
 from the database, and the BIST schedule. `make handoff-check` reads each back and shows each
 read-back failing on a broken copy. The integration notes (`doc/integration.rst`) give the
@@ -143,35 +168,45 @@ share for the top level.
 
 ## Open items
 
-Nothing in `signoff/pending`: the run of record passed every check. These items stand open:
+Nothing in `signoff/pending`, because nothing fails at 8a7923e. These items stand open:
+
+- **One whole sign-off run.** The run of record failed only its gate-level bench on
+  `test=bist_fault`, a fault of the SRAM models' name match, which 8a7923e mends and
+  which then passed with the bench on the same layout. The whole run at 8a7923e has not
+  been made.
 
 - **Short writes.** The RTL sustains 0.779 egress segments per cycle on writes of 1 to 4
   segments (bench `test=short`), against a design bound of 0.94 that no locked limit holds.
   The tracker's per-write operations limit it.
-- **Mutant 27** (a pass end queued in entry 3 left out of one write's busy flag) survives.
-  `tb/README.rst` gives what is known and why no run has reached it. Mutant 26 is caught by
-  `wheel_queue` in the plan run as it stands, but with only four of six seeds tried, so a
-  change to the runs ahead of it can lose it. Survivors 24 and 29 change only the order in which
+- **Mutant 27** (a pass end queued in entry 3 left out of one write's busy flag) survives
+  the mutant check: in the bench's runs entry 3 of the queue holds a pass end for at most
+  five cycles at a time (`test=short`), and no run's ports change under the mutant.
+  `make formal` proves by k-induction that every queued pass end keeps the busy flag of
+  its write high, and finds a counterexample from reset on the mutant's change. The
+  tracker's assertion `complete_after_pass_end` checks the hazard in every run. Mutant 26
+  is now also caught by the deterministic case `stale_unlink`, with each of eight seeds
+  tried. Survivors 24 and 29 change only the order in which
   contexts of one lane win a slice, which the specification leaves free, 28 adds an idle
   read whose data reaches no rail, and 107 (control) loads the AHB request address during
   the fabric reset, which is loaded again before use.
-- **Review case T4.** The membership assertion `spare_is_spare` compares with the flags of
-  the cycle in which a search answer leaves, so a `NODE_COMMAND` write in the fetch cycle
-  or the next can fire it although the specification allows the change. The fix is in a
-  frozen RTL file and waits for the next RTL change; no run reaches the case. The tracker's
-  header comment still states the old issue rule (T8). Both are in the design review.
+- **Review cases T4 and T8** are fixed in the RTL: `spare_is_spare` compares with the flags
+  of the cycle that fetched the node's group, which the case `spare_fetch` in the plan run
+  reaches (the assertion of release 1.0 fails there), and the tracker's header comment
+  states the issue rule as built.
 - **Reference model.** The testbench's model keeps a slot busy until the completion
   transfer, stricter than the specification (review case T7), so a run in which a new
   write takes a slot before the old completion leaves needs its own check, which
   `early_free` makes.
-- **Size.** 113,151 synthesised and 141,496 routed cells against the plan's 85,000
-  (specification, section Outline, gives why). 2,025 of the 5,187 hold buffers sit on input
-  paths, most on `pay_data`, since the input delay for hold is 0 and the intake's gated
-  clock arrives up to 33 ps after the mean (run record "Hold buffers, cell count and
-  congestion").
+- **Size.** 113,151 synthesised and 142,883 routed cells against the plan's 85,000
+  (specification, section Outline, gives why). Release 1.0's routed count was 141,496, of
+  which 5,187 were hold buffers, 2,025 of them on input paths, most on `pay_data`, since the
+  input delay for hold is 0 and the intake's gated clock arrives up to 33 ps after the mean
+  (run record "Hold buffers, cell count and congestion").
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
-  their power and both IR figures are estimates. DRC ran on 230 of the die's 1,147 windows,
-  and the kit has no LVS deck, so LVS traced metal to the cells' pins without devices.
+  their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
+  1,147 windows; three draws on the final GDS (the run of record's and seeds 2 and 3)
+  covered 467 distinct windows, so the rest of the die is unchecked. The kit has no
+  LVS deck, so LVS traced metal to the cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
   project's own shift simulation of every chain on the routed netlist; capture timing is not
   constrained.
