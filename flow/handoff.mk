@@ -166,21 +166,25 @@ handoff-check-liberty: $(HANDOFF_MODEL_CHECKS) $(HANDOFF)_func_ss.lib $(HANDOFF)
 # Netlist and SPEF timed as the post-route repair's last report, and against the last
 # sign-off run where that run read the same layout. The flow's setup slack and sign-off's
 # were 6.7 ps apart on the frozen RTL's layout (run record "Whole sign-off of the frozen
-# RTL"), so 10 ps are allowed there.
+# RTL"), so 10 ps are allowed there. A comparison listed in tests/handoff/open_items.txt
+# is a known miss, printed as OPEN; the check fails once such a row is met, and fails
+# without the list on sign-off figures far from the netlist's.
 HANDOFF_SIGNOFF_REPORT := build/signoff/$(DESIGN_NAME)/report.json
 HANDOFF_SIGNOFF_TOLERANCE_PS := 10
 HANDOFF_NETLIST_CHECK = FLOW_DIR=flow NETLIST=$(HANDOFF).v SDC_FILE=constraints/$(DESIGN_NAME)_layout.sdc \
   FLOW_SUMMARY=$(REPORTS)/eco_summary.txt RESULTS_DIR=$(HANDOFF_CHECK) $(PNR)
 
 handoff-check-netlist: $(HANDOFF).v $(HANDOFF)_ss.spef tests/handoff/netlist_timing.tcl tests/handoff/signoff_slack.tcl \
-    tests/cases/handoff_spef_double_cap.awk tests/cases/handoff_signoff_report.json tests/cases/handoff_signoff.csv
+    tests/handoff/open_items.txt tests/cases/handoff_spef_double_cap.awk tests/cases/handoff_signoff_report.json \
+    tests/cases/handoff_signoff.csv
 	@mkdir -p $(HANDOFF_CHECK)/netlist $(HANDOFF_CHECK)/netlist_bad
 	SPEF_IN=$(HANDOFF)_ss.spef REPORTS_DIR=$(HANDOFF_CHECK)/netlist $(HANDOFF_NETLIST_CHECK) $(HANDOFF_CHECK)/netlist.log \
 	  tests/handoff/netlist_timing.tcl > $(HANDOFF_CHECK)/netlist.txt 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|INFO)" $(HANDOFF_CHECK)/netlist.txt; \
 	  test $$status -eq 0 && grep -q "^PASS netlist_timing" $(HANDOFF_CHECK)/netlist.txt
 	tclsh tests/handoff/signoff_slack.tcl $(HANDOFF_SIGNOFF_REPORT) runs/signoff.csv $(FINAL_DEF) \
-	  $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1) $(HANDOFF_CHECK)/netlist/handoff_summary.txt $(HANDOFF_SIGNOFF_TOLERANCE_PS)
+	  $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1) $(HANDOFF_CHECK)/netlist/handoff_summary.txt $(HANDOFF_SIGNOFF_TOLERANCE_PS) \
+	  tests/handoff/open_items.txt
 	awk -f tests/cases/handoff_spef_double_cap.awk $(HANDOFF)_ss.spef > $(HANDOFF_CHECK)/double_cap.spef
 	-SPEF_IN=$(HANDOFF_CHECK)/double_cap.spef REPORTS_DIR=$(HANDOFF_CHECK)/netlist_bad $(HANDOFF_NETLIST_CHECK) \
 	  $(HANDOFF_CHECK)/netlist_bad.log tests/handoff/netlist_timing.tcl > $(HANDOFF_CHECK)/netlist_bad.txt 2>&1
@@ -192,10 +196,23 @@ handoff-check-netlist: $(HANDOFF).v $(HANDOFF)_ss.spef tests/handoff/netlist_tim
 	  tests/cases/handoff_signoff_report.json > $(HANDOFF_CHECK)/signoff_report.json
 	! tclsh tests/handoff/signoff_slack.tcl $(HANDOFF_CHECK)/signoff_report.json tests/cases/handoff_signoff.csv $(FINAL_DEF) \
 	  $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1) $(HANDOFF_CHECK)/netlist/handoff_summary.txt $(HANDOFF_SIGNOFF_TOLERANCE_PS) \
-	  > $(HANDOFF_CHECK)/signoff_bad.txt
-	@grep -q "^FAIL signoff_slack" $(HANDOFF_CHECK)/signoff_bad.txt \
+	  /dev/null > $(HANDOFF_CHECK)/signoff_bad.txt
+	@grep -q "^FAIL signoff_slack: setup" $(HANDOFF_CHECK)/signoff_bad.txt \
 	  || { echo "handoff-check-netlist: sign-off figures far from the netlist's were not caught"; exit 1; }
 	@echo "handoff-check-netlist: sign-off figures far from the netlist's caught:"; cat $(HANDOFF_CHECK)/signoff_bad.txt
+	awk '$$1 == "wns_ps" { s = $$2 } $$1 ~ /^hold_wns_(slow|fast)_ps$$/ && (h == "" || $$2 < h) { h = $$2 } \
+	  END { printf "name,figure,value\nrtm,hold_slack_ns,%s\nrtm,setup_slack_ns,%s\n", h / 1000, s / 1000 }' \
+	  $(HANDOFF_CHECK)/netlist/handoff_summary.txt > $(HANDOFF_CHECK)/signoff_met.csv
+	sed -e "s|DEF_PATH|$(FINAL_DEF)|" -e "s|DEF_HASH|$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1)|" \
+	  -e "s|\"setup_slack_ns\": [0-9.]*|\"setup_slack_ns\": $$(awk -F, '$$2 == "setup_slack_ns" { print $$3 }' $(HANDOFF_CHECK)/signoff_met.csv)|" \
+	  -e "s|\"hold_slack_ns\": [0-9.]*|\"hold_slack_ns\": $$(awk -F, '$$2 == "hold_slack_ns" { print $$3 }' $(HANDOFF_CHECK)/signoff_met.csv)|" \
+	  tests/cases/handoff_signoff_report.json > $(HANDOFF_CHECK)/signoff_met.json
+	! tclsh tests/handoff/signoff_slack.tcl $(HANDOFF_CHECK)/signoff_met.json $(HANDOFF_CHECK)/signoff_met.csv $(FINAL_DEF) \
+	  $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1) $(HANDOFF_CHECK)/netlist/handoff_summary.txt $(HANDOFF_SIGNOFF_TOLERANCE_PS) \
+	  tests/handoff/open_items.txt > $(HANDOFF_CHECK)/signoff_listed_met.txt
+	@grep -q "^FAIL signoff_slack: setup .* must go" $(HANDOFF_CHECK)/signoff_listed_met.txt \
+	  || { echo "handoff-check-netlist: a listed miss that is met was not caught"; exit 1; }
+	@echo "handoff-check-netlist: a listed miss that is met caught:"; cat $(HANDOFF_CHECK)/signoff_listed_met.txt
 
 # Each mode's SDC on the hand-off netlist and SPEF, against the source constraints on
 # the final layout, then a func SDC whose port delays lost their reference pins

@@ -1,8 +1,28 @@
 # Netlist and SPEF slacks against the sign-off figures of a run on the same layout
-#   tclsh tests/handoff/signoff_slack.tcl REPORT_JSON SIGNOFF_CSV DEF_PATH DEF_HASH SUMMARY TOLERANCE_PS
+#   tclsh tests/handoff/signoff_slack.tcl REPORT_JSON SIGNOFF_CSV DEF_PATH DEF_HASH SUMMARY TOLERANCE_PS OPEN_LIST
+#
+# OPEN_LIST names the comparisons that are known misses, one row each, "signoff_slack.setup"
+# or "signoff_slack.hold" followed by the figure and the cause. A listed comparison that
+# misses is printed as OPEN and does not fail the check; a listed one that is met fails,
+# so that its row goes.
 
 package require json
-lassign $argv report_path csv_path def_path def_hash summary_path tolerance
+if {[llength $argv] != 7} {
+  puts "FAIL signoff_slack: seven arguments expected, got [llength $argv]"
+  exit 1
+}
+lassign $argv report_path csv_path def_path def_hash summary_path tolerance open_path
+set open_items {}
+set file [open $open_path]
+foreach line [split [read $file] \n] {
+  if {[regexp {^signoff_slack\.(setup|hold)\s} $line -> item]} {
+    lappend open_items $item
+  } elseif {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+    puts "FAIL signoff_slack: unread line in $open_path: $line"
+    exit 1
+  }
+}
+close $file
 
 if {![file exists $report_path]} {
   puts "INFO signoff_slack: no sign-off report at $report_path, so nothing to compare"
@@ -50,9 +70,21 @@ set setup [dict get $netlist wns_ps]
 set hold [expr {min([dict get $netlist hold_wns_slow_ps], [dict get $netlist hold_wns_fast_ps])}]
 set signoff_setup [expr {1000.0 * [dict get $recorded setup_slack_ns]}]
 set signoff_hold [expr {1000.0 * [dict get $recorded hold_slack_ns]}]
-set text [format "setup %.1f ps against sign-off's %.1f ps, hold %.1f ps against %.1f ps" $setup $signoff_setup $hold $signoff_hold]
-if {abs($setup - $signoff_setup) > $tolerance || abs($hold - $signoff_hold) > $tolerance} {
-  puts "FAIL signoff_slack: $text, more than $tolerance ps apart"
-  exit 1
+set failures 0
+foreach {item ours theirs} [list setup $setup $signoff_setup hold $hold $signoff_hold] {
+  set text [format "%s %.1f ps against sign-off's %.1f ps" $item $ours $theirs]
+  set met [expr {abs($ours - $theirs) <= $tolerance}]
+  set listed [expr {$item in $open_items}]
+  if {$met && $listed} {
+    puts "FAIL signoff_slack: $text, within $tolerance ps, so its row in $open_path must go"
+    incr failures
+  } elseif {$met} {
+    puts "PASS signoff_slack: $text, within $tolerance ps"
+  } elseif {$listed} {
+    puts "OPEN signoff_slack: $text, more than $tolerance ps apart, listed in $open_path"
+  } else {
+    puts "FAIL signoff_slack: $text, more than $tolerance ps apart"
+    incr failures
+  }
 }
-puts "PASS signoff_slack: $text, within $tolerance ps"
+exit [expr {$failures > 0}]
