@@ -11,12 +11,11 @@ clocks, two resets and one supply pair on M9, and routes top-level buses across 
 in bands of M7 that the block leaves free.
 
 The figures here are for release 1.1, the frozen RTL (commit bfa01ea, with the
-assertions added since) on the final layout of release 1.1 (commit f61ccec), and
-each names the run that measured it, as in the README's table of targets. The
-block passed every check of its own level in the run of record "Whole sign-off of
-release 1.1" but the gate-level bench's fault run, whose SRAM models were mended in
-commit 8a7923e and then passed on the same layout. The items that stay open are listed
-in the README.
+assertions added since) on the final layout of release 1.1 (commit fcea42c, the same
+layout as f61ccec), and each names the run that measured it, as in the README's table
+of targets. The block passed every check of its own level, SIGNOFF PASS, in the run of
+record "Sign-off of record of release 1.1". The items that stay open are listed in the
+README.
 
 Placement in the NIC
 ====================
@@ -447,7 +446,7 @@ other wire on M8 or M9 over the block.
 
 The block draws about 373 mW on the
 functional workload at TT (sign-off power check on the bench run
-``test=workload``, run "Whole sign-off of release 1.1") and about 363 mW in BIST
+``test=workload``, run "Sign-off of record of release 1.1") and about 363 mW in BIST
 at SS (``make ir-check`` on the final layout of release 1.1). These are 592 mA
 and 576 mA at 0.63 V. The functional figure holds each macro twice: the
 sign-off adds the specification's figures (155.5 mW for the 47) to the 156.2 mW
@@ -910,7 +909,7 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Whole sign-off of release 1.1"
+     - Sign-off IR check, run "Sign-off of record of release 1.1"
      - 1.12% (7.82 mV)
      - 1.03% (7.18 mV)
      - 1.88% (13.2 mV)
@@ -1064,10 +1063,10 @@ estimates:
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
      - no worse than the sign-off's worst, +41.8 ps setup and +7.4 ps hold
-     - Whole sign-off of release 1.1
+     - Sign-off of record of release 1.1
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
      - met at SS, TT and FF (+41.8 ps setup at SS, +7.4 ps hold at FF)
-     - Whole sign-off of release 1.1
+     - Sign-off of record of release 1.1
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there

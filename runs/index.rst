@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Sign-off of record of release 1.1
+     - whole sign-off from a clean checkout of fcea42c, SIGNOFF PASS
+     - 617b368
+     - +41.8 (sign-off)
+     - 0
+     - +7.4 at FF (sign-off)
+     - 5,441 before rerouting, 68 edges after
+     - 0
+     - 22,426
    * - Whole sign-off of release 1.1
      - whole sign-off, SIGNOFF FAIL on gatesim alone (mended in 8a7923e)
      - 617b368
