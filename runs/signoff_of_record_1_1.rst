@@ -60,37 +60,48 @@ notes give why it is harmless (document "Testbench", section Survivors). The con
 figure therefore depends on how the proof fares on the machine at that moment; both
 results are over the bar. Survivors over all modules are 24, 27, 28 and 29, as before.
 
-.. list-table:: Figures of release 1.1's run of record
+.. list-table:: Figures of release 1.1's run of record, against the whole sign-off of release 1.0
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.0 (2428dd9)
+     - Release 1.1 (fcea42c)
    * - Setup slack, worst over modes and corners
+     - +15.3 ps (func and bist, SS)
      - +41.8 ps (func and bist, SS)
    * - Hold slack, worst
+     - +7.3 ps (FF)
      - +7.4 ps (FF)
    * - Pins over the slew or load limit
      - none
-   * - Port register skew, ``core_clk``
-     - 24.2 ps at SS, 23.7 at TT, 23.0 at FF in func (at most 42.6); 40.5 ps in shift at
-       SS (at most 500)
+     - none
+   * - Port register skew, ``core_clk``, func
+     - 23.2 ps at SS, 19.0 at TT, 17.2 at FF (at most 42.6)
+     - 24.2 ps at SS, 23.7 at TT, 23.0 at FF (at most 42.6); 40.5 ps in shift at SS (at most 500)
    * - Mutants caught, all and control
+     - 86.7%, 95%
      - 86.7% (26 of 30), 90% (18 of 20)
    * - Coverage, lines and branches
      - 99.04%, 97.89%
+     - 99.04%, 97.89%
    * - Static IR drop, functional workload at TT
+     - 1.11% VDD (7.77 mV), 1.03% VSS (7.19 mV)
      - 1.12% VDD (7.82 mV), 1.03% VSS (7.18 mV)
    * - Power, ``test=workload`` at TT
-     - 372.8 mW (216.6 mW at the specification's macro figures, as the record of f61ccec
-       works out)
+     - 373.9 mW
+     - 372.8 mW (216.6 mW at the specification's macro figures, as the record of f61ccec works out)
    * - Cell area, cells, wire length
+     - 22,467 um2, 141,496, 2.71 m
      - 22,426 um2, 142,883, 2.72 m
    * - Gate-level bench, both netlists
      - 24 of 24
-   * - Bench on the RTL
-     - 16 of 16
-   * - DRC, LVS
-     - passed (230 windows), passed (without devices)
+     - 24 of 24
+   * - DRC, LVS, router violations
+     - passed, passed, 0
+     - passed (230 windows), passed (without devices), 0
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
 
 Check durations
 ---------------
