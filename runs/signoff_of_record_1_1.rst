@@ -209,15 +209,15 @@ DRC with other seeds
 
 The deck runs on a draw of 230 of the die's 1,147 windows; this run drew the same windows
 as the run of f61ccec. ``signoff run signoff/rtm.toml --only drc --seed N``, each with
-its own output folder, ran on that run's GDS (the same layout, above) for seeds 2 to 8.
+its own output folder, ran on that run's GDS (the same layout, above) for seeds 2 to 12.
 Every draw passed, 3 of 3 items each, with 277,226 to 284,688 markers in rules that stock
 blocks break too, not judged. The window files carry no name of their place, so each
 window is known by the centre of the bounding box of its clipped shapes on the first of a
-few layers that it holds, in bins of 5 um (``tests/drc_windows.py``). The eight draws
-covered 663 distinct windows of the 1,147 (the draws of the run and of seeds 2 and 3, 469
-of them by this count, against 467 by the centres of small shapes in the record of
-f61ccec), and the other 484 were not checked. The draws are not uniform: eight uniform
-draws would miss about 190.
+few layers that it holds, in bins of 5 um (``tests/drc_windows.py``). The twelve draws
+covered 727 distinct windows of the 1,147 (the first eight 663; the draws of the run and of
+seeds 2 and 3, 469 by this count, against 467 by the centres of small shapes in the record
+of f61ccec), and the other 420 were not checked. The draws are not uniform: twelve uniform
+draws would miss about 78.
 
 What the run leaves out, in its own notes: equivalence and the RTL proof compare with
 ``scan_en`` at 0, and the scan outputs are not compared, so the project's scan shift

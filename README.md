@@ -95,7 +95,7 @@ read (`make test`). Figures that rest on the SRAMs' typical-only timing view are
 | Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.82 mV), 1.03% VSS (7.18 mV) (estimate) | sign-off of record |
 | Static IR drop, BIST with all macros active | 3% per rail | 1.50% VDD (9.45 mV), 1.54% VSS (9.70 mV) (estimate); release 1.0 read 2.72% on VSS | make ir-check |
 | Slew, capacitance | 320 ps, Liberty limits | no pin over; in the flow every pin has 21.9 ps in hand | sign-off of record; flow's final report |
-| Router DRC, DRC and LVS of the GDS | none | 0, passed (230 windows in the run, 663 distinct over eight draws, each passed), passed (without devices) | final layout, sign-off of record |
+| Router DRC, DRC and LVS of the GDS | none | 0, passed (230 windows in the run, 727 distinct over twelve draws, each passed), passed (without devices) | final layout, sign-off of record |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
 | Cells | about 85,000 planned | 113,151 synthesised, 142,883 routed | final layout |
 | Power, functional workload at TT | no limit stated | 372.8 mW, of which the macros 311.7 mW: the specification's 155.5 mW added to 156.2 mW from their Liberty views; 216.6 mW at the specification's macro figures (estimate) | sign-off of record |
@@ -222,8 +222,8 @@ stand open:
   (run record "Hold buffers, cell count and congestion").
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
   their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
-  1,147 windows; eight draws on the final layout (the run of record's and seeds 2 to 8)
-  covered 663 distinct windows (`tests/drc_windows.py`), so 484 windows of the die are
+  1,147 windows; twelve draws on the final layout (the run of record's and seeds 2 to 12)
+  covered 727 distinct windows (`tests/drc_windows.py`), so 420 windows of the die are
   unchecked. The kit has no
   LVS deck, so LVS traced metal to the cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
