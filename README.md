@@ -38,16 +38,19 @@ hand-off netlist against the sign-off listed as a known miss (Open items); every
 threads rebuilds the layout cell for cell. The commits after f61ccec change the clock
 check's choice of port registers, the SRAM models' name match, a comment in the sign-off
 configuration, the hand-off check's list of known misses, documents, pictures and run
-records, and no RTL, constraint, flow stage or sign-off setting.
+records, and no RTL, constraint, flow stage or sign-off setting; the commits after fcea42c
+change no file that the sign-off reads.
 
 | Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
 |---|---|---|---|---|---|
 | 1.1 | fcea42c (layout of f61ccec, models mended in 8a7923e) | `make signoff` on a clean checkout, SIGNOFF PASS | +41.8 ps, +7.4 ps | 1,938 of 5,716 (33.9%) | 1.50%, 1.54% |
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
-Every check stands on the limits of the locked specification. What stays open, none of it
-a failing check, is listed under Open items: a design bound on short writes that no limit
-holds, one mutant survivor that no run reaches, whose hazard is proved instead, and figures
+Every check stands on the limits of the locked specification. What stays open is listed
+under Open items: the flow's timer reads the output ports 19 ps more pessimistically than
+the sign-off, which the project's hand-off check lists as a known miss, a design bound on
+short writes that no limit holds, one mutant survivor that no run reaches, whose hazard is
+proved instead, and figures
 that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
