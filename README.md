@@ -47,8 +47,9 @@ change no file that the sign-off reads.
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
 Every check stands on the limits of the locked specification. What stays open is listed
-under Open items: the flow's timer reads the output ports 19 ps more pessimistically than
-the sign-off, which the project's hand-off check lists as a known miss, a design bound on
+under Open items: the flow's timer reads setup at the output ports more pessimistically
+than the sign-off (worst slack +22.9 against +41.8 ps), which the project's hand-off check
+lists as a known miss, a design bound on
 short writes that no limit holds, one mutant survivor that no run reaches, whose hazard is
 proved instead, and figures
 that rest on the SRAMs' typical-only view.
