@@ -485,3 +485,105 @@ the release itself. Release 1.1 fixes each at its cause.
        figures. Each release is named by its commit. The setting is in the
        synthesis script under ``tools/``.
      - Run record of the whole sign-off of release 1.1; README.
+
+Review of clock gating for release 1.2
+======================================
+
+The power report of release 1.1's sign-off gives the cells 61.1 mW on the workload at
+TT, of which the flops draw 29.8 mW and the clock tree buffers 13.0 mW. Only 25 clock
+gates served the 30,068 flops, so about 16,000 flops in the wheel, the scheduler, the
+tracker, intake, the read rails and the small units were clocked in every cycle whether
+they loaded or not. Release 1.2 gates the register groups that load on an enable,
+through ``rtm_clock_gate``, and sizes the clock tree's leaf buffers to their load. The
+plan was reviewed against the requirements, the locked limits and the RTL before the
+RTL was changed. Each row gives the case that would fail without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A gate whose enable is narrower than its group's load conditions drops a
+       load. A link table entry gated on its write decode alone keeps its old
+       value through a core reset, and the next walk follows a stale link.
+     - high
+     - Each gate's enable is the OR of every load condition of its group, the
+       synchronous reset and the initialisation walk included. The registers keep
+       their own enables inside the gated domain, so the gate only removes edges
+       on which nothing would load.
+     - Every bench run on the RTL and on both netlists (``test=core_reset`` and
+       ``test=fabric_reset`` reset in mid-traffic); the final netlist proved
+       equal to the new RTL; mutants on the new draw.
+   * - G2
+     - At power-up an enable built from unreset state is unknown. The gate's latch
+       then holds X, the gated clock is X, and its flops stay unknown through
+       reset.
+     - medium
+     - The reset term in every enable of a group with a reset forces the enable to
+       1 in four-state simulation as in silicon.
+     - ``make x-check``: four-state simulation in which no control output is
+       unknown after reset.
+   * - G3
+     - A gated flop whose gate is closed in scan shift holds its value, and every
+       chain through it shifts wrong data.
+     - high
+     - Every gate's test enable is ``scan_en``, as for the 25 gates of release 1.1.
+     - ``make scan-check``, shift through all 32 chains in simulation; the
+       sign-off in shift mode.
+   * - G4
+     - Registers of the BIST controller gated on functional enables stop in BIST
+       mode, and the March C- sequence stalls or reports a false fail.
+     - high
+     - Registers that BIST uses keep a clock in BIST mode: their enables include
+       the BIST run state, or they stay on the ungated clock.
+     - ``test=bist`` and ``test=bist_fault``; ``make bist-check`` and
+       ``make bist-macro-check`` (every macro within 25,000 cycles, a fault caught
+       per instance).
+   * - G5
+     - A gate sits early in the tree, so its enable has about the gate's insertion
+       delay less than a flop's data input. An enable decoded through a table
+       compare or an arbiter would miss the gating check at SS.
+     - medium
+     - Enables come from registers or a shallow decode of them. Where the exact
+       load condition is deep, a wider enable from registered terms is used and
+       the inner enable keeps the function.
+     - The gating checks in the flow's timing at placement and after routing, and
+       the sign-off's slack check in func, bist and shift.
+   * - G6
+     - A gated port register arrives later by the gate's delay and leaves the
+       30 ps window about the registers' mean arrival that the port budgets
+       assume.
+     - medium
+     - Registers that capture an input port or drive an output port stay on the
+       ungated clock, apart from the egress port registers gated in release 1.1.
+     - ``make check-clocks`` and the sign-off's clocks check.
+   * - G7
+     - The scheduler's pass end property is proved by k-induction on the RTL. A
+       formal model that takes the gate as a wire proves the ungated design.
+     - medium
+     - The formal sources model the gate as a latch on the clock's low phase and
+       an AND, with the gated clock as its own clock.
+     - ``make formal``, with the dropped queue entry as the case that must fail.
+   * - G8
+     - Leaf buffers of the size of the root's (BUFx12f and BUFx8) drive a handful
+       of gates or flops each, and a smaller leaf buffer can push the slew past
+       320 ps or the skew past the port window.
+     - low
+     - Leaf buffers are sized to their load by the tree builder's buffer list,
+       and the tree's figures (insertion, skew, slew, buffer count and power) are
+       given before and after.
+     - ``make check-clocks``; the sign-off's clocks and electrical checks; the
+       power record.
+   * - G9
+     - A gate whose enable is high in most cycles costs its own clock power and
+       saves nothing.
+     - low
+     - Groups that load in most cycles, and groups under eight flops, stay on the
+       ungated clock. The mean activity of the gated clocks on the workload is
+       measured.
+     - The power record of release 1.2.
