@@ -32,9 +32,6 @@ module rtm_timer_wheel (
 
   import rtm_pkg::*;
 
-  logic unused_test_en;
-  assign unused_test_en = test_en;
-
   localparam logic [15:0] TICK_MINIMUM = 16'd600;
 
   // A list this far behind the walk counts as already walked
@@ -74,9 +71,11 @@ module rtm_timer_wheel (
   logic held;
   assign held = rst || init_busy;
 
-  // Links of every write slot
+  // Links of every write slot, each entry on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   link_t [WRITES-1:0] previous_link;
   link_t [WRITES-1:0] next_link;
+  /* verilator lint_on MULTIDRIVEN */
 
   // --------------------------------------------------------------------------
   // Tick and walk position
@@ -289,19 +288,14 @@ module rtm_timer_wheel (
       table_ce <= 1'b0;
       table_we <= 1'b0;
       table_addr <= '0;
-      last_valid <= 1'b0;
-      last_list <= '0;
     end else if (init_busy) begin
       table_ce <= 1'b1;
       table_we <= 1'b1;
       table_addr <= init_index;
-      last_valid <= 1'b0;
     end else if (entry_write) begin
       table_ce <= 1'b1;
       table_we <= 1'b1;
       table_addr <= stage3.list;
-      last_valid <= 1'b1;
-      last_list <= stage3.list;
     end else if (issue.valid && issue.kind != UNLINK_MIDDLE) begin
       table_ce <= 1'b1;
       table_we <= 1'b0;
@@ -312,7 +306,39 @@ module rtm_timer_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Last write-back
+  logic last_clock;
+
+  rtm_clock_gate u_last_gate (
+    .clk(clk),
+    .en(held || entry_write),
+    .test_en(test_en),
+    .gclk(last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+      last_list <= '0;
+    end else if (init_busy) begin
+      last_valid <= 1'b0;
+    end else if (entry_write) begin
+      last_valid <= 1'b1;
+      last_list <= stage3.list;
+    end
+  end
+
+  // Write data
+  logic write_data_clock;
+
+  rtm_clock_gate u_write_data_gate (
+    .clk(clk),
+    .en(init_busy || entry_write),
+    .test_en(test_en),
+    .gclk(write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     if (init_busy) begin
       table_wdata <= '0;
     end else if (entry_write) begin
@@ -322,7 +348,16 @@ module rtm_timer_wheel (
 
   // Read register; the operation issued two cycles earlier writes back after
   // this read, so its value is taken instead.
-  always_ff @(posedge clk) begin
+  logic read_data_clock;
+
+  rtm_clock_gate u_read_data_gate (
+    .clk(clk),
+    .en(stage2.valid && stage2.kind != UNLINK_MIDDLE),
+    .test_en(test_en),
+    .gclk(read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
     if (stage2.valid && stage2.kind != UNLINK_MIDDLE) begin
       if (last_valid && last_list == stage2.list) begin
         table_read <= table_wdata;
@@ -486,19 +521,47 @@ module rtm_timer_wheel (
   assign links_pending = pending_previous_we || pending_next_we || pending_own_we;
 
   // Links carry no reset: a link is read only while its write is linked.
-  always_ff @(posedge clk) begin
-    if (pending_previous_we) begin
-      previous_link[pending_previous_index] <= pending_previous_data;
-    end
-    if (pending_next_we) begin
-      next_link[pending_next_index] <= pending_next_data;
-    end
-    if (pending_own_we) begin
-      next_link[pending_own_index] <= pending_own_data;
+  for (genvar i = 0; i < WRITES; i++) begin : g_link
+    logic previous_load;
+    logic next_load;
+    logic own_load;
+    logic link_clock;
+
+    assign previous_load = pending_previous_we && pending_previous_index == 8'(i);
+    assign next_load = pending_next_we && pending_next_index == 8'(i);
+    assign own_load = pending_own_we && pending_own_index == 8'(i);
+
+    rtm_clock_gate u_link_gate (
+      .clk(clk),
+      .en(previous_load || next_load || own_load),
+      .test_en(test_en),
+      .gclk(link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      if (previous_load) begin
+        previous_link[i] <= pending_previous_data;
+      end
+      if (next_load) begin
+        next_link[i] <= pending_next_data;
+      end
+      if (own_load) begin
+        next_link[i] <= pending_own_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Walk position
+  logic walk_clock;
+
+  rtm_clock_gate u_walk_gate (
+    .clk(clk),
+    .en(held || step[INSERT] || step[POP]),
+    .test_en(test_en),
+    .gclk(walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
     if (held) begin
       walked <= '0;
     end else if (walked_we) begin
