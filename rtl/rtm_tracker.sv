@@ -86,10 +86,9 @@ module rtm_tracker (
 
   import rtm_pkg::*;
 
-  // The tracker keeps no clock gates, and completion follows write_busy rather
-  // than the idle events.
+  // Completion follows write_busy rather than the idle events
   logic unused_inputs;
-  assign unused_inputs = ^{test_en, idle_valid, idle_slot};
+  assign unused_inputs = ^{idle_valid, idle_slot};
 
   // Table numbers: the write table, then one per replica
   localparam int TABLES = 5;
@@ -287,6 +286,12 @@ module rtm_tracker (
     logic        second_valid;
     ack_fields_t second;
     logic        ready;
+    logic        keep_first;
+    logic        keep_second;
+    ack_fields_t next_first;
+    ack_fields_t next_second;
+    logic        first_clock;
+    logic        second_clock;
 
     assign raw = ack_t'(port_data[p]);
     assign unused_reserved = ^raw.reserved;
@@ -309,41 +314,68 @@ module rtm_tracker (
     // Two entries that shift toward the head, so issue reads the head straight
     // from a register. Ready counts the beat that may arrive while it is high,
     // so a beat taken at the port always finds room one cycle later.
+    always_comb begin
+      keep_first = first_valid && !head_take[p];
+      keep_second = second_valid;
+      next_first = first;
+      next_second = second;
+      if (!keep_first && keep_second) begin
+        keep_first = 1'b1;
+        keep_second = 1'b0;
+        next_first = second;
+      end
+      if (edge_valid) begin
+        if (!keep_first) begin
+          keep_first = 1'b1;
+          next_first = edge_fields;
+        end else begin
+          keep_second = 1'b1;
+          next_second = edge_fields;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      logic        keep_first;
-      logic        keep_second;
-      ack_fields_t next_first;
-      ack_fields_t next_second;
       if (rst) begin
         first_valid <= 1'b0;
         second_valid <= 1'b0;
-        first <= '0;
-        second <= '0;
         ready <= 1'b0;
       end else begin
-        keep_first = first_valid && !head_take[p];
-        keep_second = second_valid;
-        next_first = first;
-        next_second = second;
-        if (!keep_first && keep_second) begin
-          keep_first = 1'b1;
-          keep_second = 1'b0;
-          next_first = second;
-        end
-        if (edge_valid) begin
-          if (!keep_first) begin
-            keep_first = 1'b1;
-            next_first = edge_fields;
-          end else begin
-            keep_second = 1'b1;
-            next_second = edge_fields;
-          end
-        end
         first_valid <= keep_first;
         second_valid <= keep_second;
-        first <= next_first;
-        second <= next_second;
         ready <= !init_busy && (3'(keep_first) + 3'(keep_second) + 3'(ready) + 3'd1 <= 3'(ACK_DEPTH));
+      end
+    end
+
+    // Entry registers. The head moves only on a new beat or a shift from the
+    // second entry, so the take from issue stays out of the enable.
+    rtm_clock_gate u_first_gate (
+      .clk(clk),
+      .en(rst || edge_valid || second_valid),
+      .test_en(test_en),
+      .gclk(first_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      if (rst) begin
+        first <= '0;
+      end else begin
+        first <= next_first;
+      end
+    end
+
+    rtm_clock_gate u_second_gate (
+      .clk(clk),
+      .en(rst || edge_valid),
+      .test_en(test_en),
+      .gclk(second_clock)
+    );
+
+    always_ff @(posedge second_clock) begin
+      if (rst) begin
+        second <= '0;
+      end else begin
+        second <= next_second;
       end
     end
 
@@ -356,6 +388,10 @@ module rtm_tracker (
 
   stream_entry_t [STREAM_DEPTH-1:0] stream_queue;
   stream_entry_t                   stream_out;
+  logic                            stream_out_alive;
+  logic                            stream_out_resend;
+  stream_req_t                     stream_out_request;
+  logic                            stream_out_clock;
   logic [2:0]                      stream_count;
   logic [1:0]                      stream_read;
   logic [1:0]                      stream_write;
@@ -480,6 +516,7 @@ module rtm_tracker (
   endfunction
 
   logic              pass_held;
+  logic              pass_skid_clock;
   logic [7:0]        pass_held_slot;
   logic [1:0]        pass_held_replica;
   logic              redirect_wanted;
@@ -603,14 +640,27 @@ module rtm_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_held <= 1'b0;
+    end else if (pass_valid && pass_ready) begin
+      pass_held <= 1'b1;
+    end else if (issue_pass) begin
+      pass_held <= 1'b0;
+    end
+  end
+
+  rtm_clock_gate u_pass_skid_gate (
+    .clk(clk),
+    .en(rst || (pass_valid && pass_ready)),
+    .test_en(test_en),
+    .gclk(pass_skid_clock)
+  );
+
+  always_ff @(posedge pass_skid_clock) begin
+    if (rst) begin
       pass_held_slot <= '0;
       pass_held_replica <= '0;
     end else if (pass_valid && pass_ready) begin
-      pass_held <= 1'b1;
       pass_held_slot <= pass_slot;
       pass_held_replica <= pass_replica;
-    end else if (issue_pass) begin
-      pass_held <= 1'b0;
     end
   end
 
@@ -736,6 +786,8 @@ module rtm_tracker (
     logic [63:0] read;
     logic        last;
     logic [7:0]  last_slot;
+    logic        write_data_clock;
+    logic        read_clock;
 
     // Macro command: initialisation walk, write-back, or read of stage 1
     assign write_back = result.valid && result.writes[t];
@@ -745,7 +797,15 @@ module rtm_tracker (
     assign table_wdata[t] = wdata;
     assign table_read[t] = read;
 
-    always_ff @(posedge clk) begin
+    // Last write and its data
+    rtm_clock_gate u_write_data_gate (
+      .clk(clk),
+      .en(held || (stage3.valid && stage3.writes[t])),
+      .test_en(test_en),
+      .gclk(write_data_clock)
+    );
+
+    always_ff @(posedge write_data_clock) begin
       if (held) begin
         last <= 1'b0;
         last_slot <= '0;
@@ -757,7 +817,7 @@ module rtm_tracker (
 
     // Write data is loaded only by writes, so it doubles as the forwarding
     // source for the last write of the table.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_data_clock) begin
       if (held) begin
         wdata <= '0;
       end else if (stage3.valid && stage3.writes[t]) begin
@@ -766,7 +826,14 @@ module rtm_tracker (
     end
 
     // Read register with forwarding
-    always_ff @(posedge clk) begin
+    rtm_clock_gate u_read_gate (
+      .clk(clk),
+      .en(stage2.valid && stage2.reads[t]),
+      .test_en(test_en),
+      .gclk(read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
       if (stage2.valid && stage2.reads[t]) begin
         if (last && last_slot == stage2.slot) begin
           read <= wdata;
@@ -1199,17 +1266,39 @@ module rtm_tracker (
     end
   end
 
-  // Per-write flops
+  // Per-write flops, gated in groups of four slots
+  for (genvar g = 0; g < WRITES / 4; g++) begin : g_slot_group
+    logic            slot_clock;
+    logic [3:0][2:0] group_outstanding;
+    logic [3:0]      group_on_wheel;
+
+    rtm_clock_gate u_slot_gate (
+      .clk(clk),
+      .en(rst || (result.valid && result.slot[7:2] == 6'(g))),
+      .test_en(test_en),
+      .gclk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (rst) begin
+        group_outstanding <= '0;
+        group_on_wheel <= '0;
+      end else begin
+        if (result.valid && result.slot[7:2] == 6'(g)) begin
+          group_outstanding[result.slot[1:0]] <= outstanding_next;
+          group_on_wheel[result.slot[1:0]] <= on_wheel_next;
+        end
+      end
+    end
+
+    assign outstanding[4*g +: 4] = group_outstanding;
+    assign on_wheel[4*g +: 4] = group_on_wheel;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      outstanding <= '0;
-      on_wheel <= '0;
       commit <= '0;
     end else begin
-      if (result.valid) begin
-        outstanding[result.slot] <= outstanding_next;
-        on_wheel[result.slot] <= on_wheel_next;
-      end
       commit <= '{valid: result.valid, slot: result.slot, outstanding: outstanding_next,
                   on_wheel: on_wheel_next};
     end
@@ -1251,6 +1340,7 @@ module rtm_tracker (
   logic             stream_taken;
   logic             stream_withdrawn;
   stream_entry_t    stream_head;
+  logic [3:0]       stream_fill;
 
   assign push_mask = stream_push ? result.stream_mask : 4'd0;
 
@@ -1263,7 +1353,21 @@ module rtm_tracker (
     end
   end
 
+  // Entries that a push may fill, found from the registered mask alone
+  always_comb begin
+    logic [1:0] position;
+    position = stream_write;
+    stream_fill = '0;
+    for (int r = 0; r < REPLICAS; r++) begin
+      if (result.valid && result.stream_mask[r]) begin
+        stream_fill[position] = 1'b1;
+      end
+      position = position + 2'(result.stream_mask[r]);
+    end
+  end
+
   // Output register in front of the scheduler, loaded from the queue head
+  assign stream_out = '{alive: stream_out_alive, resend: stream_out_resend, request: stream_out_request};
   assign stream_valid = stream_out.alive;
   assign stream_req = stream_out.request;
   assign stream_taken = stream_valid && stream_ready;
@@ -1277,32 +1381,20 @@ module rtm_tracker (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stream_queue <= '0;
       stream_count <= '0;
       stream_read <= '0;
       stream_write <= '0;
       recent_valid <= '0;
       recent_slot <= '0;
-      stream_out <= '0;
+      stream_out_alive <= 1'b0;
       ev_resend <= 1'b0;
     end else begin
       if (stream_load) begin
-        stream_out <= stream_head;
+        stream_out_alive <= stream_head.alive;
       end else if (stream_taken || stream_withdrawn) begin
-        stream_out.alive <= 1'b0;
+        stream_out_alive <= 1'b0;
       end
 
-      for (int i = 0; i < STREAM_DEPTH; i++) begin
-        if (stop_now && stream_queue[i].request.slot == result.slot
-            && stream_queue[i].request.replica == result.replica) begin
-          stream_queue[i].alive <= 1'b0;
-        end
-        for (int r = 0; r < REPLICAS; r++) begin
-          if (push_mask[r] && push_position[r] == 2'(i)) begin
-            stream_queue[i] <= '{alive: 1'b1, resend: result.stream_resend, request: request[r]};
-          end
-        end
-      end
       stream_count <= stream_count + count_ones(push_mask) - 3'(stream_pop);
       stream_write <= stream_write + 2'(count_ones(push_mask));
       if (stream_pop) begin
@@ -1314,10 +1406,75 @@ module rtm_tracker (
     end
   end
 
+  rtm_clock_gate u_stream_out_gate (
+    .clk(clk),
+    .en(rst || (stream_count != 3'd0 && (!stream_out_alive || stream_ready))),
+    .test_en(test_en),
+    .gclk(stream_out_clock)
+  );
+
+  always_ff @(posedge stream_out_clock) begin
+    if (rst) begin
+      stream_out_resend <= 1'b0;
+      stream_out_request <= '0;
+    end else if (stream_load) begin
+      stream_out_resend <= stream_head.resend;
+      stream_out_request <= stream_head.request;
+    end
+  end
+
+  // Queue entries. The alive flag stays on the free-running clock, since a
+  // finishing ack may clear it in any cycle.
+  for (genvar i = 0; i < STREAM_DEPTH; i++) begin : g_stream_entry
+    logic        entry_alive;
+    logic        entry_resend;
+    stream_req_t entry_request;
+    logic        stream_entry_clock;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_alive <= 1'b0;
+      end else begin
+        if (stop_now && entry_request.slot == result.slot && entry_request.replica == result.replica) begin
+          entry_alive <= 1'b0;
+        end
+        for (int r = 0; r < REPLICAS; r++) begin
+          if (push_mask[r] && push_position[r] == 2'(i)) begin
+            entry_alive <= 1'b1;
+          end
+        end
+      end
+    end
+
+    rtm_clock_gate u_stream_entry_gate (
+      .clk(clk),
+      .en(rst || stream_fill[i]),
+      .test_en(test_en),
+      .gclk(stream_entry_clock)
+    );
+
+    always_ff @(posedge stream_entry_clock) begin
+      if (rst) begin
+        entry_resend <= 1'b0;
+        entry_request <= '0;
+      end else begin
+        for (int r = 0; r < REPLICAS; r++) begin
+          if (push_mask[r] && push_position[r] == 2'(i)) begin
+            entry_resend <= result.stream_resend;
+            entry_request <= request[r];
+          end
+        end
+      end
+    end
+
+    assign stream_queue[i] = '{alive: entry_alive, resend: entry_resend, request: entry_request};
+  end
+
   // --------------------------------------------------------------------------
   // Wheel request queue
 
   logic [1:0] wheel_fill;
+  logic       wheel_queue_clock;
 
   assign wheel_valid = (wheel_count != 3'd0);
   assign wheel_unlink = wheel_queue[0].unlink;
@@ -1326,8 +1483,16 @@ module rtm_tracker (
   assign wheel_pop = wheel_valid && wheel_ready;
   assign wheel_fill = 2'(wheel_count - 3'(wheel_pop));
 
-  // Head in entry 0, so the wheel sees its request straight from a register
-  always_ff @(posedge clk) begin
+  // Head in entry 0, so the wheel sees its request straight from a register.
+  // Only operations that may push and a queue with an entry to pop open the gate.
+  rtm_clock_gate u_wheel_queue_gate (
+    .clk(clk),
+    .en(rst || wheel_valid || (result.valid && result.wheel_need)),
+    .test_en(test_en),
+    .gclk(wheel_queue_clock)
+  );
+
+  always_ff @(posedge wheel_queue_clock) begin
     if (rst) begin
       wheel_queue <= '0;
       wheel_count <= '0;
@@ -1348,19 +1513,33 @@ module rtm_tracker (
   // Completion output register
 
   logic finish_pop;
+  logic finish_clock;
   assign complete_valid = finish_valid;
   assign complete_data = finish_entry_held.data;
   assign complete_first = finish_entry_held.first;
   assign finish_pop = complete_valid && complete_ready;
 
-  always_ff @(posedge clk) begin
+  rtm_clock_gate u_finish_gate (
+    .clk(clk),
+    .en(rst || (result.valid && result.kind == OP_COMPLETE)),
+    .test_en(test_en),
+    .gclk(finish_clock)
+  );
+
+  always_ff @(posedge finish_clock) begin
     if (rst) begin
       finish_entry_held <= '0;
-      finish_valid <= 1'b0;
     end else begin
       if (finish_push) begin
         finish_entry_held <= finish_entry;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_valid <= 1'b0;
+    end else begin
       if (finish_push) begin
         finish_valid <= 1'b1;
       end else if (finish_pop) begin
@@ -1411,13 +1590,6 @@ module rtm_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       spare_state <= SPARE_IDLE;
-      spare_slot <= '0;
-      spare_replica <= '0;
-      spare_old_node <= '0;
-      spare_nodes <= '0;
-      spare_live <= '0;
-      spare_found <= 1'b0;
-      spare_node <= '0;
     end else begin
       case (spare_state)
         SPARE_IDLE: begin
@@ -1429,13 +1601,6 @@ module rtm_tracker (
         SPARE_RESERVED: begin
           if (spare_request) begin
             spare_state <= SPARE_REQUEST;
-            spare_slot <= result.slot;
-            spare_replica <= one_index(result.spare_pick);
-            spare_old_node <= written[one_index(result.spare_pick)].node;
-            for (int r = 0; r < REPLICAS; r++) begin
-              spare_nodes[r] <= written[r].node;
-              spare_live[r] <= (written[r].acked != NOT_LIVE);
-            end
           end else if (spare_release) begin
             spare_state <= SPARE_IDLE;
           end
@@ -1450,8 +1615,6 @@ module rtm_tracker (
         SPARE_WAIT: begin
           if (spare_rsp_valid) begin
             spare_state <= SPARE_ANSWERED;
-            spare_found <= spare_rsp_found;
-            spare_node <= spare_rsp_node;
           end
         end
 
@@ -1471,6 +1634,55 @@ module rtm_tracker (
           spare_state <= SPARE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Request list, loaded by the expiry that found an exhausted replica
+  logic spare_list_clock;
+
+  rtm_clock_gate u_spare_list_gate (
+    .clk(clk),
+    .en(rst || (spare_state == SPARE_RESERVED && result.valid && result.kind == OP_EXPIRY
+                && result.spare_reserved && result.spare_pick != 4'd0)),
+    .test_en(test_en),
+    .gclk(spare_list_clock)
+  );
+
+  always_ff @(posedge spare_list_clock) begin
+    if (rst) begin
+      spare_slot <= '0;
+      spare_replica <= '0;
+      spare_old_node <= '0;
+      spare_nodes <= '0;
+      spare_live <= '0;
+    end else if (spare_state == SPARE_RESERVED && spare_request) begin
+      spare_slot <= result.slot;
+      spare_replica <= one_index(result.spare_pick);
+      spare_old_node <= written[one_index(result.spare_pick)].node;
+      for (int r = 0; r < REPLICAS; r++) begin
+        spare_nodes[r] <= written[r].node;
+        spare_live[r] <= (written[r].acked != NOT_LIVE);
+      end
+    end
+  end
+
+  // Answer from the membership table
+  logic spare_answer_clock;
+
+  rtm_clock_gate u_spare_answer_gate (
+    .clk(clk),
+    .en(rst || (spare_state == SPARE_WAIT && spare_rsp_valid)),
+    .test_en(test_en),
+    .gclk(spare_answer_clock)
+  );
+
+  always_ff @(posedge spare_answer_clock) begin
+    if (rst) begin
+      spare_found <= 1'b0;
+      spare_node <= '0;
+    end else if (spare_state == SPARE_WAIT && spare_rsp_valid) begin
+      spare_found <= spare_rsp_found;
+      spare_node <= spare_rsp_node;
     end
   end
 
