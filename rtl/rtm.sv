@@ -420,6 +420,7 @@ module rtm
   ) u_completion (
     .clk(core_clk),
     .rst(dp_rst),
+    .test_en(scan_en),
     .complete_valid(complete_valid),
     .complete_ready(complete_ready),
     .complete_data(complete_data),
@@ -648,6 +649,7 @@ module rtm
   rtm_regs u_regs (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .req(reg_req),
     .req_addr(reg_req_addr),
     .req_write(reg_req_write),
@@ -699,6 +701,7 @@ module rtm
   rtm_mbist u_mbist (
     .clk(core_clk),
     .rst(core_rst),
+    .test_en(scan_en),
     .start_pin(bist_start),
     .start_reg(regs_bist_start),
     .hold(mbist_hold),

@@ -9,6 +9,7 @@ module rtm_completion
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
 
   input  logic complete_valid,
   output logic complete_ready,
@@ -81,11 +82,26 @@ module rtm_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      word_entry[push_pointer[QUEUE_BITS-1:0]] <= complete_data;
-      start_owner[push_pointer[QUEUE_BITS-1:0]] <= complete_data.slot;
-      start_first[push_pointer[QUEUE_BITS-1:0]] <= complete_first;
+  // One gate per queue entry
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic entry_write;
+    logic entry_clock;
+
+    assign entry_write = word_push && (push_pointer[QUEUE_BITS-1:0] == QUEUE_BITS'(e));
+
+    rtm_clock_gate u_entry_gate (
+      .clk(clk),
+      .en(entry_write),
+      .test_en(test_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (entry_write) begin
+        word_entry[e] <= complete_data;
+        start_owner[e] <= complete_data.slot;
+        start_first[e] <= complete_first;
+      end
     end
   end
 
@@ -207,8 +223,18 @@ module rtm_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < WALKS; w++) begin
+  // One gate per walk
+  for (genvar w = 0; w < WALKS; w++) begin : g_walk
+    logic walk_clock;
+
+    rtm_clock_gate u_walk_gate (
+      .clk(clk),
+      .en(walk_start[w] || walk_returned[w]),
+      .test_en(test_en),
+      .gclk(walk_clock)
+    );
+
+    always_ff @(posedge walk_clock) begin
       if (walk_start[w]) begin
         walk_address[w] <= start_first[start_pointer[QUEUE_BITS-1:0]];
         walk_owner[w] <= start_owner[start_pointer[QUEUE_BITS-1:0]];

@@ -8,6 +8,7 @@
 module rtm_mbist (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_en,
   input  logic                start_pin,
   input  logic                start_reg,
   output logic                hold,
@@ -83,8 +84,17 @@ module rtm_mbist (
   assign read_one = (element == 3'd2) || (element == 3'd4);
   assign descending = (element == 3'd3) || (element == 3'd4);
 
-  // Sequencer
-  always_ff @(posedge clk) begin
+  // Sequencer. Outside a run it changes only on a start.
+  logic sequencer_clock;
+
+  rtm_clock_gate u_sequencer_gate (
+    .clk(clk),
+    .en(rst || start || busy),
+    .test_en(test_en),
+    .gclk(sequencer_clock)
+  );
+
+  always_ff @(posedge sequencer_clock) begin
     if (rst) begin
       state <= IDLE;
       wait_count <= '0;
@@ -212,9 +222,20 @@ module rtm_mbist (
     endcase
   end
 
-  // One register per strip, placed with its strip
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STRIPS; s++) begin
+  // One register and gate per strip, placed with its strip. The command is zero outside
+  // a run, so the gate opens while busy and for the one cycle that takes the reset
+  // command (clear set) back to zero.
+  for (genvar s = 0; s < STRIPS; s++) begin : g_strip
+    logic strip_clock;
+
+    rtm_clock_gate u_strip_gate (
+      .clk(clk),
+      .en(rst || busy || strip_cmd[s].clear),
+      .test_en(test_en),
+      .gclk(strip_clock)
+    );
+
+    always_ff @(posedge strip_clock) begin
       if (rst) begin
         strip_cmd[s] <= RESET_COMMAND;
       end else begin
@@ -233,5 +254,8 @@ module rtm_mbist (
       bist_fail <= fail;
     end
   end
+
+  // Checks
+  command_in_run: assert property (@(posedge clk) disable iff (rst !== 1'b0) (command != '0) |-> busy);
 
 endmodule

@@ -38,9 +38,6 @@ module rtm_membership (
 
   import rtm_pkg::*;
 
-  logic unused_test_en;
-  assign unused_test_en = test_en;
-
   localparam int NODES = 256;
 
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
@@ -94,17 +91,14 @@ module rtm_membership (
       table_ce <= 1'b0;
       table_we <= 1'b0;
       table_addr <= '0;
-      table_wdata <= '0;
     end else if (init_busy) begin
       table_ce <= 1'b1;
       table_we <= 1'b1;
       table_addr <= init_index;
-      table_wdata <= '0;
     end else if (node_take) begin
       table_ce <= 1'b1;
       table_we <= node_req_write;
       table_addr <= node_req_index;
-      table_wdata <= 34'(node_req_wdata);
     end else if (route_take) begin
       table_ce <= 1'b1;
       table_we <= 1'b0;
@@ -112,6 +106,26 @@ module rtm_membership (
     end else begin
       table_ce <= 1'b0;
       table_we <= 1'b0;
+    end
+  end
+
+  // Write data
+  logic write_clock;
+
+  rtm_clock_gate u_write_gate (
+    .clk(clk),
+    .en(held || node_req_valid),
+    .test_en(test_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (rst) begin
+      table_wdata <= '0;
+    end else if (init_busy) begin
+      table_wdata <= '0;
+    end else if (node_take) begin
+      table_wdata <= 34'(node_req_wdata);
     end
   end
 
@@ -126,7 +140,16 @@ module rtm_membership (
   end
 
   // Read register
-  always_ff @(posedge clk) begin
+  logic read_clock;
+
+  rtm_clock_gate u_read_gate (
+    .clk(clk),
+    .en(rst || node_read_tag[1] || route_tag[1]),
+    .test_en(test_en),
+    .gclk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (rst) begin
       read_entry <= '0;
     end else if (node_read_tag[1] || route_tag[1]) begin
@@ -145,13 +168,32 @@ module rtm_membership (
   logic [NODES-1:0] node_valid;
   logic [NODES-1:0] node_spare;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      node_valid <= '0;
-      node_spare <= '0;
-    end else if (node_take && node_req_write) begin
-      node_valid[node_req_index] <= node_req_wdata.valid;
-      node_spare[node_req_index] <= node_req_wdata.spare;
+  // One gate per group of sixteen nodes
+  for (genvar g = 0; g < NODES / 16; g++) begin : g_mirror
+    logic mirror_write;
+    logic mirror_clock;
+
+    assign mirror_write = node_take && node_req_write && (node_req_index[7:4] == 4'(g));
+
+    rtm_clock_gate u_mirror_gate (
+      .clk(clk),
+      .en(rst || mirror_write),
+      .test_en(test_en),
+      .gclk(mirror_clock)
+    );
+
+    always_ff @(posedge mirror_clock) begin
+      if (rst) begin
+        node_valid[16*g +: 16] <= '0;
+        node_spare[16*g +: 16] <= '0;
+      end else if (mirror_write) begin
+        for (int i = 0; i < 16; i++) begin
+          if (node_req_index[3:0] == 4'(i)) begin
+            node_valid[16*g + i] <= node_req_wdata.valid;
+            node_spare[16*g + i] <= node_req_wdata.spare;
+          end
+        end
+      end
     end
   end
 
@@ -189,7 +231,17 @@ module rtm_membership (
 
   assign check_found = check_valid && (check_bits != '0);
 
-  always_ff @(posedge clk) begin
+  // Search registers. check_valid is set only while searching, so the enable leaves it out.
+  logic search_clock;
+
+  rtm_clock_gate u_search_gate (
+    .clk(clk),
+    .en(held || searching || spare_rsp_valid || spare_req_valid),
+    .test_en(test_en),
+    .gclk(search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     if (held) begin
       searching <= 1'b0;
       visit <= '0;
@@ -245,6 +297,10 @@ module rtm_membership (
   // The answer leaves two cycles after its group was fetched, and a node command
   // in between may clear the flags that the search saw, which the specification
   // allows. The node is checked against the flags of the fetch cycle.
+  // The search gate relies on this
+  check_in_search: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
+    check_valid |-> searching);
+
   spare_is_spare: assert property (@(posedge clk) disable iff (rst !== 1'b0 || init_busy !== 1'b0)
     spare_rsp_valid && spare_rsp_found |-> ($past(node_valid & node_spare, 2) & (256'd1 << spare_rsp_node)) != '0);
 

@@ -8,6 +8,7 @@
 module rtm_regs (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 test_en,
   input  logic                 req,
   input  logic [9:0]           req_addr,
   input  logic                 req_write,
@@ -174,15 +175,11 @@ module rtm_regs (
 
   // Handshake and access sequence. An access whose request fell before its answer
   // (a fabric reset) is dropped without an acknowledge, because the slave may already
-  // be waiting on a new request. The answer data has no reset: a core reset must not
-  // change it under an acknowledge that the slave's synchroniser still carries.
+  // be waiting on a new request.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_LOW;
       req_dropped <= 1'b0;
-      access_addr <= '0;
-      access_write <= 1'b0;
-      access_wdata <= '0;
       read_after_write <= 1'b0;
       node_req_write <= 1'b0;
       ack <= 1'b0;
@@ -194,8 +191,6 @@ module rtm_regs (
       if (answer) begin
         state <= (req_sync && !req_dropped) ? ACKNOWLEDGE : IDLE;
         ack <= req_sync && !req_dropped;
-        ack_rdata <= answer_data;
-        ack_error <= answer_error;
       end else begin
         case (state)
           WAIT_LOW: begin
@@ -208,9 +203,6 @@ module rtm_regs (
             if (req_sync) begin
               state <= ACCESS;
               req_dropped <= 1'b0;
-              access_addr <= req_addr;
-              access_write <= req_write;
-              access_wdata <= req_wdata;
             end
           end
 
@@ -249,13 +241,72 @@ module rtm_regs (
     end
   end
 
+  // Access registers
+  logic access_clock;
+
+  rtm_clock_gate u_access_gate (
+    .clk(clk),
+    .en(rst || (state == IDLE && req_sync)),
+    .test_en(test_en),
+    .gclk(access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    if (rst) begin
+      access_addr <= '0;
+      access_write <= 1'b0;
+      access_wdata <= '0;
+    end else if (!answer && state == IDLE && req_sync) begin
+      access_addr <= req_addr;
+      access_write <= req_write;
+      access_wdata <= req_wdata;
+    end
+  end
+
+  // The answer data has no reset, because a core reset must not change it under an
+  // acknowledge that the slave's synchroniser still carries. Its gate opens in every
+  // state that can answer, which keeps the address decode off the enable.
+  logic answer_clock;
+
+  rtm_clock_gate u_answer_gate (
+    .clk(clk),
+    .en(state == ACCESS || state == NODE_REQUEST || state == NODE_RESPONSE),
+    .test_en(test_en),
+    .gclk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    if (!rst && answer) begin
+      ack_rdata <= answer_data;
+      ack_error <= answer_error;
+    end
+  end
+
   // Node table request
   assign node_req_valid = (state == NODE_REQUEST);
   assign node_req_index = node_index;
   assign node_req_wdata = '{valid: node_flags[0], spare: node_flags[1], reserved: 8'd0, route: node_route};
 
-  // Configuration and node registers
+  // BIST start pulse
   always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_start <= 1'b0;
+    end else begin
+      bist_start <= write_access && (access_addr == ADDRESS_CONTROL) && access_wdata[0];
+    end
+  end
+
+  // Configuration and node registers
+  logic config_clock;
+
+  rtm_clock_gate u_config_gate (
+    .clk(clk),
+    .en(rst || write_access || state == NODE_RESPONSE),
+    .test_en(test_en),
+    .gclk(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
     if (rst) begin
       epoch <= '0;
       timeout <= TIMEOUT_RESET;
@@ -263,10 +314,7 @@ module rtm_regs (
       node_index <= '0;
       node_route <= '0;
       node_flags <= '0;
-      bist_start <= 1'b0;
     end else begin
-      bist_start <= write_access && (access_addr == ADDRESS_CONTROL) && access_wdata[0];
-
       if (write_access) begin
         case (access_addr)
           ADDRESS_EPOCH: epoch <= access_wdata[7:0];
@@ -322,20 +370,32 @@ module rtm_regs (
     if (rst) begin
       event_seen <= '0;
       counter_clear <= '0;
-      for (int i = 0; i < COUNTERS; i++) begin
-        counter[i] <= '0;
-      end
     end else begin
       event_seen <= event_pulse;
       for (int i = 0; i < COUNTERS; i++) begin
         counter_clear[i] <= write_access && counter_address && (counter_index == 4'(i));
       end
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_clear[i]) begin
-          counter[i] <= '0;
-        end else if (event_seen[i]) begin
-          counter[i] <= counter[i] + 1'b1;
-        end
+    end
+  end
+
+  // One gate per counter
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clock;
+
+    rtm_clock_gate u_counter_gate (
+      .clk(clk),
+      .en(rst || counter_clear[i] || event_seen[i]),
+      .test_en(test_en),
+      .gclk(counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (rst) begin
+        counter[i] <= '0;
+      end else if (counter_clear[i]) begin
+        counter[i] <= '0;
+      end else if (event_seen[i]) begin
+        counter[i] <= counter[i] + 1'b1;
       end
     end
   end
