@@ -309,6 +309,7 @@ module rtm
   ) u_sched (
     .clk(core_clk),
     .rst(dp_rst),
+    .test_en(scan_en),
     .init_busy(init_busy),
     .stream_valid(stream_valid),
     .stream_ready(stream_ready),

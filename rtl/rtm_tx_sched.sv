@@ -11,6 +11,7 @@ module rtm_tx_sched
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic init_busy,
 
   input  logic stream_valid,
@@ -141,12 +142,17 @@ module rtm_tx_sched
   logic [TOTAL-1:0] ending;
   logic [TOTAL-1:0] chase_wait;
   logic [TOTAL-1:0] chase_busy;
+
+  // Each context writes its own entries of these arrays on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   stream_info_t [TOTAL-1:0] info;
   logic [TOTAL-1:0][23:0] route;
   seg_addr_t [TOTAL-1:0] frontier;
   logic [TOTAL-1:0][5:0] chase_segment;
   entry_t [TOTAL-1:0][QUEUE_DEPTH-1:0] queue;
   logic [TOTAL-1:0][QUEUE_DEPTH-1:0] queue_valid;
+  /* verilator lint_on MULTIDRIVEN */
+
   logic [TOTAL-1:0] stop_hit;
   logic [TOTAL-1:0] pop;
 
@@ -269,7 +275,17 @@ module rtm_tx_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Route lookup tags
+  logic route_fifo_clock;
+
+  rtm_clock_gate u_route_fifo_gate (
+    .clk(clk),
+    .en(stream_take),
+    .test_en(test_en),
+    .gclk(route_fifo_clock)
+  );
+
+  always_ff @(posedge route_fifo_clock) begin
     if (stream_take) begin
       route_fifo[route_tail[1:0]] <= load_tag;
     end
@@ -558,8 +574,18 @@ module rtm_tx_sched
     pass_shifted = pass_leave ? (pass_queue_valid >> 1) : pass_queue_valid;
   end
 
+  // Pass end queue and rotation
+  logic pass_clock;
+
+  rtm_clock_gate u_pass_gate (
+    .clk(clk),
+    .en(rst | pass_push | pass_leave),
+    .test_en(test_en),
+    .gclk(pass_clock)
+  );
+
   // The rotation restarts above the context that pushed last
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clock) begin
     if (rst) begin
       pass_mask <= '1;
     end else if (pass_push) begin
@@ -573,7 +599,7 @@ module rtm_tx_sched
   end
 
   // The queue shifts toward entry 0, which drives the pass outputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clock) begin
     if (rst) begin
       pass_queue_valid <= '0;
     end else begin
@@ -583,7 +609,7 @@ module rtm_tx_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clock) begin
     for (int k = 0; k < PASS_DEPTH; k++) begin
       if (pass_push & ~pass_shifted[k] & ((k == 0) | pass_shifted[(k == 0) ? 0 : k - 1])) begin
         pass_queue[k] <= pass_new;
@@ -644,10 +670,34 @@ module rtm_tx_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Context fields and ready queues
+  logic [TOTAL-1:0] route_load;
+
+  always_comb begin
     for (int c = 0; c < TOTAL; c++) begin
-      logic keep;
-      keep = returned[c] & (chase_segment[c] >= info[c].from_segment) & ~stopped[c];
+      route_load[c] = route_rsp_valid && route_answer == TAG_BITS'(c);
+    end
+  end
+
+  for (genvar c = 0; c < TOTAL; c++) begin : g_context
+    logic context_clock;
+    logic queue_clock;
+
+    rtm_clock_gate u_context_gate (
+      .clk(clk),
+      .en(load[c] | route_load[c]),
+      .test_en(test_en),
+      .gclk(context_clock)
+    );
+
+    rtm_clock_gate u_queue_gate (
+      .clk(clk),
+      .en(load[c] | returned[c] | pop[c]),
+      .test_en(test_en),
+      .gclk(queue_clock)
+    );
+
+    always_ff @(posedge context_clock) begin
       if (load[c]) begin
         info[c].retransmit <= stream_req.retransmit;
         info[c].from_segment <= stream_req.from_segment;
@@ -658,6 +708,16 @@ module rtm_tx_sched
         info[c].node <= stream_req.node;
         info[c].replica <= stream_req.replica;
         info[c].slot <= stream_req.slot;
+      end
+      if (route_load[c]) begin
+        route[c] <= route_rsp_route;
+      end
+    end
+
+    always_ff @(posedge queue_clock) begin
+      logic keep;
+      keep = returned[c] & (chase_segment[c] >= info[c].from_segment) & ~stopped[c];
+      if (load[c]) begin
         frontier[c] <= stream_req.first;
         chase_segment[c] <= '0;
         queue_valid[c] <= '0;
@@ -679,9 +739,6 @@ module rtm_tx_sched
             queue_valid[c][k] <= shifted[k];
           end
         end
-      end
-      if (route_rsp_valid && route_answer == TAG_BITS'(c)) begin
-        route[c] <= route_rsp_route;
       end
     end
   end

@@ -6,12 +6,15 @@ FORMAL_ROOT = $(abspath $(FORMAL_DIR))
 FORMAL_RTL := rtl/rtm_pkg.sv rtl/rtm_tx_sched.sv
 FORMAL_JOB := tests/formal/pass_busy.sby
 
+# The clock gate cell is replaced by a behavioural latch and AND, run in the solver's multiclock mode
+FORMAL_MODELS := tests/formal/rtm_clock_gate.sv tests/formal/rtm_pass_busy.sv
+
 .PHONY: formal
 
 # Sources of one task under a folder: $(call formal_sources,folder,rtl folder)
-formal_sources = rm -rf $(1) && mkdir -p $(1)/src && cp $(2)/rtm_pkg.sv $(2)/rtm_tx_sched.sv tests/formal/rtm_pass_busy.sv $(1)/src/
+formal_sources = rm -rf $(1) && mkdir -p $(1)/src && cp $(2)/rtm_pkg.sv $(2)/rtm_tx_sched.sv $(FORMAL_MODELS) $(1)/src/
 
-formal: $(FORMAL_RTL) $(FORMAL_JOB) tests/formal/rtm_pass_busy.sv tests/formal/pass_entry_dropped.patch
+formal: $(FORMAL_RTL) $(FORMAL_JOB) $(FORMAL_MODELS) tests/formal/pass_entry_dropped.patch
 	@$(call formal_sources,$(FORMAL_DIR)/prove,rtl)
 	cd $(FORMAL_DIR)/prove/src && sby -f -d ../run $(CURDIR)/$(FORMAL_JOB) prove > ../sby.log 2>&1; \
 	  status=$$?; grep -E "summary|DONE" $(FORMAL_ROOT)/prove/sby.log; \

@@ -1,7 +1,7 @@
 // Queued pass ends and the scheduler's busy flag, for the completion check
 module rtm_pass_busy (
-  input          clk,
   input          rst,
+  input          test_en,
   input          init_busy,
   input          stream_valid,
   input  [81:0]  stream_req,
@@ -21,6 +21,15 @@ module rtm_pass_busy (
   input  [1:0]   credit_return
 );
 
+  // The clock toggles at every solver step, so one cycle is two steps. The
+  // scheduler's gated groups run through the behavioural clock gate.
+  (* gclk *) reg formal_step;
+  reg clk = 1'b0;
+
+  always @(posedge formal_step) begin
+    clk <= !clk;
+  end
+
   wire [255:0] write_busy;
   wire [3:0]   pass_waiting;
   wire [31:0]  pass_waiting_slot;
@@ -28,6 +37,7 @@ module rtm_pass_busy (
   rtm_tx_sched u_sched (
     .clk                  (clk),
     .rst                  (rst),
+    .test_en              (test_en),
     .init_busy            (init_busy),
     .stream_valid         (stream_valid),
     .stream_ready         (),
