@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Capture clock of the output ports in the two timers
+     - both timers read on the final layout of release 1.1, func at SS and FF
+     - 617b368
+     - +17.9 at the outputs (router), +52.4 there (sign-off)
+     - 0
+     - +46.9 at the outputs at FF (router), +70.2 (sign-off)
+     - n/a
+     - n/a
+     - 22,426
    * - Sign-off of record of release 1.1
      - whole sign-off from a clean checkout of fcea42c, SIGNOFF PASS
      - 617b368
