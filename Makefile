@@ -333,7 +333,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: check timing-check check-final check-clocks check-macros ir-check equiv early scan-check x-check bist-check bist-macro-check handoff-check latency-check formal bench
+test: power-shares-check check timing-check check-final check-clocks check-macros ir-check equiv early scan-check x-check bist-check bist-macro-check handoff-check latency-check formal bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:

@@ -196,3 +196,10 @@ bist-macro-check: $(BIST_MACRO_DIR)/rtl/files.f $(BIST_MACRO_DIR)/swapped/files.
 	@grep -E "^macro (4|9): (result 1|register read 1)|^swapped results" $(BIST_MACRO_DIR)/swapped/verdict.txt
 	$(call simulate_each,$(BIST_MACRO_DIR)/rtl/files.f,rtm_tb,tb,$(BIST_MACRO_DIR)/runs.txt,$(BIST_MACRO_DIR)/rtl,)
 	sh tests/bist_gate/check_runs.sh $(BIST_MACRO_DIR)/rtl $(BIST_MACROS) bist-macro-check
+
+# Cell power by group: a table with a short row must fail, a whole one must pass
+.PHONY: power-shares-check
+power-shares-check: tests/power_shares.py tests/cases/power_good.tsv tests/cases/power_short_row.tsv
+	python3 tests/power_shares.py tests/cases/power_good.tsv
+	! python3 tests/power_shares.py tests/cases/power_short_row.tsv
+	@echo "power-shares: the short row is refused"
