@@ -78,10 +78,18 @@ module rtm_intake
 
   // Initialisation walk
   logic init_ending;
+  logic init_clock;
 
   assign init_ending = init_busy & (init_index == 8'd255);
 
-  always_ff @(posedge clk) begin
+  rtm_clock_gate u_init_gate (
+    .clk(clk),
+    .en(rst | init_busy),
+    .test_en(test_en),
+    .gclk(init_clock)
+  );
+
+  always_ff @(posedge init_clock) begin
     if (rst) begin
       init_busy <= 1'b1;
       init_index <= '0;
@@ -157,15 +165,28 @@ module rtm_intake
   logic [15:0] group_any;
   logic [15:0][3:0] group_first;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free <= '1;
-    end else begin
-      if (slot_take) begin
-        slot_free[candidate_slot] <= 1'b0;
-      end
-      if (slot_free_valid) begin
-        slot_free[slot_free_slot] <= 1'b1;
+  for (genvar g = 0; g < 16; g++) begin : g_slot_group
+    logic slot_clock;
+
+    rtm_clock_gate u_slot_gate (
+      .clk(clk),
+      .en(rst | (slot_take & (candidate_slot[7:4] == 4'(g))) | (slot_free_valid & (slot_free_slot[7:4] == 4'(g)))),
+      .test_en(test_en),
+      .gclk(slot_clock)
+    );
+
+    for (genvar b = 0; b < 16; b++) begin : g_slot
+      always_ff @(posedge slot_clock) begin
+        if (rst) begin
+          slot_free[16*g + b] <= 1'b1;
+        end else begin
+          if (slot_take & (candidate_slot == 8'(16*g + b))) begin
+            slot_free[16*g + b] <= 1'b0;
+          end
+          if (slot_free_valid & (slot_free_slot == 8'(16*g + b))) begin
+            slot_free[16*g + b] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -248,6 +269,7 @@ module rtm_intake
   logic start_drop;
   logic start_write_ok;
   logic start_drop_ok;
+  logic finish_reached;
   logic finish_done;
   logic start_next;
 
@@ -285,7 +307,8 @@ module rtm_intake
   assign start_drop = (phase == PHASE_IDLE) & start_drop_ok;
   assign desc_take = start_write | start_drop;
   assign slot_take = start_write;
-  assign finish_done = ((phase == PHASE_FINISH) | ((phase == PHASE_ACTIVE) & last_taken)) & (~new_valid | new_ready);
+  assign finish_reached = (phase == PHASE_FINISH) | ((phase == PHASE_ACTIVE) & last_taken);
+  assign finish_done = finish_reached & (~new_valid | new_ready);
   assign start_next = ((phase == PHASE_IDLE) & ~desc_take) | finish_done;
 
   always_ff @(posedge clk) begin
@@ -342,7 +365,17 @@ module rtm_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The issue gate leaves out the free-queue and last-beat terms of issue_now to keep its enable shallow
+  logic issue_clock;
+
+  rtm_clock_gate u_issue_gate (
+    .clk(clk),
+    .en(desc_take | replay | (issue_more & ((phase == PHASE_ACTIVE) | (phase == PHASE_DROP)))),
+    .test_en(test_en),
+    .gclk(issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
     if (start_write | start_drop) begin
       issue_beat <= '0;
       issue_slice <= start_slice;
@@ -364,7 +397,17 @@ module rtm_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write fields
+  logic write_clock;
+
+  rtm_clock_gate u_write_gate (
+    .clk(clk),
+    .en(desc_take),
+    .test_en(test_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (desc_take) begin
       write_slot <= candidate_slot;
       write_id <= desc_q.write_id;
@@ -491,7 +534,17 @@ module rtm_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The new-write gate leaves out new_ready, which comes from the tracker
+  logic new_clock;
+
+  rtm_clock_gate u_new_gate (
+    .clk(clk),
+    .en(finish_reached),
+    .test_en(test_en),
+    .gclk(new_clock)
+  );
+
+  always_ff @(posedge new_clock) begin
     if (finish_done) begin
       new_slot <= write_slot;
       new_write <= '0;
