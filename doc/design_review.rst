@@ -560,7 +560,8 @@ RTL was changed. Each row gives the case that would fail without its fix.
        assume.
      - medium
      - Registers that capture an input port or drive an output port stay on the
-       ungated clock, apart from the egress port registers gated in release 1.1.
+       ungated clock, apart from those gated in release 1.1 (the egress port
+       registers and intake's payload registers).
      - ``make check-clocks`` and the sign-off's clocks check.
    * - G7
      - The scheduler's pass end property is proved by k-induction on the RTL. A
