@@ -551,7 +551,13 @@ RTL was changed. Each row gives the case that would fail without its fix.
      - medium
      - Enables come from registers or a shallow decode of them. Where the exact
        load condition is deep, a wider enable from registered terms is used and
-       the inner enable keeps the function.
+       the inner enable keeps the function. A gate that serves many registers
+       spread over the die needs a deep tree behind it and so sits earliest. The
+       egress port gate of release 1.1 serves 608 port registers along the east
+       edge, with an enable from ``egr_ready``, and in the first placements with
+       the new gates its check missed by 52 ps, its gate 145 ps from the root. It
+       is split into one gate per 64 data bits and one for the header, so that
+       each gate lies among its registers and late in the tree.
      - The gating checks in the flow's timing at placement and after routing, and
        the sign-off's slack check in func, bist and shift.
    * - G6
