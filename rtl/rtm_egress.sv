@@ -69,7 +69,7 @@ module rtm_egress
   logic head_data;
   logic head_ready;
   logic port_load;
-  logic port_clock;
+  logic header_clock;
   logic [511:0] head_data_value;
   logic [CONTEXTS-1:0] head_context;
   logic [5:0] head_segment;
@@ -155,15 +155,32 @@ module rtm_egress
     head_header.last_byte = head_last_byte;
   end
 
-  rtm_clock_gate u_port_gate (
+  // Port registers, one gate per 64 data bits and one for the header
+  // A single gate for all 608 port registers along the east edge needed a deep tree behind
+  // it, which put the gate early in the tree and left its enable from egr_ready short of time.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_port_lane
+    logic lane_clock;
+
+    rtm_clock_gate u_port_gate (
+      .clk(clk),
+      .en(port_load),
+      .test_en(test_en),
+      .gclk(lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      egr_data[64*lane +: 64] <= head_data ? head_data_value[64*lane +: 64] : data[64*lane +: 64];
+    end
+  end
+
+  rtm_clock_gate u_header_gate (
     .clk(clk),
     .en(port_load),
     .test_en(test_en),
-    .gclk(port_clock)
+    .gclk(header_clock)
   );
 
-  always_ff @(posedge port_clock) begin
-    egr_data <= head_data ? head_data_value : data;
+  always_ff @(posedge header_clock) begin
     egr_hdr <= head_header;
   end
 
