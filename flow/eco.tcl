@@ -71,57 +71,71 @@ proc stronger_cell {master} {
 set slew_limit 320
 set slew_in_hand 0.9
 read_extracted_parasitics $results/${design}_eco_round.spef
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition [expr {$slew_in_hand * $slew_limit}] [current_design]
-report_check_types -max_slew -violators > $reports/eco_near_slew.rpt
-# A design limit above every cell's own gives the Liberty limits back.
-set_max_transition 1000 [current_design]
-read_sdc $::env(SDC_FILE)
-
-set drivers [dict create]
-set near [open $reports/eco_near_slew.rpt]
-foreach line [split [read $near] \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  if {[get_property $pin direction] ne "output"} {
-    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  }
-  # A pin over the limit itself, not just over the part in hand, gets two sizes.
-  if {$pin ne ""} {
-    set steps [expr {$slew > $slew_limit ? 2 : 1}]
-    set driver [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $steps} {
-      dict set drivers $driver $steps
-    }
-  }
-}
-close $near
-
+# A driver made stronger can still leave a long wire's far end over the limit, because
+# the wire's own resistance sets much of that slew, and a larger cell loads its own input
+# net more. The check runs again on the same extraction after each round of sizing, for
+# up to six rounds, until no pin is left over the part in hand or no driver can grow.
 keep_test_trees 0
 global_route -start_incremental
 set stronger 0
-dict for {name steps} $drivers {
-  set cell [get_cells $name]
-  set db_inst [sta::sta_to_db_inst $cell]
-  set master [get_property $cell ref_name]
-  set better $master
-  for {set step 0} {$step < $steps} {incr step} {
-    set next [stronger_cell $better]
-    if {$next ne ""} {
-      set better $next
+for {set round 1} {$round <= 6} {incr round} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_max_transition [expr {$slew_in_hand * $slew_limit}] [current_design]
+  report_check_types -max_slew -violators > $reports/eco_near_slew_$round.rpt
+  if {$round == 1} {
+    file copy -force $reports/eco_near_slew_$round.rpt $reports/eco_near_slew.rpt
+  }
+  # A design limit above every cell's own gives the Liberty limits back.
+  set_max_transition 1000 [current_design]
+  read_sdc $::env(SDC_FILE)
+
+  set drivers [dict create]
+  set near [open $reports/eco_near_slew_$round.rpt]
+  foreach line [split [read $near] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    # A pin over the limit itself, not just over the part in hand, gets two sizes.
+    if {$pin ne ""} {
+      set steps [expr {$slew > $slew_limit ? 2 : 1}]
+      set driver [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $steps} {
+        dict set drivers $driver $steps
+      }
     }
   }
-  if {$better ne $master && ![$db_inst isDoNotTouch]} {
-    replace_cell $cell $better
-    incr stronger
+  close $near
+
+  set resized 0
+  dict for {name steps} $drivers {
+    set cell [get_cells $name]
+    set db_inst [sta::sta_to_db_inst $cell]
+    set master [get_property $cell ref_name]
+    set better $master
+    for {set step 0} {$step < $steps} {incr step} {
+      set next [stronger_cell $better]
+      if {$next ne ""} {
+        set better $next
+      }
+    }
+    if {$better ne $master && ![$db_inst isDoNotTouch]} {
+      replace_cell $cell $better
+      incr resized
+    }
+  }
+  puts "Round $round: drivers of nets near the slew limit: [dict size $drivers], made stronger: $resized"
+  incr stronger $resized
+  if {$resized == 0} {
+    break
   }
 }
-puts "Drivers of nets near the slew limit: [dict size $drivers], made stronger: $stronger"
 detailed_placement
 global_route -end_incremental -allow_congestion
 keep_test_trees 1
