@@ -644,6 +644,17 @@ delays are 0.
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the analysis. Clock margins
 are 25 ps for setup and 10 ps for hold, with 5% OCV on cells and nets.
 
+Budget the output paths with the flow's figures, not the sign-off's. The sign-off's
+timer captures the setup check of an output at the late clock arrival of the
+reference register and the hold check at the early one, with no credit for the trunk
+that the register shares with the launching one. On release 1.1's layout that read
+the egress outputs about 29 ps optimistic in both (run record "Capture clock of the
+output ports in the two timers"), and the sign-off's pending list keeps the item
+under ``output_port_capture``. The router's timer captures soundly. On release 1.2's
+layout it gives the outputs +39.6 ps of setup at SS (``egr1_hdr[72]``) and +43.7 ps
+of hold at FF (``egr0_data[85]``), on the flow's final extraction. Inputs are timed
+soundly by both timers.
+
 In func and bist modes the south pins are not synchronous ports. ``core_rst_n``
 and ``bist_start`` are asynchronous and each is bounded to 851 ps into its
 synchroniser, without a hold check. ``bist_done`` and ``bist_fail`` are

@@ -1057,6 +1057,22 @@ insertion delay, about 335 ps from the pin, is the top level's to balance.
 Clock gates sit at the root of each wide register group, such as the egress
 buffer entries and the slice read registers.
 
+From release 1.2 every register group of eight flops or more that loads on an
+enable has a gate of its own, 497 gates in all. The wheel's link table has one
+gate per write slot, the tracker's slot state and intake's free-slot bitmap one
+per group of slots, and the scheduler one per context. Each gate's enable is the
+OR of its group's load conditions, the synchronous reset included, and the
+registers keep their own enables inside the gated clock, so a gate only removes
+edges on which nothing would load. Groups that load in most cycles (pipeline
+stages, the scheduler's busy flags, the arbiter's read index) stay on the
+ungated clock. On the workload the gated clocks run in about 2% of cycles. The
+egress port registers have one gate per 64 data bits and one for the header, so
+that each gate lies among its registers and late in the tree, where its enable
+from ``egr_ready`` has time to settle. The clock path has a slew limit of
+75 ps, from which the tree builder aims at 57.8 ps at the registers instead of
+the libraries' 37.5 ps, because a flop's clock pin energy changes by under 1%
+between 40 and 80 ps.
+
 The fabric clock enters on the north edge beside the AHB pins and feeds a small
 tree for the AHB slave alone.
 
