@@ -20,6 +20,42 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Clock gating and the clock tree for power, trial 4
+     - final layout, that of the sign-off of record of release 1.2
+     - c10c944
+     - +9.4
+     - 0
+     - +6.6 at FF
+     - 22,582 before rerouting, 288 edges after
+     - 0
+     - 22,951
+   * - Clock gating and the clock tree for power, trial 3
+     - final layout, 37.5 ps slew aim, power read
+     - 6a499ed
+     - -36.9
+     - -84.6
+     - +7.4 at FF
+     - 19,682 before rerouting, 187 edges after
+     - 0
+     - 23,007
+   * - Clock gating and the clock tree for power, trial 2
+     - final layout, port gate missed by 51.7 ps after the tree
+     - 6a499ed
+     - -46.5
+     - -147.0
+     - +6.9 at FF
+     - 16,280 before rerouting, 122 edges after
+     - 0
+     - 23,004
+   * - Clock gating and the clock tree for power, trial 1
+     - final layout, power read
+     - e81b733
+     - -5.9
+     - -5.9
+     - +7.4 at FF
+     - 10,134 before rerouting, 148 edges after
+     - 0
+     - 22,843
    * - Capture clock of the output ports in the two timers
      - both timers read on the final layout of release 1.1, func at SS and FF
      - 617b368
