@@ -69,7 +69,8 @@ Each trial is a whole flow run at 8 threads, judged at clock tree synthesis and 
 end of the flow, and the first and third by their power.
 
 *Trial 1* gated the wheel, the scheduler, the tracker and the small units, and had the
-tree aim at 75 ps of clock slew. A flop's clock pin energy in the TT Liberty moves by
+tree aim at 75 ps of clock slew (an option of the router's own, later replaced by a
+clock-path transition limit). A flop's clock pin energy in the TT Liberty moves by
 under 1% between 40 and 80 ps of slew (0.4838 against 0.4865 in DFFHQNx1's table), so a
 softer aim lets smaller cells drive the leaves at no cost in the flops. The cells fell
 to 43.16 mW, the flops to 14.43 mW and the tree to 10.16 mW. The flow ended 5.9 ps short
@@ -83,9 +84,8 @@ so that each part lies among its registers, late in the tree.
 
 *Trial 3* kept the libraries' slew aim, to give the tree change its own figure on the
 RTL of trial 2. The tree took 2,764 cells for 10.46 mW, where trial 1's softer aim took
-2,151 for 10.16 mW, so most of the tree's saving comes from the gates, which leave the
-tree behind them idle, and the aim adds about 0.3 mW. The same port gate miss showed
-(-52.7 ps at clock tree synthesis), so it is not caused by the aim.
+2,151 for 10.16 mW. The same port gate miss showed (-52.7 ps at clock tree synthesis),
+so it is not caused by the aim.
 
 *Trial 4* has the split port gate and the 75 ps aim, set as a clock-path transition
 limit, from which the tree builder takes 57.8 ps. Clock tree synthesis ended at
@@ -93,7 +93,16 @@ limit, from which the tree builder takes 57.8 ps. Clock tree synthesis ended at
 driver sizing left two far-end slew misses (-43.4 ps), because a long wire's resistance
 sets much of that slew and a larger cell loads its own input net more. The ECO now checks
 again after each round, for up to six rounds. The six rounds sized 54, 10, 8, 5, 3 and 1
-drivers and left no pin over the limit. This is the layout of the sign-off of record.
+drivers and left no pin over the limit. This is the layout of the sign-off of record of
+release 1.2, whose power check reads 43.46 mW in the cells, 29% under release 1.1 and
+8.5 mW under the target. The flops draw 13.96 mW and the tree 10.72 mW.
+
+Against trial 3, the softer slew aim did not pay: the tree took 2,711 cells for
+10.72 mW, where trial 3's took 2,764 for 10.46 mW. The tree builder already sizes each
+cell to its load, and trial 4 has the 16 more port gates, whose clocks run in 26% of
+cycles, so the aim's own effect is within what one layout differs from the next. The
+tree's saving of about 2.9 mW against release 1.1 comes from the gates, which leave the
+tree behind them idle.
 
 .. list-table:: Cell power on the workload at TT, mW
    :header-rows: 1
@@ -102,42 +111,52 @@ drivers and left no pin over the limit. This is the layout of the sign-off of re
      - Release 1.1
      - Trial 1
      - Trial 3
+     - Trial 4, release 1.2
    * - Flops (30,068)
      - 29.74
      - 14.43
      - 13.77
+     - 13.96
    * - Clock gates
      - 0.02 (25)
      - 0.25 (461)
      - 0.25 (481)
+     - 0.28 (497)
    * - Clock tree buffers
      - 13.58 (1,665)
      - 10.16 (2,151)
      - 10.46 (2,764)
+     - 10.72 (2,711)
    * - Logic
      - 11.56
      - 11.90
      - 11.93
+     - 11.64
    * - Other buffers
      - 5.42
      - 5.49
      - 5.67
+     - 5.79
    * - Hold buffers
      - 0.63
      - 0.71
      - 0.94
+     - 0.84
    * - Leakage, every cell
      - 0.19
      - 0.21
      - 0.22
+     - 0.23
    * - Cells in all
      - 61.14
      - 43.16
      - 43.24
+     - 43.46
    * - Mean gated clock activity
      - 0.1375 (25 gates)
      - 0.0197
      - 0.0199
+     - 0.0319
 
 .. list-table:: Flow timing at SS (setup) and FF (hold), ps
    :header-rows: 1
@@ -167,13 +186,17 @@ drivers and left no pin over the limit. This is the layout of the sign-off of re
      - +9.4
      - +6.6
 
+The gates cost wiring. The first round of global routing left an overflow of 22,582
+on trial 4, against 5,441 on release 1.1, 8,015 of it horizontal over the wheel's link
+macros, where the link table's 256 gates and their clock nets lie, and 288 gcell edges
+over after rerouting against 68. The router still ended without a violation.
+
 What was not done
 -----------------
 
 The gated clocks' activity is averaged over gates, not weighted by the flops behind
 them. The split of the tree's saving between the gates and the slew aim rests on trials
-1 and 3, whose RTL differs by intake's gates, which hold no tree of their own worth
-naming. Power was checked on routed layouts, since the flow routes in about ten minutes,
+3 and 4, which differ by the split port gate as well. Power was checked on routed layouts, since the flow routes in about ten minutes,
 and not on a placed database. The final setup margin of the flow, +9.4 ps, is below
 release 1.1's +22.9 ps. Its worst paths are output ports, which the sign-off's timer
 reads optimistically (run record "Capture clock of the output ports in the two timers").
