@@ -176,7 +176,7 @@ HANDOFF_NETLIST_CHECK = FLOW_DIR=flow NETLIST=$(HANDOFF).v SDC_FILE=constraints/
 
 handoff-check-netlist: $(HANDOFF).v $(HANDOFF)_ss.spef tests/handoff/netlist_timing.tcl tests/handoff/signoff_slack.tcl \
     tests/handoff/open_items.txt tests/cases/handoff_spef_double_cap.awk tests/cases/handoff_signoff_report.json \
-    tests/cases/handoff_signoff.csv
+    tests/cases/handoff_signoff.csv tests/cases/handoff_open_setup.txt
 	@mkdir -p $(HANDOFF_CHECK)/netlist $(HANDOFF_CHECK)/netlist_bad
 	SPEF_IN=$(HANDOFF)_ss.spef REPORTS_DIR=$(HANDOFF_CHECK)/netlist $(HANDOFF_NETLIST_CHECK) $(HANDOFF_CHECK)/netlist.log \
 	  tests/handoff/netlist_timing.tcl > $(HANDOFF_CHECK)/netlist.txt 2>&1; status=$$?; \
@@ -209,7 +209,7 @@ handoff-check-netlist: $(HANDOFF).v $(HANDOFF)_ss.spef tests/handoff/netlist_tim
 	  tests/cases/handoff_signoff_report.json > $(HANDOFF_CHECK)/signoff_met.json
 	! tclsh tests/handoff/signoff_slack.tcl $(HANDOFF_CHECK)/signoff_met.json $(HANDOFF_CHECK)/signoff_met.csv $(FINAL_DEF) \
 	  $$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1) $(HANDOFF_CHECK)/netlist/handoff_summary.txt $(HANDOFF_SIGNOFF_TOLERANCE_PS) \
-	  tests/handoff/open_items.txt > $(HANDOFF_CHECK)/signoff_listed_met.txt
+	  tests/cases/handoff_open_setup.txt > $(HANDOFF_CHECK)/signoff_listed_met.txt
 	@grep -q "^FAIL signoff_slack: setup .* must go" $(HANDOFF_CHECK)/signoff_listed_met.txt \
 	  || { echo "handoff-check-netlist: a listed miss that is met was not caught"; exit 1; }
 	@echo "handoff-check-netlist: a listed miss that is met caught:"; cat $(HANDOFF_CHECK)/signoff_listed_met.txt
