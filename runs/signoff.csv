@@ -11,16 +11,16 @@ rtm,bench_free_segments_min,224
 rtm,bench_idle_write_latency_cycles,22
 rtm,bench_short_egress_per_cycle,0.779
 rtm,bench_short_writes_per_cycle,0.1039
-rtm,cell_area_um2,22425.9
-rtm,core_area_um2,110062
-rtm,die_area_um2,111506
+rtm,cell_area_um2,22950.9
+rtm,core_area_um2,110258
+rtm,die_area_um2,111703
 rtm,excepted_endpoints,604
 rtm,exceptions,19
-rtm,hold_slack_ns,0.00744
+rtm,hold_slack_ns,0.006538
 rtm,max_delays_ns,2.101
 rtm,period_ns,0.851
-rtm,power_mw,372.84
-rtm,setup_slack_ns,0.041832
-rtm,synth_cells,113151
-rtm,timed_endpoints,200058
-rtm,wire_length_um,2.72032e+06
+rtm,power_mw,355.152
+rtm,setup_slack_ns,0.009438
+rtm,synth_cells,114495
+rtm,timed_endpoints,201474
+rtm,wire_length_um,2.85801e+06
