@@ -650,9 +650,10 @@ reference register and the hold check at the early one, with no credit for the t
 that the register shares with the launching one. On release 1.1's layout that read
 the egress outputs about 29 ps optimistic in both (run record "Capture clock of the
 output ports in the two timers"), and the sign-off's pending list keeps the item
-under ``output_port_capture``. The router's timer captures soundly. On release 1.2's
-layout it gives the outputs +39.6 ps of setup at SS (``egr1_hdr[72]``) and +43.7 ps
-of hold at FF (``egr0_data[85]``), on the flow's final extraction. Inputs are timed
+under ``output_port_capture``. The router's timer captures soundly. On the layout of
+the gated design's first whole sign-off (commit 2a1283e) it gives the outputs +39.6 ps
+of setup at SS (``egr1_hdr[72]``) and +43.7 ps of hold at FF (``egr0_data[85]``), on the
+flow's final extraction, where the sign-off reads +75.3 and +66.5 ps. Inputs are timed
 soundly by both timers.
 
 In func and bist modes the south pins are not synchronous ports. ``core_rst_n``

@@ -93,8 +93,8 @@ limit, from which the tree builder takes 57.8 ps. Clock tree synthesis ended at
 driver sizing left two far-end slew misses (-43.4 ps), because a long wire's resistance
 sets much of that slew and a larger cell loads its own input net more. The ECO now checks
 again after each round, for up to six rounds. The six rounds sized 54, 10, 8, 5, 3 and 1
-drivers and left no pin over the limit. This is the layout of the sign-off of record of
-release 1.2, whose power check reads 43.46 mW in the cells, 29% under release 1.1 and
+drivers and left no pin over the limit. This is the layout of the whole sign-off of the
+gated design (run record "Whole sign-off of the gated design"), whose power check reads 43.46 mW in the cells, 29% under release 1.1 and
 8.5 mW under the target. The flops draw 13.96 mW and the tree 10.72 mW.
 
 Against trial 3, the softer slew aim did not pay: the tree took 2,711 cells for
@@ -102,7 +102,8 @@ Against trial 3, the softer slew aim did not pay: the tree took 2,711 cells for
 cell to its load, and trial 4 has the 16 more port gates, whose clocks run in 26% of
 cycles, so the aim's own effect is within what one layout differs from the next. The
 tree's saving of about 2.9 mW against release 1.1 comes from the gates, which leave the
-tree behind them idle.
+tree behind them idle. The limit also let eight registers reach 64.0 ps of clock slew at
+TT, over the sign-off's 60 ps, so it was taken out after that sign-off.
 
 .. list-table:: Cell power on the workload at TT, mW
    :header-rows: 1
@@ -111,7 +112,7 @@ tree behind them idle.
      - Release 1.1
      - Trial 1
      - Trial 3
-     - Trial 4, release 1.2
+     - Trial 4
    * - Flops (30,068)
      - 29.74
      - 14.43

@@ -21,7 +21,7 @@ gives the cause and the fix.
      - DRC
      - Cell area (um2)
    * - Clock gating and the clock tree for power, trial 4
-     - final layout, that of the sign-off of record of release 1.2
+     - final layout, that of the whole sign-off of the gated design (SIGNOFF FAIL on rtl, clocks and goals)
      - c10c944
      - +9.4
      - 0

@@ -16,43 +16,39 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ## Status
 
-**Release 1.1, signed off.** `make signoff` on a clean checkout of commit fcea42c gave
-SIGNOFF PASS at level `rtm`: 28 checks passed and 6 had nothing to judge (run record
-"Sign-off of record of release 1.1"). That covers setup and hold in the func, bist and
-shift modes at SS, TT and FF with extracted parasitics, slew and load limits, the
-testbench on the RTL and on both netlists, coverage, mutants, equivalence, crossings,
-placement, routing, power grid, IR drop, the constraint audits, DRC and LVS.
-`signoff/pending` is empty. An earlier whole run, on a clean checkout of f61ccec, failed
-only the gate-level bench's `test=bist_fault`, because the SRAM models did not find their
-instance under the names of the sign-off's flattened netlist (run record "Whole sign-off
-of release 1.1"); commit 8a7923e mends the models, and the layout of both runs is the same,
-byte for byte in DEF, database and netlist.
+**Release 1.1 is signed off; release 1.2 is in work and not signed off.** Release 1.2
+gates the clocks of the register groups that load on an enable, 497 clock gates in all
+(design review, section Review of clock gating for release 1.2), to cut the cells' power
+on the workload at TT from 61.1 mW to 52 mW or less. On the gated design's first layout
+the sign-off's power check read 43.5 mW of cells (13.96 mW in the flops, 10.72 mW in the
+tree), under the target (run record "Clock gating and the clock tree for power").
 
-Release 1.1 gives the top level a full third of the M7 tracks, puts the VSS grid at the
-east edge on equal terms with VDD, checks BIST results per macro instance, holds the macro
-paths, the port registers and the collar select in checks of their own, hands off a timing
-model for every mode and corner that the top signs off, and sets the sign-off time-outs for
-a slower machine (design review, section Hand-off review of release 1.0). The project's own
-checks (`make test`) pass on the same layout at 622086f, with one comparison of the
-hand-off netlist against the sign-off listed as a known miss (Open items); every run at 8
-threads rebuilds the layout cell for cell. The commits after f61ccec change the clock
-check's choice of port registers, the SRAM models' name match, a comment in the sign-off
-configuration, the hand-off check's list of known misses, documents, pictures and run
-records, and no RTL, constraint, flow stage or sign-off setting; the commits after fcea42c
-change no file that the sign-off reads.
+`make signoff` on a clean checkout of that design (commit 2a1283e) ended SIGNOFF FAIL
+with 24 checks passed: the command's RTL reader could not map the event counters'
+array, eight registers had clock edges of 64.0 ps at TT against 60 ps, and the die had
+grown with the netlist past the frozen outline (run record "Whole sign-off of the gated
+design"). Setup (+9.4 ps), hold (+6.5 ps), port skew, IR, the bench on both netlists,
+coverage, mutants, equivalence, DRC and LVS passed there. Each cause is fixed in the
+commits after it (862e960, 36422bb, b4020ea), which give a new layout; that layout has
+not yet been through `make signoff` or `make test`.
+
+Release 1.1 (commit fcea42c) gave SIGNOFF PASS at level `rtm` with 28 checks passed (run
+record "Sign-off of record of release 1.1"). The sign-off's timer turned out to read
+output ports optimistically, by about 29 ps on release 1.1's egress ports, while the
+router's timer reads them soundly (run record "Capture clock of the output ports in the
+two timers"), so the top budgets its outputs with the flow's figures and
+`signoff/pending` keeps the item with a 'tool:' reason.
 
 | Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
 |---|---|---|---|---|---|
+| 1.2, in work | 2a1283e, first whole sign-off of the gated design | `make signoff` on a clean checkout, SIGNOFF FAIL (rtl, clocks, goals), fixed after | +9.4 ps, +6.5 ps | 1,938 of 5,716 (33.9%) | 1.59%, 1.73% (`make ir-check`) |
 | 1.1 | fcea42c (layout of f61ccec, models mended in 8a7923e) | `make signoff` on a clean checkout, SIGNOFF PASS | +41.8 ps, +7.4 ps | 1,938 of 5,716 (33.9%) | 1.50%, 1.54% |
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
 Every check stands on the limits of the locked specification. What stays open is listed
-under Open items: the flow's timer reads setup at the output ports more pessimistically
-than the sign-off (worst slack +22.9 against +41.8 ps), which the project's hand-off check
-lists as a known miss, a design bound on
-short writes that no limit holds, one mutant survivor that no run reaches, whose hazard is
-proved instead, and figures
-that rest on the SRAMs' typical-only view.
+under Open items: the sign-off of release 1.2, the sign-off's timer on output ports, a
+design bound on short writes that no limit holds, mutant survivors that no run reaches,
+and figures that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
 
@@ -68,6 +64,12 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 | bfa01ea | lane select kept in one register per 32 bits in each slice | sign-off timing of the routed design missed setup by 120 ps on the read rails, 180 ps of it in the select's fan-out (run record "Post-route repair and the first sign-off timing") |
 | 71aa2bf | assertion `a_grant_to_port` in the egress lane, no logic | the specification's 6 cycles from grant to port register had no check (block specification, egress pipeline); the synthesised netlist and the layout are unchanged, cell for cell |
 | 617b368 | assertion `complete_after_pass_end` in the tracker, with the scheduler's pass end queue entries brought to it as ports; `spare_is_spare` checks the flags of the group's fetch cycle; the tracker's header states the issue rule as built; no logic | design review R3 had no check that a write never completes while a pass end of it is queued, and mutant 27 (the queue's last entry left out of the busy flag) survived; review case T4 (the assertion was stricter than the interface specification) and T8 (stale header comment); the synthesised netlist is unchanged, byte for byte |
+| a287272 | timer wheel: 260 clock gates (link table per entry, write-back, read data, walk), 4,689 flops gated | the sign-off's power report of release 1.1 gave 29.7 of the cells' 61.1 mW to the flops, with 25 clock gates for 30,068 flops (design review, section Review of clock gating for release 1.2; run record "Clock gating and the clock tree for power") |
+| 110d29f | tracker: 88 clock gates, 2,547 flops gated | as for a287272 |
+| 8757640 | registers, membership, completion, BIST controller: 54 clock gates, 1,725 flops gated; assertions `check_in_search` and `command_in_run` on the two enables that leave out a term | as for a287272 |
+| e81b733 | scheduler: 34 clock gates, 2,636 flops gated; the formal job models the gate | as for a287272 |
+| 6a499ed | intake: 20 clock gates, 498 flops gated | as for a287272 |
+| c10c944 | egress port gate split into eight gates of 64 data bits and one for the header | the single gate, deep in front of 608 port registers, sat 145 ps from the root and its enable from `egr_ready` missed by 51.7 ps after the tree (same run record, trial 2) |
 
 ## Targets and results
 
@@ -178,8 +180,14 @@ share for the top level.
 
 ## Open items
 
-Nothing in `signoff/pending`, because nothing fails in the run of record. These items
-stand open:
+`signoff/pending` holds one row of the project's own, `output_port_capture`, on the
+sign-off's timer (below). These items stand open:
+
+- **Sign-off of release 1.2.** The fixes of the first whole sign-off's three failures
+  (status above) have not been through `make signoff` or `make test`. The flow on them
+  ran at the close of this work and its figures are not recorded here. Until that run
+  passes, release 1.1 is the signed-off release, and the gated design's figures in this
+  file are those of commit 2a1283e.
 
 - **Mutant 108's verdict.** In the run of record the control draw caught 18 of 20 (90%),
   against 19 of 20 in the run of f61ccec with the same draw: the command's proof that
@@ -187,16 +195,29 @@ stand open:
   it in 28 s there and ended undecided after 8.8 s here, so 108 counted as a survivor.
   The testbench's notes give why the change is harmless. The figure can move between
   runs for this reason alone; both are over the bar of 70%.
-- **Flow and sign-off timers on output ports.** The hand-off netlist and SPEF read
-  +22.9 ps of setup at SS in the router's timer, as the flow's final report does, against
-  the sign-off's +41.8 ps on the same layout; the project's hand-off check allows 10 ps,
-  so its setup comparison is listed in `tests/handoff/open_items.txt` and prints OPEN. The
-  router's timer finds its worst paths at egress output ports (egr0_data[84] +23.1 ps,
-  where the sign-off reads +52.4 ps), and still reads +17.9 ps there with the sign-off's
-  SS extraction, the func constraints and the slow corner alone, with reference registers
-  that arrive at the same time. The cause beyond that is not found. The flow's figure errs
-  on the safe side, and the sign-off judges. On release 1.0's layout the two read +16.2 and
-  +15.3 ps, the sign-off's worst path running from an input port (`ack1_valid`).
+- **Output ports in the sign-off's timer** (`signoff/pending`, row `output_port_capture`,
+  reason starting 'tool:'). The sign-off's timer captures the setup check of an output at
+  the late clock arrival of its reference register and the hold check at the early one,
+  with no credit for the shared trunk, which is optimistic in both (run record "Capture
+  clock of the output ports in the two timers"). On release 1.1's layout it read
+  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On the gated design's first layout it
+  reads the outputs at +75.3 ps setup at SS and +66.5 ps hold at FF, where the router's
+  timer reads +39.6 and +43.7 ps. The flow's final report and the hand-off netlist timing,
+  both in the router's timer, stand in for the output ports, and the top budgets its
+  output paths with them (integration notes, section Port budgets). The block's worst
+  setup, +9.4 ps, is an internal path in both timers, so the hand-off check's comparison
+  is met and no longer listed.
+- **Margins below release 1.1's** (gated design at 2a1283e). The flow's final setup is +9.4 ps against +22.9 ps
+  (the sign-off's +41.8 ps of release 1.1 left out the output ports' optimism), hold
+  +6.6 ps at FF against +7.4 ps, and the macro paths +40.1 ps in and +41.8 ps out at SS
+  against +81.8 and +44.2 ps. Each is over its limit. The clock gates moved the tree and
+  the placement (run record "Clock gating and the clock tree for power").
+- **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aimed
+  at 57.8 ps, gave no measurable power saving against the libraries' 37.5 ps (10.72 mW
+  against 10.46 mW) and broke the sign-off's 60 ps clock edge at TT. It is taken out.
+- **Congestion.** The gates raised the first round's overflow from 5,441 to 22,582, most of
+  it over the wheel's link macros, and 288 gcell edges stay over capacity after
+  rerouting, against 68. The router ends with no violation.
 - **Short writes.** The RTL sustains 0.779 egress segments per cycle on writes of 1 to 4
   segments (bench `test=short`), against a design bound of 0.94 that no locked limit holds.
   The tracker's per-write operations limit it.
@@ -226,10 +247,9 @@ stand open:
   (run record "Hold buffers, cell count and congestion").
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
   their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
-  1,147 windows; twelve draws on the final layout (the run of record's and seeds 2 to 12)
-  covered 727 distinct windows (`tests/drc_windows.py`), so 420 windows of the die are
-  unchecked. The kit has no
-  LVS deck, so LVS traced metal to the cells' pins without devices.
+  1,147 windows. On release 1.1's layout twelve draws covered 727 distinct windows
+  (`tests/drc_windows.py`); on the gated design's first layout only its sign-off's draw ran. The kit has no LVS deck, so LVS traced metal to the
+  cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
   project's own shift simulation of every chain on the routed netlist; capture timing is not
   constrained.
