@@ -105,6 +105,7 @@ read (`make test`). Figures that rest on the SRAMs' typical-only timing view are
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
 | Cells | about 85,000 planned | 113,151 synthesised, 142,883 routed | final layout |
 | Power, functional workload at TT | no limit stated | 372.8 mW, of which the macros 311.7 mW: the specification's 155.5 mW added to 156.2 mW from their Liberty views; 216.6 mW at the specification's macro figures (estimate) | sign-off of record |
+| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 43.5 mW at 2a1283e, from 61.1 mW in release 1.1; 13.96 mW in the flops, 10.72 mW in the tree, gated clocks active in 3.2% of cycles | whole sign-off of the gated design (not signed off) |
 | Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 11,011 s from a clean checkout | sign-off of record |
 
 ## Building and testing
