@@ -1068,9 +1068,10 @@ stages, the scheduler's busy flags, the arbiter's read index) stay on the
 ungated clock. On the workload the gated clocks run in about 2% of cycles. The
 egress port registers have one gate per 64 data bits and one for the header, so
 that each gate lies among its registers and late in the tree, where its enable
-from ``egr_ready`` has time to settle. The tree keeps the libraries' slew aim of
-37.5 ps at the registers: a softer aim saved no measurable power and broke the
-sign-off's 60 ps limit on clock edges at TT.
+from ``egr_ready`` has time to settle. The clock path has a slew limit of
+75 ps, from which the tree builder aims at 57.8 ps at the registers. It saved no
+measurable power against the libraries' 37.5 ps and leaves a few clock edges over
+the sign-off's 60 ps at TT, an open item of release 1.2.
 
 The fabric clock enters on the north edge beside the AHB pins and feeds a small
 tree for the AHB slave alone.

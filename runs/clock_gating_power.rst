@@ -103,7 +103,7 @@ cell to its load, and trial 4 has the 16 more port gates, whose clocks run in 26
 cycles, so the aim's own effect is within what one layout differs from the next. The
 tree's saving of about 2.9 mW against release 1.1 comes from the gates, which leave the
 tree behind them idle. The limit also let eight registers reach 64.0 ps of clock slew at
-TT, over the sign-off's 60 ps, so it was taken out after that sign-off.
+TT, over the sign-off's 60 ps (run record "Whole sign-off of the gated design").
 
 .. list-table:: Cell power on the workload at TT, mW
    :header-rows: 1

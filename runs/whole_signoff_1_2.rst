@@ -29,17 +29,17 @@ Causes and fixes
 gated clock per counter. The command's reader takes such an array for a memory with
 fourteen write clocks, which it cannot map, and so it read no RTL. A run of its reading
 steps on the RTL, stopped after the memory mapping, listed ``u_regs.counter`` as the only
-memory left. The array is now packed, which changes no register.
+memory left. A packed array keeps every register but renames the counters' flops.
 
 *clocks.* The command holds clock edges at the registers to 60 ps at TT. The tree's
 75 ps limit on the clock path let the tree builder aim at 57.8 ps at SS, and eight read
 registers of slice 6 reached 64.0 ps at TT. The limit gave no measurable power saving
-(run record "Clock gating and the clock tree for power"), so it is taken out and the tree
-goes back to the libraries' aim of 37.5 ps.
+(run record "Clock gating and the clock tree for power"), so the fix is to go back to the
+libraries' aim of 37.5 ps.
 
 *goals.* The floorplan derived the outline from the synthesised cell area, and the gated
 netlist's larger area gave a die of 366.12 x 305.10 um against the frozen 365.80 x 304.83 um.
-The floorplan now gives the frozen core of 363.636 x 302.67 um.
+The fix is for the floorplan to give the frozen core of 363.636 x 302.67 um.
 
 Figures
 -------
@@ -95,6 +95,8 @@ model the memory of the counters above.
 What was not checked
 --------------------
 
-The three fixes change the floorplan, the tree and one RTL declaration, so the layout
-that they give is new and has not been signed off. ``make test`` did not run on this
-layout.
+The three fixes were tried together (commits 862e960, 36422bb and b4020ea). The tree at
+the libraries' aim took more cells and wire, global routing left 907 gcell edges over
+capacity against 288, and the router ended its two calls with 52 violations, so the
+fixes were taken back (commit bbb9dea) and this run's layout stays the gated design's
+layout. The failures are open. ``make test`` ran on this layout after the sign-off.

@@ -28,9 +28,11 @@ with 24 checks passed: the command's RTL reader could not map the event counters
 array, eight registers had clock edges of 64.0 ps at TT against 60 ps, and the die had
 grown with the netlist past the frozen outline (run record "Whole sign-off of the gated
 design"). Setup (+9.4 ps), hold (+6.5 ps), port skew, IR, the bench on both netlists,
-coverage, mutants, equivalence, DRC and LVS passed there. Each cause is fixed in the
-commits after it (862e960, 36422bb, b4020ea), which give a new layout; that layout has
-not yet been through `make signoff` or `make test`.
+coverage, mutants, equivalence, DRC and LVS passed there. A fix for each cause was
+tried (commits 862e960, 36422bb and b4020ea), but together they gave a layout that the
+router left with 52 violations after two calls, with 907 gcell edges over capacity
+against 288. Main is therefore back at 2a1283e's RTL and flow (commit bbb9dea), whose
+layout routes clean, and the three failures stay open.
 
 Release 1.1 (commit fcea42c) gave SIGNOFF PASS at level `rtm` with 28 checks passed (run
 record "Sign-off of record of release 1.1"). The sign-off's timer turned out to read
@@ -184,11 +186,12 @@ share for the top level.
 `signoff/pending` holds one row of the project's own, `output_port_capture`, on the
 sign-off's timer (below). These items stand open:
 
-- **Sign-off of release 1.2.** The fixes of the first whole sign-off's three failures
-  (status above) have not been through `make signoff` or `make test`. The flow on them
-  ran at the close of this work and its figures are not recorded here. Until that run
-  passes, release 1.1 is the signed-off release, and the gated design's figures in this
-  file are those of commit 2a1283e.
+- **Sign-off of release 1.2.** The first whole sign-off's three failures (status above)
+  are open: the event counters' array that the command's RTL reader takes for a memory,
+  clock edges of 64.0 ps at TT from the 75 ps clock-path limit, and a die grown past the
+  frozen outline. The fixes tried together did not route clean, so each needs a layout
+  of its own before the next `make signoff`. Until then release 1.1 is the signed-off
+  release, and the gated design's figures in this file are those of commit 2a1283e.
 
 - **Mutant 108's verdict.** In the run of record the control draw caught 18 of 20 (90%),
   against 19 of 20 in the run of f61ccec with the same draw: the command's proof that
@@ -213,9 +216,11 @@ sign-off's timer (below). These items stand open:
   +6.6 ps at FF against +7.4 ps, and the macro paths +40.1 ps in and +41.8 ps out at SS
   against +81.8 and +44.2 ps. Each is over its limit. The clock gates moved the tree and
   the placement (run record "Clock gating and the clock tree for power").
-- **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aimed
+- **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aims
   at 57.8 ps, gave no measurable power saving against the libraries' 37.5 ps (10.72 mW
-  against 10.46 mW) and broke the sign-off's 60 ps clock edge at TT. It is taken out.
+  against 10.46 mW) and breaks the sign-off's 60 ps clock edge at TT. The libraries' aim
+  gave more congestion in the one layout tried with it, so the limit is still in
+  `flow/cts.tcl`, whose comment still gives a saving as its reason.
 - **Congestion.** The gates raised the first round's overflow from 5,441 to 22,582, most of
   it over the wheel's link macros, and 288 gcell edges stay over capacity after
   rerouting, against 68. The router ends with no violation.
