@@ -99,4 +99,5 @@ The three fixes were tried together (commits 862e960, 36422bb and b4020ea). The 
 the libraries' aim took more cells and wire, global routing left 907 gcell edges over
 capacity against 288, and the router ended its two calls with 52 violations, so the
 fixes were taken back (commit bbb9dea) and this run's layout stays the gated design's
-layout. The failures are open. ``make test`` ran on this layout after the sign-off.
+layout. The failures are open. ``make -k -j 4 test`` at commit bbb9dea passed on this
+layout in 18 minutes.

@@ -32,7 +32,10 @@ coverage, mutants, equivalence, DRC and LVS passed there. A fix for each cause w
 tried (commits 862e960, 36422bb and b4020ea), but together they gave a layout that the
 router left with 52 violations after two calls, with 907 gcell edges over capacity
 against 288. Main is therefore back at 2a1283e's RTL and flow (commit bbb9dea), whose
-layout routes clean, and the three failures stay open.
+layout routes clean, and the three failures stay open. On that layout `make -k -j 4 test`
+at bbb9dea passed in 18 minutes, with the hand-off netlist's setup and hold (+9.4 and
++6.6 ps) within 10 ps of the sign-off's, 32 scan chains of at most 968 flops, and the
+macro paths at +40.1 ps in and +41.8 ps out at SS.
 
 Release 1.1 (commit fcea42c) gave SIGNOFF PASS at level `rtm` with 28 checks passed (run
 record "Sign-off of record of release 1.1"). The sign-off's timer turned out to read
