@@ -86,7 +86,7 @@ module rtm_regs (
   logic [1:0]            node_flags;
   logic [COUNTERS-1:0]   event_pulse;
   logic [COUNTERS-1:0]   event_seen;
-  logic [31:0]           counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0]   counter_clear;
   logic                  counter_address;
   logic [3:0]            counter_index;
