@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Outline from the synthesised area
+# Cell and macro area of this netlist, for the log
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,18 +17,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
 
-# The die is 1.2:1 and the core lies die_margin inside it, so the core height H solves
-# (1.2 (H + 2m) - 2m) H = area. Rows are 0.27 um and sites 0.054 um, so the core is
-# rounded to whole rows and sites.
+# The outline was frozen at RTL freeze, from the 17,387 um2 of cells that the frozen RTL
+# synthesised to, 63% starting utilisation and 1.2:1 (specification, section Outline).
+# Later RTL changes keep it, so it is given here rather than derived from this netlist.
 set row_height 0.27
 set site_width 0.054
-set margin_width [expr {2 * $die_margin * ($aspect_ratio - 1)}]
-set height [expr {(-$margin_width + sqrt($margin_width ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-set core_height [expr {$row_height * round($height / $row_height)}]
+set core_width 363.636
+set core_height 302.67
 set die_height [expr {$core_height + 2 * $die_margin}]
-set core_width [expr {$site_width * round(($aspect_ratio * $die_height - 2 * $die_margin) / $site_width)}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
