@@ -52,7 +52,7 @@ export PLATFORM_DIR DESIGN_NAME NUM_CORES SDC_FILE
 export QT_QPA_PLATFORM := offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds signoff picture picture-final picture-congestion check timing-check check-final check-clocks ir-check equiv early bench test model FORCE
+.PHONY: all synth floorplan place cts route final gds signoff picture picture-final picture-congestion check timing-check check-final check-clocks ir-check equiv early bench test-bench test model FORCE
 
 all: gds
 
@@ -307,8 +307,15 @@ early: $(PLACE_DB)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACE_DEF)
 
 # Lock, design, testbench, coverage and mutants on the RTL (coverage from RTL freeze on)
+BENCH_RUN = signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 bench:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	$(BENCH_RUN)
+
+# In the test the bench waits for the early check. One compile of the bench's own build
+# took 24 GB, and the early check's nine timers with the router beside them about 17 GB,
+# so the two must not meet on a 48 GB machine.
+test-bench: early
+	$(BENCH_RUN)
 
 # Scan shift, control outputs known after reset and BIST, on the routed netlist
 CHECK_NETLIST := $(FINAL_DIR)/$(DESIGN_NAME)_final.v
@@ -333,7 +340,7 @@ timing-check: $(PLACE_DB)
 	  || { echo "timing-check: the bad placement summary was not caught"; exit 1; }
 	@echo "timing-check: placed WNS $$(awk '$$1 == "wns_ps" {print $$2}' $(REPORTS)/place_summary.txt) ps, bad case caught"
 
-test: power-shares-check check timing-check check-final check-clocks check-macros ir-check equiv early scan-check x-check bist-check bist-macro-check handoff-check latency-check formal bench
+test: power-shares-check check timing-check check-final check-clocks check-macros ir-check equiv early scan-check x-check bist-check bist-macro-check handoff-check latency-check formal test-bench
 
 # Protocol models, outside CI (Debian package rumur)
 model:
