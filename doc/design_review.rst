@@ -594,3 +594,47 @@ RTL was changed. Each row gives the case that would fail without its fix.
        ungated clock. The mean activity of the gated clocks on the workload is
        measured.
      - The power record of release 1.2.
+
+Faults found by the first whole sign-off of release 1.2
+-------------------------------------------------------
+
+The first ``make signoff`` of the gated design (run record "Whole sign-off of the gated
+design") failed three checks that the review above had not foreseen. Each row gives the
+case and its fix, made before the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 31 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G10
+     - The fourteen event counters of ``u_regs`` were an unpacked array with one
+       gated clock per counter. The sign-off's RTL reader takes such an array for a
+       memory with fourteen write clocks, cannot map it, and reads no RTL.
+     - high
+     - The counters are one packed array. Every register stays, under the name
+       ``counter[416]`` and so on in place of ``counter[13][0]``.
+     - The sign-off's rtl check; the final netlist proved equal to the RTL.
+   * - G11
+     - The tree is built on estimated wires. A leaf buffer placed beside one group
+       of slice 6's read registers also drove a second group about 14 um away, and
+       its routed wire of 128 um gave eight registers clock edges of 64 ps at TT,
+       where the sign-off allows 60.
+     - medium
+     - After routing, the ECO splits each leaf net that gives a register more than
+       62 ps at SS (about 54 ps at TT) at the widest gap between its registers, and
+       a twin of the leaf buffer, fed from the same net, drives the far group.
+     - The sign-off's clocks check; the ECO's report of slow clock edges.
+   * - G12
+     - The floorplan derived the outline from the synthesised cell area, so the
+       gated netlist, with 17,534 um2 of cells against the frozen RTL's 17,387 um2,
+       grew the die to 366.12 x 305.10 um, past the frozen outline's area.
+     - medium
+     - The floorplan gives the frozen core of 363.636 x 302.67 um, whatever the
+       netlist's area.
+     - The sign-off's goals check (die area); ``make check`` (outline and starting
+       utilisation).
