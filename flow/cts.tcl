@@ -27,9 +27,11 @@ estimate_parasitics -placement
 
 # The skew bound serves the port budgets, which count from the mean arrival at the
 # port registers and allow them 30 ps about it.
-# The tree aims at 75 ps of slew at the registers, not at the libraries' 37.5 ps, which
-# took BUFx12f and BUFx8 down to the leaves. A flop's clock pin energy in the TT Liberty
-# changes by under 1% between 40 and 80 ps of slew, so the smaller leaf cells save power.
+# The tree aims at 75 ps of slew at the registers, not at the libraries' 37.5 ps. At the
+# libraries' aim the gated design's tree took more cells and wire, and its layout did
+# not route clean (run record "Whole sign-off of the gated design"). The sign-off holds
+# clock edges to 60 ps at TT, so the ECO splits the few leaves whose routed wires give
+# more.
 set_max_transition 75 -clock_path [get_clocks core_clk]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \

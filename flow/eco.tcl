@@ -70,6 +70,7 @@ proc stronger_cell {master} {
 
 set slew_limit 320
 set slew_in_hand 0.9
+set dbu [$block getDefUnits]
 read_extracted_parasitics $results/${design}_eco_round.spef
 # A driver made stronger can still leave a long wire's far end over the limit, because
 # the wire's own resistance sets much of that slew, and a larger cell loads its own input
@@ -90,6 +91,7 @@ for {set round 1} {$round <= 6} {incr round} {
   read_sdc $::env(SDC_FILE)
 
   set drivers [dict create]
+  set loads [dict create]
   set near [open $reports/eco_near_slew_$round.rpt]
   foreach line [split [read $near] \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
@@ -100,7 +102,10 @@ for {set round 1} {$round <= 6} {incr round} {
       continue
     }
     if {[get_property $pin direction] ne "output"} {
+      set load $pin
       set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    } else {
+      set load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     }
     # A pin over the limit itself, not just over the part in hand, gets two sizes.
     if {$pin ne ""} {
@@ -109,11 +114,13 @@ for {set round 1} {$round <= 6} {incr round} {
       if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $steps} {
         dict set drivers $driver $steps
       }
+      dict lappend loads $driver {*}$load
     }
   }
   close $near
 
   set resized 0
+  set strongest [dict create]
   dict for {name steps} $drivers {
     set cell [get_cells $name]
     set db_inst [sta::sta_to_db_inst $cell]
@@ -128,6 +135,8 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$better ne $master && ![$db_inst isDoNotTouch]} {
       replace_cell $cell $better
       incr resized
+    } else {
+      dict set strongest $name [lsort -unique [dict get $loads $name]]
     }
   }
   puts "Round $round: drivers of nets near the slew limit: [dict size $drivers], made stronger: $resized"
@@ -136,10 +145,157 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+
+# Drivers at their largest size
+# Where the strongest cell still leaves pins over the part in hand, the wire is too long
+# for any driver. Such wires detour far round the congestion, one of them 322 um between
+# cells 65 um apart, so a buffer is put half way along the routed wire, where the route
+# found room, and takes over those pins.
+proc route_middle {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set total 0
+  set last ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set last ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        lappend segments [list $last $point $length]
+        incr total $length
+      }
+      set last $point
+    }
+  }
+  set walked 0
+  foreach segment $segments {
+    lassign $segment from to length
+    if {$walked + $length >= $total / 2} {
+      set share [expr {$length > 0 ? double($total / 2 - $walked) / $length : 0}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    incr walked $length
+  }
+  return ""
+}
+
+set relayed 0
+dict for {name pins} $strongest {
+  set driver [sta::sta_to_db_inst [get_cells $name]]
+  if {[$driver isDoNotTouch]} {
+    puts "Slew over the part in hand behind $name, which may not be touched"
+    continue
+  }
+  set middle ""
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal] && [[$term getNet] getWire] ne "NULL"} {
+      set middle [route_middle [$term getNet]]
+    }
+  }
+  if {$middle eq ""} {
+    puts "Slew over the part in hand behind $name, whose net has no routed wire"
+    continue
+  }
+  set location [list [expr {[lindex $middle 0] / $dbu}] [expr {[lindex $middle 1] / $dbu}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $location \
+    -buffer_name slew_relay -net_name slew_relay_net
+  incr relayed
+}
+puts "Drivers at their largest size with pins over the part in hand: $relayed given a relay buffer"
+
+# Slow clock edges
+# The tree was built on estimated wires, and a leaf net whose routed wire runs long gives
+# its far registers a slower clock edge than sign-off allows (60 ps at TT, which is about
+# 69 ps at SS on this tree). Each leaf net with a register over clock_edge_limit at SS is
+# split in two across its longer side, and a twin of its buffer, fed from the same net so
+# that both halves keep the arrival, drives the half away from the buffer. Where the
+# registers lie in two groups, as the read registers either side of a slice's macros do,
+# the cut goes through the widest gap between them.
+set clock_edge_limit 62
+set_max_transition $clock_edge_limit -clock_path [get_clocks core_clk]
+report_check_types -max_slew -violators > $reports/eco_clock_edges.rpt
+set_max_transition 1000 -clock_path [get_clocks core_clk]
+set slow_leaves [dict create]
+set edges [open $reports/eco_clock_edges.rpt]
+foreach line [split [read $edges] \n] {
+  if {![regexp {^(\S+)/CLK\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "Slow clock edge at $name, which is not found by that name"
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  dict set slow_leaves [$net getName] $net
+}
+close $edges
+
+set split 0
+dict for {name net} $slow_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    puts "Slow clock edges on $name, which no buffer drives: left as it is"
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal] && ![[$term getInst] isDoNotTouch]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $term $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set widest [expr {2 * $dbu}]
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index $axis] - [lindex $loads $index-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set half $index
+    }
+  }
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  set driver_position [lindex [$driver getLocation] [expr {$axis - 1}]]
+  set low_middle [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2}]
+  set high_middle [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2}]
+  set far [expr {abs($low_middle - $driver_position) > abs($high_middle - $driver_position) ? $low : $high}]
+
+  set twin [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$split]
+  set twin_net [odb::dbNet_create $block clock_split_$split]
+  $twin_net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach load $far {
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+  }
+  $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  puts "Slow clock edges on $name: [llength $far] of [llength $loads] registers moved to clock_split_buffer_$split"
+  incr split
+}
+
 detailed_placement
 global_route -end_incremental -allow_congestion
 keep_test_trees 1
-if {$stronger > 0} {
+if {$stronger > 0 || $relayed > 0 || $split > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
 }
 
