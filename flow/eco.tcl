@@ -295,8 +295,19 @@ dict for {name net} $slow_leaves {
 detailed_placement
 global_route -end_incremental -allow_congestion
 keep_test_trees 1
+# As in the routing stage, a second call goes on from the first one's wires where a few
+# violations are left.
 if {$stronger > 0 || $relayed > 0 || $split > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
+  for {set call 1} {$call <= 2} {incr call} {
+    detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
+    set drc [open $reports/eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $drc]]
+    close $drc
+    puts "ECO detailed route call $call: $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
 }
 
 set fillers {}
