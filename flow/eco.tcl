@@ -292,88 +292,12 @@ dict for {name net} $slow_leaves {
   incr split
 }
 
-# Late port registers
-# The port budgets count from the mean clock arrival of all registers, and the tree
-# keeps every port register within 30 ps of it. The tree builder balances on estimated
-# wires, and a leaf fed over a long routed wire can leave its port registers late (four
-# of the tracker's ack registers at +32.9 ps at SS on release 1.2's routed layout). The
-# leaf buffer of each port register later than port_in_hand, and the buffer that feeds
-# it, are made two sizes stronger, which brings the edge in earlier.
-set port_in_hand 25.0
-set budget_ports {desc_* pay_* cpl_* ack0_* ack1_* egr0_* egr1_* ahb_*}
-set port_registers [dict create]
-foreach path_end [find_timing_paths -from [get_ports -filter "direction == input" $budget_ports] \
-    -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  if {[get_property $path_end startpoint_clock] ne "NULL"} {
-    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [get_ports -filter "direction == output" $budget_ports] \
-    -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  if {[get_property $path_end endpoint_clock] ne "NULL"} {
-    dict set port_registers [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] 1
-  }
-}
-
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-set times {}
-set port_times {}
-foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $master] || [string match ICG* $master]} {
-    continue
-  }
-  set time [clock_arrival $pin]
-  if {$time eq ""} {
-    continue
-  }
-  lappend times $time
-  if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend port_times [list $pin $time]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
-set late_leaves [dict create]
-foreach port_time $port_times {
-  lassign $port_time pin time
-  if {$time - $register_mean > $port_in_hand} {
-    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    dict set late_leaves [get_full_name $leaf] $leaf
-  }
-}
-
-set hastened 0
-dict for {name leaf} $late_leaves {
-  set feed [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-    [get_pins -of_objects $leaf -filter "direction == input"]] -filter "direction == output"]]
-  foreach cell [list $leaf $feed] {
-    set master [get_property $cell ref_name]
-    set better [stronger_cell $master]
-    if {$better ne "" && [stronger_cell $better] ne ""} {
-      set better [stronger_cell $better]
-    }
-    if {$better ne "" && ![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-      replace_cell $cell $better
-      incr hastened
-    }
-  }
-}
-puts [format "Port registers later than %.0f ps after the register mean of %.1f ps: %d leaves, %d buffers made stronger" \
-  $port_in_hand $register_mean [dict size $late_leaves] $hastened]
-
 detailed_placement
 global_route -end_incremental -allow_congestion
 keep_test_trees 1
 # As in the routing stage, a second call goes on from the first one's wires where a few
 # violations are left.
-if {$stronger > 0 || $relayed > 0 || $split > 0 || $hastened > 0} {
+if {$stronger > 0 || $relayed > 0 || $split > 0} {
   for {set call 1} {$call <= 2} {incr call} {
     detailed_route -output_drc $reports/eco_drc.rpt {*}$route_layers
     set drc [open $reports/eco_drc.rpt]
