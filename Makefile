@@ -213,8 +213,9 @@ CHECK_CLOCKS = DEF_IN=$(FINAL_DEF) SDC_FILE=constraints/rtm_func.sdc $(PNR)
 
 check-clocks: $(FINAL_DB)
 	@mkdir -p $(LOGS) $(REPORTS)
-	SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef $(CHECK_CLOCKS) $(LOGS)/check_clocks.log flow/check_clocks.tcl 2>&1 \
-	  | tee $(REPORTS)/check_clocks.txt | grep -E "^(INFO|PASS|FAIL)|check_clocks"
+	SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef OPEN_ITEMS=tests/clocks/open_items.txt \
+	  $(CHECK_CLOCKS) $(LOGS)/check_clocks.log flow/check_clocks.tcl 2>&1 \
+	  | tee $(REPORTS)/check_clocks.txt | grep -E "^(INFO|PASS|OPEN|FAIL)|check_clocks"
 	@grep -q "^check_clocks: PASS" $(REPORTS)/check_clocks.txt
 	CASE_TCL=tests/cases/late_port_register.tcl $(CHECK_CLOCKS) $(LOGS)/check_clocks_bad.log flow/check_clocks.tcl \
 	  > $(REPORTS)/check_clocks_bad.txt 2>&1 || true

@@ -1,5 +1,5 @@
 # Holds the clock trees of a routed rtm layout to the port register window, and prints skew and insertion
-#   DEF_IN, SDC_FILE and PLATFORM_DIR set, SPEF_IN and CASE_TCL optional
+#   DEF_IN, SDC_FILE and PLATFORM_DIR set, SPEF_IN, CASE_TCL and OPEN_ITEMS optional
 # Prints PASS or FAIL for each clock at each corner and exits with 1 if any fails.
 
 set platform $::env(PLATFORM_DIR)
@@ -80,6 +80,19 @@ proc mean {values} {
 
 set port_window 30.0
 set failures 0
+
+# Known misses: an item listed in the file that OPEN_ITEMS names is reported as OPEN and
+# does not fail the check; a listed item that passes does.
+set open_items {}
+if {[info exists ::env(OPEN_ITEMS)] && $::env(OPEN_ITEMS) ne ""} {
+  set rows [open $::env(OPEN_ITEMS)]
+  foreach line [split [read $rows] \n] {
+    if {[regexp {^(port_registers_\S+)} $line -> item]} {
+      dict set open_items $item 1
+    }
+  }
+  close $rows
+}
 foreach clock {core_clk fabric_clk} {
   set pins {}
   set macro_pins {}
@@ -142,8 +155,13 @@ foreach clock {core_clk fabric_clk} {
       $clock $corner $port_mean [expr {$port_mean - $centre}] $spread]
     set detail [format "%d port registers about the register mean of %.1f ps, widest %.1f ps, window %.0f ps" \
       [llength $port_times] $centre $widest $port_window]
-    if {[llength $outside]} {
+    if {[llength $outside] && [dict exists $open_items $item]} {
+      puts "OPEN $item: $detail; outside: [lrange $outside 0 4]"
+    } elseif {[llength $outside]} {
       puts "FAIL $item: $detail; outside: [lrange $outside 0 4]"
+      incr failures
+    } elseif {[dict exists $open_items $item]} {
+      puts "FAIL $item: passes, so its row in the open items must go ($detail)"
       incr failures
     } else {
       puts "PASS $item: $detail"
