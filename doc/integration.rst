@@ -600,6 +600,12 @@ is the delay outside the block from the pin to the capturing edge, both counted
 from the mean clock arrival over the registers of the clock (see Clocks). Minimum
 delays are 0.
 
+On release 1.2's layout four ack registers of port 0 (``u_tracker.g_port[0].edge_fields``)
+capture 33.1 ps after that mean at SS, 3.1 ps outside the 30 ps window. A later capture
+edge gives those inputs more setup time and less hold margin. The sign-off's hold check
+of ``ack0_*``, with the budgets' minimum delay of 0 counted from the mean, passed, so the
+budgets hold as given. At TT and FF every port register lies within 21.2 ps of the mean.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 36 12 12 12 12
@@ -650,11 +656,10 @@ reference register and the hold check at the early one, with no credit for the t
 that the register shares with the launching one. On release 1.1's layout that read
 the egress outputs about 29 ps optimistic in both (run record "Capture clock of the
 output ports in the two timers"), and the sign-off's pending list keeps the item
-under ``output_port_capture``. The router's timer captures soundly. On the layout of
-the gated design's first whole sign-off (commit 2a1283e) it gives the outputs +39.6 ps
-of setup at SS (``egr1_hdr[72]``) and +43.7 ps of hold at FF (``egr0_data[85]``), on the
-flow's final extraction, where the sign-off reads +75.3 and +66.5 ps. Inputs are timed
-soundly by both timers.
+under ``output_port_capture``. The router's timer captures soundly. On release 1.2's
+layout (commit 15778ea) it gives the outputs +10.6 ps of setup at SS (``egr0_hdr[5]``),
+on the flow's final extraction, where the sign-off reads +53.7 ps; the outputs' hold at
+FF is in the hand-off check's slacks. Inputs are timed soundly by both timers.
 
 In func and bist modes the south pins are not synchronous ports. ``core_rst_n``
 and ``bist_start`` are asynchronous and each is bounded to 851 ps into its

@@ -1065,13 +1065,15 @@ OR of its group's load conditions, the synchronous reset included, and the
 registers keep their own enables inside the gated clock, so a gate only removes
 edges on which nothing would load. Groups that load in most cycles (pipeline
 stages, the scheduler's busy flags, the arbiter's read index) stay on the
-ungated clock. On the workload the gated clocks run in about 2% of cycles. The
+ungated clock. On the workload the gated clocks run in about 3% of cycles. The
 egress port registers have one gate per 64 data bits and one for the header, so
 that each gate lies among its registers and late in the tree, where its enable
 from ``egr_ready`` has time to settle. The clock path has a slew limit of
 75 ps, from which the tree builder aims at 57.8 ps at the registers. It saved no
-measurable power against the libraries' 37.5 ps and leaves a few clock edges over
-the sign-off's 60 ps at TT, an open item of release 1.2.
+measurable power against the libraries' 37.5 ps, but the layout tried at the
+libraries' aim did not route clean. A leaf whose routed wire still gives a register
+more than 62 ps at SS is split after routing, so that every register's clock edge
+stays under the sign-off's 60 ps at TT.
 
 The fabric clock enters on the north edge beside the AHB pins and feeds a small
 tree for the AHB slave alone.

@@ -20,6 +20,24 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Sign-off of record of release 1.2
+     - whole sign-off from a clean checkout of 15778ea, SIGNOFF PASS; port register window at SS missed by 3.1 ps in the project's own check
+     - 9155cbd
+     - +17.5 (sign-off), +10.6 (flow, an output)
+     - 0
+     - +7.0 at FF
+     - 23,598 before rerouting, 432 edges after
+     - 0
+     - 23,149
+   * - Sign-off of record of release 1.2, ECO for the late port registers (taken back)
+     - final layout of 477d494, not signed off
+     - 9155cbd
+     - -11.2
+     - -11.2
+     - +7.0 at FF
+     - as above
+     - 3
+     - 23,149
    * - Clock gating and the clock tree for power, trial 4
      - final layout, that of the whole sign-off of the gated design (SIGNOFF FAIL on rtl, clocks and goals)
      - c10c944

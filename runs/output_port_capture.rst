@@ -139,9 +139,19 @@ list with a reason that starts with "tool:", and the flow's final report and the
 netlist timing (``make handoff-check``), both in the router's timer, stand in for output
 ports. The top budgets its output paths with the router's figures.
 
+Tried again on release 1.2
+--------------------------
+
+The same command (version 1.6d) read release 1.2's layout in its sign-off of record
+(run record "Sign-off of record of release 1.2"). Its worst output setup at SS is
+``egr0_hdr[5]`` at +53.7 ps, where the flow's final report, in the router's timer, reads
++10.6 ps for the same path, the block's worst. Internal paths agree: the sign-off's worst,
+``egr_hdr[71]`` of egress lane 0 at +17.5 ps, reads +16.7 ps in the router's timer. The
+capture is therefore unchanged, and the item stays pending.
+
 What was not checked
 --------------------
 
 Only the func mode was read. The bist and shift modes use the same reference-pin
 helper and are expected to behave alike. The FF figures are the router's and the
-sign-off's worst over all outputs. No other release's layout was read.
+sign-off's worst over all outputs. Of later layouts only release 1.2's worst output setup was compared.

@@ -11,16 +11,16 @@ rtm,bench_free_segments_min,224
 rtm,bench_idle_write_latency_cycles,22
 rtm,bench_short_egress_per_cycle,0.779
 rtm,bench_short_writes_per_cycle,0.1039
-rtm,cell_area_um2,22950.9
-rtm,core_area_um2,110258
-rtm,die_area_um2,111703
+rtm,cell_area_um2,23149.4
+rtm,core_area_um2,110062
+rtm,die_area_um2,111506
 rtm,excepted_endpoints,604
 rtm,exceptions,19
-rtm,hold_slack_ns,0.006538
+rtm,hold_slack_ns,0.007034
 rtm,max_delays_ns,2.101
 rtm,period_ns,0.851
-rtm,power_mw,355.152
-rtm,setup_slack_ns,0.009438
+rtm,power_mw,354.585
+rtm,setup_slack_ns,0.017456
 rtm,synth_cells,114495
 rtm,timed_endpoints,201474
-rtm,wire_length_um,2.85801e+06
+rtm,wire_length_um,2.8993e+06

@@ -33,9 +33,13 @@ memory left. A packed array keeps every register but renames the counters' flops
 
 *clocks.* The command holds clock edges at the registers to 60 ps at TT. The tree's
 75 ps limit on the clock path let the tree builder aim at 57.8 ps at SS, and eight read
-registers of slice 6 reached 64.0 ps at TT. The limit gave no measurable power saving
-(run record "Clock gating and the clock tree for power"), so the fix is to go back to the
-libraries' aim of 37.5 ps.
+registers of slice 6 reached 64.0 ps at TT. They lie in two groups about 14 um apart on
+one leaf net of 32 registers, whose routed wire was 128 um long. Going back to the
+libraries' aim of 37.5 ps was tried first (below). The fix taken instead keeps the 75 ps
+aim and has the ECO split, after routing, each leaf net that gives a register more than
+62 ps at SS, at the widest gap between its registers (design review, row G11). On this
+run's routed database that took the eight registers to a twin of their leaf buffer, and
+the worst clock edge at TT fell from 64.0 to 46.2 ps in the router's timer.
 
 *goals.* The floorplan derived the outline from the synthesised cell area, and the gated
 netlist's larger area gave a die of 366.12 x 305.10 um against the frozen 365.80 x 304.83 um.
@@ -95,9 +99,10 @@ model the memory of the counters above.
 What was not checked
 --------------------
 
-The three fixes were tried together (commits 862e960, 36422bb and b4020ea). The tree at
-the libraries' aim took more cells and wire, global routing left 907 gcell edges over
-capacity against 288, and the router ended its two calls with 52 violations, so the
-fixes were taken back (commit bbb9dea) and this run's layout stays the gated design's
-layout. The failures are open. ``make -k -j 4 test`` at commit bbb9dea passed on this
-layout in 18 minutes.
+The three fixes were first tried together (commits 862e960, 36422bb and b4020ea). The
+tree at the libraries' aim took more cells and wire, global routing left 907 gcell edges
+over capacity against 288, and the router ended its two calls with 52 violations, so the
+fixes were taken back (commit bbb9dea). ``make -k -j 4 test`` at commit bbb9dea passed on
+this run's layout in 18 minutes. The packed counters and the frozen outline came back
+with the ECO's leaf split in place of the libraries' aim, and their layout is that of
+the run record "Sign-off of record of release 1.2".

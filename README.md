@@ -16,26 +16,30 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ## Status
 
-**Release 1.1 is signed off; release 1.2 is in work and not signed off.** Release 1.2
-gates the clocks of the register groups that load on an enable, 497 clock gates in all
-(design review, section Review of clock gating for release 1.2), to cut the cells' power
-on the workload at TT from 61.1 mW to 52 mW or less. On the gated design's first layout
-the sign-off's power check read 43.5 mW of cells (13.96 mW in the flops, 10.72 mW in the
-tree), under the target (run record "Clock gating and the clock tree for power").
+**Release 1.2 is signed off at commit 15778ea** (run record "Sign-off of record of
+release 1.2"). It gates the clocks of the register groups that load on an enable, 497
+clock gates in all (design review, section Review of clock gating for release 1.2), and
+cuts the cells' power on the workload at TT from 61.1 mW to 42.9 mW, under the target of
+52 mW: 13.84 mW in the flops and 9.99 mW in the clock tree, with the gated clocks active
+in 3.2% of cycles on average. `make signoff` on a clean checkout of 15778ea ended
+SIGNOFF PASS with 27 checks passed (lock, run on its own, passed too): setup +17.5 ps and
+hold +7.0 ps over every mode and corner, the worst register clock edge 42.0 ps at TT,
+port skew 33.2, 21.1 and 19.9 ps at SS, TT and FF (at most 42.55), mutants 86.7% and 95%,
+coverage 99.07% and 95.46%, IR 1.12% and 1.01%, and the frozen die of 111,506 um2.
 
-`make signoff` on a clean checkout of that design (commit 2a1283e) ended SIGNOFF FAIL
-with 24 checks passed: the command's RTL reader could not map the event counters'
-array, eight registers had clock edges of 64.0 ps at TT against 60 ps, and the die had
-grown with the netlist past the frozen outline (run record "Whole sign-off of the gated
-design"). Setup (+9.4 ps), hold (+6.5 ps), port skew, IR, the bench on both netlists,
-coverage, mutants, equivalence, DRC and LVS passed there. A fix for each cause was
-tried (commits 862e960, 36422bb and b4020ea), but together they gave a layout that the
-router left with 52 violations after two calls, with 907 gcell edges over capacity
-against 288. Main is therefore back at 2a1283e's RTL and flow (commit bbb9dea), whose
-layout routes clean, and the three failures stay open. On that layout `make -k -j 4 test`
-at bbb9dea passed in 18 minutes, with the hand-off netlist's setup and hold (+9.4 and
-+6.6 ps) within 10 ps of the sign-off's, 32 scan chains of at most 968 flops, and the
-macro paths at +40.1 ps in and +41.8 ps out at SS.
+One target of the plan is missed by this layout: four of the tracker's ack port
+registers arrive 33.1 ps after the registers' mean at SS, against the 30 ps window that
+the port budgets assume (`make check-clocks` lists it as OPEN, see Open items). An ECO
+that made their leaf stronger broke setup by 11.2 ps and was taken back.
+
+The first whole sign-off of the gated design (commit 2a1283e) had failed three checks
+(run record "Whole sign-off of the gated design"), and each has its fix (design review,
+rows G10 to G12): the event counters are a packed array, which the command's RTL reader
+maps (9155cbd); the floorplan gives the frozen outline (19d8988); and the ECO splits the
+clock leaves whose routed wires gave registers slow edges, so the worst register clock
+edge at TT fell from 64.0 ps to 42.0 ps in the sign-off (003030b). The ECO also puts a relay buffer
+half way along a routed wire that no driver size can carry within the slew limit, and
+calls the router a second time where its first call leaves violations (15778ea).
 
 Release 1.1 (commit fcea42c) gave SIGNOFF PASS at level `rtm` with 28 checks passed (run
 record "Sign-off of record of release 1.1"). The sign-off's timer turned out to read
@@ -46,14 +50,15 @@ two timers"), so the top budgets its outputs with the flow's figures and
 
 | Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
 |---|---|---|---|---|---|
-| 1.2, in work | 2a1283e, first whole sign-off of the gated design | `make signoff` on a clean checkout, SIGNOFF FAIL (rtl, clocks, goals), fixed after | +9.4 ps, +6.5 ps | 1,938 of 5,716 (33.9%) | 1.59%, 1.73% (`make ir-check`) |
+| 1.2 | 15778ea | `make signoff` on a clean checkout, SIGNOFF PASS | +17.5 ps, +7.0 ps | 1,938 of 5,716 (33.9%) | 1.65%, 1.50% (`make ir-check`) |
+| 1.2, first try | 2a1283e, first whole sign-off of the gated design | `make signoff` on a clean checkout, SIGNOFF FAIL (rtl, clocks, goals), fixed after | +9.4 ps, +6.5 ps | 1,938 of 5,716 (33.9%) | 1.59%, 1.73% (`make ir-check`) |
 | 1.1 | fcea42c (layout of f61ccec, models mended in 8a7923e) | `make signoff` on a clean checkout, SIGNOFF PASS | +41.8 ps, +7.4 ps | 1,938 of 5,716 (33.9%) | 1.50%, 1.54% |
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
 Every check stands on the limits of the locked specification. What stays open is listed
-under Open items: the sign-off of release 1.2, the sign-off's timer on output ports, a
-design bound on short writes that no limit holds, mutant survivors that no run reaches,
-and figures that rest on the SRAMs' typical-only view.
+under Open items: the port register window on release 1.2's layout, the sign-off's timer
+on output ports, a design bound on short writes that no limit holds, mutant survivors
+that no run reaches, and figures that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
 
@@ -75,13 +80,15 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 | e81b733 | scheduler: 34 clock gates, 2,636 flops gated; the formal job models the gate | as for a287272 |
 | 6a499ed | intake: 20 clock gates, 498 flops gated | as for a287272 |
 | c10c944 | egress port gate split into eight gates of 64 data bits and one for the header | the single gate, deep in front of 608 port registers, sat 145 ps from the root and its enable from `egr_ready` missed by 51.7 ps after the tree (same run record, trial 2) |
+| 9155cbd | event counters of the registers as one packed array, same registers under new names | the sign-off's RTL reader took the unpacked array, with one gated clock per counter, for a memory with fourteen write clocks and read no RTL (design review G10; run record "Whole sign-off of the gated design") |
 
 ## Targets and results
 
-Each figure names the run that made it. "Sign-off of record" is `make signoff` on a clean
-checkout of commit fcea42c (run record "Sign-off of record of release 1.1"); "final
-layout" is the flow's final database of the same commit, which the project's own checks
-read (`make test`). Figures that rest on the SRAMs' typical-only timing view are estimates.
+Each figure names the run that made it. In this table "sign-off of record" is `make
+signoff` on a clean checkout of commit fcea42c (run record "Sign-off of record of release
+1.1"), and "final layout" is the flow's final database of the same commit, which the
+project's own checks read (`make test`). Release 1.2's figures are in the status above
+and in its run record "Sign-off of record of release 1.2". Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,7 +117,7 @@ read (`make test`). Figures that rest on the SRAMs' typical-only timing view are
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
 | Cells | about 85,000 planned | 113,151 synthesised, 142,883 routed | final layout |
 | Power, functional workload at TT | no limit stated | 372.8 mW, of which the macros 311.7 mW: the specification's 155.5 mW added to 156.2 mW from their Liberty views; 216.6 mW at the specification's macro figures (estimate) | sign-off of record |
-| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 43.5 mW at 2a1283e, from 61.1 mW in release 1.1; 13.96 mW in the flops, 10.72 mW in the tree, gated clocks active in 3.2% of cycles | whole sign-off of the gated design (not signed off) |
+| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.9 mW in release 1.2 (15778ea), from 61.1 mW in release 1.1; 13.84 mW in the flops, 9.99 mW in the tree, gated clocks active in 3.2% of cycles | sign-off of record of release 1.2, split by `tests/power_shares.py` |
 | Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 11,011 s from a clean checkout | sign-off of record |
 
 ## Building and testing
@@ -132,7 +139,9 @@ the RTL, the egress latency on the RTL, a proof that every
 queued pass end holds its write's busy flag (`make formal`), the sign-off command's early
 check on the placed DEF, and reads back every hand-off view. Each of these must also fail on
 a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the flow, the sign-off
-command runs the testbench, coverage and the mutants on the RTL with four jobs. At commit
+command runs the testbench, coverage and the mutants on the RTL with four jobs, once its
+early check has ended: the mutant bench's build compiles one file in 27.6 GB, and the early
+check's nine timers with the router beside them took about 17 GB. At commit
 622086f, on the run of record's layout with the flow already built and its sign-off report
 in place, `make -k -j 4 test` passed in 24 minutes on this machine's 15 cores, with the
 comparison of the hand-off netlist's setup against the sign-off's printed as OPEN (see
@@ -189,12 +198,16 @@ share for the top level.
 `signoff/pending` holds one row of the project's own, `output_port_capture`, on the
 sign-off's timer (below). These items stand open:
 
-- **Sign-off of release 1.2.** The first whole sign-off's three failures (status above)
-  are open: the event counters' array that the command's RTL reader takes for a memory,
-  clock edges of 64.0 ps at TT from the 75 ps clock-path limit, and a die grown past the
-  frozen outline. The fixes tried together did not route clean, so each needs a layout
-  of its own before the next `make signoff`. Until then release 1.1 is the signed-off
-  release, and the gated design's figures in this file are those of commit 2a1283e.
+- **Port register window on release 1.2's layout** (`tests/clocks/open_items.txt`). Four
+  of the tracker's ack port registers (`u_tracker.g_port[0].edge_fields`) arrive 33.1 ps
+  after the mean of all registers at SS, against the plan's 30 ps window about that mean,
+  which the port budgets assume; at TT and FF the widest is 21.2 and 19.9 ps. Their leaf
+  is fed over a routed clock wire of 193 um. The sign-off's own port skew check allows
+  42.55 ps and passes (33.2 ps). An ECO that made the leaf and its feed two sizes
+  stronger (477d494) broke setup by 11.2 ps and left three router violations, so it was
+  taken back (1ce0b9f). The late edge gives those inputs more setup time and less hold
+  margin, and the sign-off's hold check of `ack0_*` at the budgets' minimum delay passed
+  (integration notes, section Port budgets).
 
 - **Mutant 108's verdict.** In the run of record the control draw caught 18 of 20 (90%),
   against 19 of 20 in the run of f61ccec with the same draw: the command's proof that
@@ -207,26 +220,27 @@ sign-off's timer (below). These items stand open:
   the late clock arrival of its reference register and the hold check at the early one,
   with no credit for the shared trunk, which is optimistic in both (run record "Capture
   clock of the output ports in the two timers"). On release 1.1's layout it read
-  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On the gated design's first layout it
-  reads the outputs at +75.3 ps setup at SS and +66.5 ps hold at FF, where the router's
-  timer reads +39.6 and +43.7 ps. The flow's final report and the hand-off netlist timing,
-  both in the router's timer, stand in for the output ports, and the top budgets its
-  output paths with them (integration notes, section Port budgets). The block's worst
-  setup, +9.4 ps, is an internal path in both timers, so the hand-off check's comparison
-  is met and no longer listed.
-- **Margins below release 1.1's** (gated design at 2a1283e). The flow's final setup is +9.4 ps against +22.9 ps
-  (the sign-off's +41.8 ps of release 1.1 left out the output ports' optimism), hold
-  +6.6 ps at FF against +7.4 ps, and the macro paths +40.1 ps in and +41.8 ps out at SS
-  against +81.8 and +44.2 ps. Each is over its limit. The clock gates moved the tree and
-  the placement (run record "Clock gating and the clock tree for power").
+  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On release 1.2's layout it
+  reads egr0_hdr[5] at +53.7 ps setup at SS, where the router's timer reads +10.6 ps,
+  the block's worst path in that timer. The flow's final report and the hand-off netlist
+  timing, both in the router's timer, stand in for the output ports, and the top budgets
+  its output paths with them (integration notes, section Port budgets).
+- **Margins below release 1.1's** (release 1.2). The flow's final setup is +10.6 ps
+  against +22.9 ps, on an output port, hold +7.0 ps at FF against +7.4 ps, and the macro
+  paths +49.9 ps in and +56.1 ps out at SS against +81.8 and +44.2 ps. Each is over its limit. The clock gates moved the tree and the
+  placement (run record "Clock gating and the clock tree for power").
 - **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aims
   at 57.8 ps, gave no measurable power saving against the libraries' 37.5 ps (10.72 mW
-  against 10.46 mW) and breaks the sign-off's 60 ps clock edge at TT. The libraries' aim
-  gave more congestion in the one layout tried with it, so the limit is still in
-  `flow/cts.tcl`, whose comment still gives a saving as its reason.
-- **Congestion.** The gates raised the first round's overflow from 5,441 to 22,582, most of
-  it over the wheel's link macros, and 288 gcell edges stay over capacity after
-  rerouting, against 68. The router ends with no violation.
+  against 10.46 mW), and the one layout tried at the libraries' aim did not route clean.
+  The ECO splits the few leaves that give a register more than 62 ps at SS. A leaf whose
+  only movable load is a clock gate is left as it is: on release 1.2's layout the clock
+  pin of ``u_membership.u_read_gate`` sees 59.8 ps at TT in the router's timer, which
+  the sign-off does not judge at a gate, and the ECO says nothing of such a leaf.
+- **Congestion.** The gates raised the first round's overflow from 5,441 to 23,598 on
+  release 1.2's layout, most of it over the wheel's link macros, and 432 gcell edges stay
+  over capacity after rerouting, against 68 in release 1.1. The router's first call ends
+  with no violation. Two nets detoured far round it, one 322 um long between cells 65 um
+  apart, and got relay buffers in the ECO.
 - **Short writes.** The RTL sustains 0.779 egress segments per cycle on writes of 1 to 4
   segments (bench `test=short`), against a design bound of 0.94 that no locked limit holds.
   The tracker's per-write operations limit it.
@@ -249,7 +263,8 @@ sign-off's timer (below). These items stand open:
   transfer, stricter than the specification (review case T7), so a run in which a new
   write takes a slot before the old completion leaves needs its own check, which
   `early_free` makes.
-- **Size.** 113,151 synthesised and 142,883 routed cells against the plan's 85,000
+- **Size.** 114,495 synthesised and 152,144 routed cells in release 1.2 (113,151 and
+  142,883 in release 1.1) against the plan's 85,000
   (specification, section Outline, gives why). Release 1.0's routed count was 141,496, of
   which 5,187 were hold buffers, 2,025 of them on input paths, most on `pay_data`, since the
   input delay for hold is 0 and the intake's gated clock arrives up to 33 ps after the mean
@@ -257,7 +272,7 @@ sign-off's timer (below). These items stand open:
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
   their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
   1,147 windows. On release 1.1's layout twelve draws covered 727 distinct windows
-  (`tests/drc_windows.py`); on the gated design's first layout only its sign-off's draw ran. The kit has no LVS deck, so LVS traced metal to the
+  (`tests/drc_windows.py`); on the layouts of release 1.2 only each sign-off's own draw ran. The kit has no LVS deck, so LVS traced metal to the
   cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
   project's own shift simulation of every chain on the routed netlist; capture timing is not
