@@ -142,11 +142,12 @@ a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the
 command runs the testbench, coverage and the mutants on the RTL with four jobs, once its
 early check has ended: the mutant bench's build compiles one file in 27.6 GB, and the early
 check's nine timers with the router beside them took about 17 GB. At commit
-622086f, on the run of record's layout with the flow already built and its sign-off report
-in place, `make -k -j 4 test` passed in 24 minutes on this machine's 15 cores, with the
-comparison of the hand-off netlist's setup against the sign-off's printed as OPEN (see
-Open items); a clean run of release 1.0 took 27. Run beside `make signoff`, `make test`
-ran out of the machine's 47 GB in the mutant bench's compile.
+bc7f9f3, on release 1.2's layout with the flow already built and its sign-off report in
+place, `make -k -j 4 test` passed in 31 minutes on this machine's 15 cores, with the port
+register window at SS printed as OPEN (see Open items); a clean run at a4b9aaf took 37
+minutes. Run
+beside `make signoff`, `make test` ran out of the machine's 47 GB in the mutant bench's
+compile.
 
 `make signoff` rebuilds the level from the sources to GDS and runs the whole sign-off, which
 writes its figures to `runs/signoff.csv`; from a clean checkout it took 3 h 4 min here
