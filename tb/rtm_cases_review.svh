@@ -2,7 +2,7 @@
 
   function automatic bit review_case(string name);
     return name inside {"review", "reset_generation", "pending_redirect", "deferred_redirect", "early_free",
-                        "spare_fetch"};
+                        "spare_fetch", "nak_during_restart"};
   endfunction
 
   task automatic expect_counter(int index, int value, string what);
@@ -424,6 +424,83 @@
   endtask
 
   // ------------------------------------------------------------------
+  // A NAK taken while the replica's restart is queued only raises acked, however long it waits for the
+  // stream queue (interface specification, section Acks, expiries and redirects)
+
+  // Writes that take every stream context with egress held: the pass of the first, of one segment, still ends
+  // into the egress pipeline, and the other sixteen hold the contexts
+  localparam int RESTART_STREAMS = 17;
+
+  task automatic test_nak_during_restart();
+    int w;
+    int start;
+    string what;
+    what = "NAK while the restart of its replica is queued";
+    plan_start();
+    configure(100, 1000);
+    load_nodes();
+    clear_counters();
+    model.settle();
+    round_trip = 100;
+    node_dead[4] = 1;
+
+    // Replica 0 of w on node 4, which never answers, is armed after its first pass
+    plan_write(18, 4'b0001, {24'b0, 8'd4}, pick_psn());
+    w = next_serial - 1;
+    wait_passes(w, 0, 1, 3000, what);
+    wait_cycles(100);
+
+    // With egress held, writes of 1 and 8 segments and fifteen of 64 segments take every stream context, and
+    // the one of 8 segments ends first when egress opens
+    egress_ready_mode = '{2, 2};
+    plan_write(1, 4'b0001, {24'b0, 8'd5}, pick_psn());
+    plan_write(8, 4'b0001, {24'b0, 8'd6}, pick_psn());
+    for (int i = 0; i < RESTART_STREAMS - 2; i++)
+      plan_write(64, 4'b0001, {24'b0, 8'(7 + i % 9)}, pick_psn());
+    start = cycle;
+    while (!west_empty() && cycle - start < 3000)
+      @(posedge core_clk);
+    wait_cycles(60);
+
+    // The first NAK finds the replica armed and restarts it from segment 1. The restart's request waits in
+    // the tracker's output register, four more writes fill the stream queue behind it, and the second NAK for
+    // the same PSN waits for room.
+    send_replica_ack(w, 0, 1, 1, ACK_NAK);
+    wait_acks_taken(200);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++)
+      plan_write(1, 4'b0001, {24'b0, 8'(7 + i)}, pick_psn());
+    start = cycle;
+    while (!west_empty() && cycle - start < 1000)
+      @(posedge core_clk);
+    wait_cycles(20);
+    send_replica_ack(w, 0, 1, 1, ACK_NAK);
+    wait_cycles(20);
+
+    // One more write waits at the tracker and takes the room that the restart leaves when the write of 8
+    // segments frees its context. The next room comes only when a pass of 64 segments ends, long after the
+    // restart's, so the second NAK still waits when the restart's pass ends.
+    plan_write(1, 4'b0001, {24'b0, 8'd11}, pick_psn());
+    wait_cycles(100);
+    egress_ready_mode = '{0, 0};
+
+    // Exactly one restart pass, and none after it before the deadline
+    start = cycle;
+    while (model.outstanding_count() > 1 && cycle - start < 20000)
+      @(posedge core_clk);
+    wait_cycles(500);
+    if (model.get(w).passes[0] != 2 || model.get(w).pass_start[0] != 1)
+      fail($sformatf("%s: write %0d sent %0d passes, the last from segment %0d, expected the first pass and one restart from segment 1",
+                     what, w, model.get(w).passes[0], model.get(w).pass_start[0]));
+    node_dead[4] = 0;
+    send_replica_ack(w, 0, 18, 0, ACK_ACCEPTED);
+    wait_idle(10000, what);
+    check_counters(what);
+    expect_counter(COUNT_NAKS, 2, what);
+    expect_counter(COUNT_RESENDS, 0, what);
+  endtask
+
+  // ------------------------------------------------------------------
   // Dispatch
 
   task automatic test_review();
@@ -434,12 +511,21 @@
     test_deferred_redirect();
     test_early_free();
     test_spare_fetch();
+    test_nak_during_restart();
   endtask
 
   initial begin
     wait (run_started);
     if (test_name == "review") begin
       test_review();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "nak_during_restart") begin
+      test_nak_during_restart();
       run_finished = 1;
     end
   end
