@@ -96,9 +96,9 @@ module rtm_tracker (
 
   // Queue depths
   localparam int ACK_DEPTH = 2;
-  // Cycles an ack or NAK waits at the head of its port queue before new writes
-  // and expiries give way to it
-  localparam int ACK_URGENT = 8;
+  // Age of an ack port entry, in cycles since its transfer at the port, at
+  // which every source but a redirect gives way to it. Ages saturate there.
+  localparam int ACK_FORCED = 31;
   localparam int STREAM_DEPTH = 4;
   localparam int WHEEL_DEPTH = 4;
 
@@ -275,7 +275,7 @@ module rtm_tracker (
   ack_fields_t [1:0]    head;
   logic [1:0]           head_take;
   logic [1:0]           head_ended;
-  logic [1:0]           head_urgent;
+  logic [1:0]           head_forced;
 
   // The pass end that issues in this cycle. An ack or NAK of its replica that
   // the port took before then, and that still waits, notes it as ended: a NAK
@@ -313,7 +313,10 @@ module rtm_tracker (
     logic        second_ended;
     logic        next_first_ended;
     logic        next_second_ended;
-    logic [3:0]  head_wait;
+    logic [4:0]  first_age;
+    logic [4:0]  second_age;
+    logic [4:0]  next_first_age;
+    logic [4:0]  next_second_age;
 
     assign raw = ack_t'(port_data[p]);
     assign unused_reserved = ^raw.reserved;
@@ -343,21 +346,26 @@ module rtm_tracker (
       next_second = second;
       next_first_ended = first_ended || first_hit;
       next_second_ended = second_ended || second_hit;
+      next_first_age = (first_age == 5'(ACK_FORCED)) ? first_age : first_age + 5'd1;
+      next_second_age = (second_age == 5'(ACK_FORCED)) ? second_age : second_age + 5'd1;
       if (!keep_first && keep_second) begin
         keep_first = 1'b1;
         keep_second = 1'b0;
         next_first = second;
         next_first_ended = second_ended || second_hit;
+        next_first_age = next_second_age;
       end
       if (edge_valid) begin
         if (!keep_first) begin
           keep_first = 1'b1;
           next_first = edge_fields;
           next_first_ended = edge_hit;
+          next_first_age = 5'd2;
         end else begin
           keep_second = 1'b1;
           next_second = edge_fields;
           next_second_ended = edge_hit;
+          next_second_age = 5'd2;
         end
       end
     end
@@ -366,26 +374,24 @@ module rtm_tracker (
     assign first_hit = ending_now && first.slot == ending_slot && first.replica == ending_replica;
     assign second_hit = ending_now && second.slot == ending_slot && second.replica == ending_replica;
 
-    // Ended flags of the two entries, and the cycles that the head has waited,
-    // which make it urgent at ACK_URGENT
+    // Ended flags and ages of the two entries. An entry enters the queue two
+    // cycles after its transfer, and its age saturates at ACK_FORCED.
     always_ff @(posedge clk) begin
       if (rst) begin
         first_ended <= 1'b0;
         second_ended <= 1'b0;
-        head_wait <= '0;
+        first_age <= '0;
+        second_age <= '0;
       end else begin
         first_ended <= keep_first && next_first_ended;
         second_ended <= keep_second && next_second_ended;
-        if (!first_valid || head_take[p]) begin
-          head_wait <= '0;
-        end else if (head_wait != 4'(ACK_URGENT)) begin
-          head_wait <= head_wait + 4'd1;
-        end
+        first_age <= keep_first ? next_first_age : '0;
+        second_age <= keep_second ? next_second_age : '0;
       end
     end
 
     assign head_ended[p] = first_ended;
-    assign head_urgent[p] = first_valid && (head_wait == 4'(ACK_URGENT));
+    assign head_forced[p] = first_valid && (first_age == 5'(ACK_FORCED));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -579,7 +585,8 @@ module rtm_tracker (
   logic [1:0]        ack_wanted;
   logic [1:0]        may_restart;
   logic [1:0]        ack_can;
-  logic              urgent_go;
+  logic              forced_go;
+  logic [1:0]        ack_pick;
   logic [TABLES-1:0] redirect_tables;
   logic [TABLES-1:0] new_tables;
   logic [TABLES-1:0] ack_reads [2];
@@ -660,19 +667,19 @@ module rtm_tracker (
                         && tables_free(ack_reads[p], ack_writes[p], head[p].slot, last_used, third_written);
   end
 
-  // An urgent head that needs no room goes ahead of every source but a
-  // redirect, and holds them back while its tables are busy. A NAK that may
-  // restart keeps its place behind the sources that take room.
-  assign urgent_go = ((head_urgent & head_valid & ~may_restart) != 2'b00);
+  // A forced head that needs no room goes ahead of every source but a redirect
+  // and holds them back while its tables are busy. A NAK that may restart
+  // keeps its place behind every other source.
+  assign forced_go = ((head_forced & ~may_restart) != 2'b00);
+  assign ack_pick = (ack_wanted == 2'b11) ? (ack_turn ? 2'b10 : 2'b01) : ack_wanted;
 
-  // Fixed priority, acks last, except that an urgent ack comes second. A
-  // wanted operation whose tables are busy holds back every source below it,
+  // Fixed priority, acks last, except that a forced ack comes after redirects.
+  // A wanted operation whose tables are busy holds back every source below it,
   // so an expiry that needs all five tables is not starved by a stream of acks,
-  // and an ack waits at most ACK_URGENT cycles at the head of its port plus the
-  // few cycles until its tables are free. A NAK that may restart waits instead
-  // until it finds room in the stream queue, which only the scheduler makes and
-  // which redirects, new writes and expiries take first; the entries behind it
-  // wait with it.
+  // and an ack issues a few cycles after it is forced at the latest. A NAK that
+  // may restart waits instead until it finds room in the stream queue, which
+  // only the scheduler makes and which redirects, new writes and expiries take
+  // first; the entries behind it wait with it.
   always_comb begin
     issue_redirect = 1'b0;
     issue_complete = 1'b0;
@@ -683,8 +690,8 @@ module rtm_tracker (
     if (!held) begin
       if (redirect_wanted) begin
         issue_redirect = tables_free(redirect_tables, redirect_tables, spare_slot, last_used, third_written);
-      end else if (urgent_go) begin
-        issue_ack = (ack_wanted == 2'b11) ? (ack_turn ? 2'b10 : 2'b01) : ack_wanted;
+      end else if (forced_go) begin
+        issue_ack = ack_pick;
       end else if (complete_wanted) begin
         issue_complete = tables_free('1, '0, candidate_slot, last_used, third_written);
       end else if (new_wanted) begin
@@ -694,10 +701,8 @@ module rtm_tracker (
       end else if (pass_wanted) begin
         issue_pass = tables_free(replica_table(pass_held_replica), replica_table(pass_held_replica),
                                  pass_held_slot, last_used, third_written);
-      end else if (ack_wanted == 2'b11) begin
-        issue_ack = ack_turn ? 2'b10 : 2'b01;
       end else begin
-        issue_ack = ack_wanted;
+        issue_ack = ack_pick;
       end
     end
   end
@@ -1808,7 +1813,7 @@ module rtm_tracker (
   // the port, leaving out the cycles in which the datapath is held and those in
   // which a NAK that may restart its replica stands at the head of the port
   // (interface specification, section Acks, expiries and redirects).
-  localparam int ACK_WAIT_LIMIT = 32;
+  localparam int ACK_WAIT_LIMIT = 48;
   int unsigned ack_clock;
   int unsigned ack_excused [2];
   int unsigned ack_taken_at [2][$];
