@@ -325,6 +325,7 @@ CHECK_DIR := $(BUILD)/checks
 include tests/checks.mk
 include tests/latency.mk
 include tests/formal.mk
+include tests/figures.mk
 
 $(CHECK_NETLIST): $(FINAL_DB)
 $(SCAN_CHAINS): $(CTS_DB)

@@ -20,8 +20,8 @@
   // ------------------------------------------------------------------
   // Latency through an idle block
 
-  // From the edge that takes a write's last beat to its grant register, and from the grant to the port
-  // register (interface specification, section Latency through an idle block)
+  // From the edge that takes a write's last beat to its grant register, and from the grant register to the
+  // transfer at the port (interface specification, section Latency through an idle block)
   localparam int IDLE_TO_GRANT_CYCLES = 17;
   localparam int GRANT_TO_PORT_CYCLES = 6;
 

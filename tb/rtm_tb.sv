@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 // Top-level testbench of the retransmission and timeout manager
-module rtm_tb;
+module rtm_tb #(
+  // Slices of the block under test. The block is built with 8, and the runs of tb/runs.txt
+  // and their checks assume 8; 4 serves only the measurement of the four-slice option.
+  parameter int SLICES = 8
+);
 
   import rtm_pkg::*;
   import rtm_ref_pkg::*;
@@ -96,7 +100,7 @@ module rtm_tb;
   // Single slave: HREADY returns the slave's own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-  rtm dut (
+  rtm #(.SLICES(SLICES)) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),
@@ -437,6 +441,13 @@ module rtm_tb;
   bit window_active = 0;
   int window_cycles = 0;
   int window_segments = 0;
+  // Steady window: STEADY_CYCLES cycles of the throughput window that start STEADY_DELAY
+  // cycles after its first completion
+  localparam int STEADY_DELAY = 1000;
+  localparam int STEADY_CYCLES = 8000;
+  int window_opened = 0;
+  int steady_cycles = 0;
+  int steady_segments = 0;
   int free_segments_min = BUFFER_SEGMENTS;
   int free_block_min [$];
   int busy_slots_max = 0;
@@ -508,6 +519,7 @@ module rtm_tb;
       first_completion_cycle = cycle;
     if (window_armed && !window_active) begin
       window_active = 1;
+      window_opened = cycle;
       note("throughput window opens");
     end
   endfunction
@@ -701,6 +713,10 @@ module rtm_tb;
       if (window_active) begin
         window_cycles++;
         window_segments += int'(egress_taken[0]) + int'(egress_taken[1]);
+        if (cycle >= window_opened + STEADY_DELAY && steady_cycles < STEADY_CYCLES) begin
+          steady_cycles++;
+          steady_segments += int'(egress_taken[0]) + int'(egress_taken[1]);
+        end
         if (window_cycles % 2048 == 1)
           free_block_min.push_back(BUFFER_SEGMENTS);
         if (BUFFER_SEGMENTS - model.retained_segments < free_block_min[$])
@@ -1421,6 +1437,12 @@ module rtm_tb;
     rate = window_cycles > 0 ? real'(window_segments) / real'(window_cycles) : 0.0;
     $display("FIGURE short_egress_per_cycle %0.3f", rate);
     $display("FIGURE short_writes_per_cycle %0.4f", rate / 7.5);
+    $display("FIGURE short_window_cycles %0d", window_cycles);
+    // The steady figure needs the whole steady window, about 1,100 writes or more
+    if (steady_cycles == STEADY_CYCLES)
+      $display("FIGURE short_steady_egress_per_cycle %0.3f", real'(steady_segments) / real'(steady_cycles));
+    else
+      $display("FIGURE short_steady_egress_per_cycle none (%0d of %0d cycles)", steady_cycles, STEADY_CYCLES);
     if (window_cycles < 1000)
       fail($sformatf("steady window only %0d cycles long", window_cycles));
     check_counters("short writes");

@@ -1,0 +1,37 @@
+# Figures of the specification that no check holds, from the testbench on the RTL:
+# the steady rate of short writes with 8 and with 4 slices, and the workload with 4 slices.
+# Not part of make test. Each run's log stays in FIGURE_DIR, and each figure needs its line.
+
+ifndef simulate
+include tools/sim.mk
+endif
+
+FIGURE_DIR ?= $(BUILD)/figures
+# Writes of 1 to 4 segments enough for the steady window, 1,000 cycles after the first
+# completion and 8,000 cycles long, to close before the intake runs dry
+FIGURE_SHORT_RUN := +test=short +writes=1200
+FIGURE_WORKLOAD_RUN := +test=workload +writes=600
+
+.PHONY: figures
+
+figures: $(LATENCY_DIR)/frozen.f
+	@mkdir -p $(FIGURE_DIR)
+	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_SHORT_RUN),SLICES=8) > $(FIGURE_DIR)/short_8.log 2>&1; \
+	  echo $$? > $(FIGURE_DIR)/short_8.status
+	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_SHORT_RUN),SLICES=4) > $(FIGURE_DIR)/short_4.log 2>&1; \
+	  echo $$? > $(FIGURE_DIR)/short_4.status
+	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_WORKLOAD_RUN),SLICES=4) > $(FIGURE_DIR)/workload_4.log 2>&1; \
+	  echo $$? > $(FIGURE_DIR)/workload_4.status
+	@for run in short_8 short_4; do \
+	  test "$$(cat $(FIGURE_DIR)/$$run.status)" = 0 && grep -q "^BENCH PASS" $(FIGURE_DIR)/$$run.log \
+	    || { echo "figures: $$run did not pass"; exit 1; }; \
+	  grep -q "^FIGURE short_steady_egress_per_cycle [0-9]" $(FIGURE_DIR)/$$run.log \
+	    || { echo "figures: $$run gave no steady figure"; exit 1; }; \
+	  echo "$$run: $$(grep '^FIGURE short_steady_egress_per_cycle' $(FIGURE_DIR)/$$run.log)"; \
+	done
+	@# Four slices miss the workload's 1.8 and must say so; the checks after it assume 8 slices
+	@grep -q "^FIGURE egress_per_cycle [0-9]" $(FIGURE_DIR)/workload_4.log \
+	  || { echo "figures: workload_4 gave no egress figure"; exit 1; }
+	@grep -q "sustained egress .* below 1.8" $(FIGURE_DIR)/workload_4.log \
+	  || { echo "figures: workload_4 did not report the miss of 1.8"; exit 1; }
+	@echo "workload_4: $$(grep -E '^FIGURE (egress_per_cycle|egress_window_cycles)' $(FIGURE_DIR)/workload_4.log | tr '\n' ' ')"
