@@ -279,7 +279,8 @@ write, however many beats disagree. A beat that arrives before its descriptor
 waits at the port.
 
 A descriptor whose live mask is zero is dropped and counted as a sideband
-error. Its beats are still taken and discarded, and it gets no slot, no
+error. A dropped descriptor counts one sideband error, whatever the last flags
+of its beats. Its beats are still taken and discarded, and it gets no slot, no
 egress and no completion. The block does not check write IDs. Two
 outstanding writes may carry the same ID. Reserved descriptor and sideband
 bits are ignored.
@@ -321,10 +322,12 @@ descriptor, and acks from before the reset then count under ``STALE``. If the
 epoch is kept, such a late ack counts for the new write.
 
 A pass whose replica becomes fully acknowledged is stopped. Segments of it that
-were granted before the stop reached the stream still leave the port. These
-are at most the addresses already in the stream's queue and the segments
-between the arbiter and the port, and they may leave after the ack that
-completed the replica was taken.
+were granted before the stop reached the stream still leave the port, and they
+may leave after the ack that completed the replica was taken. A lane grants
+only against room in its six-entry segment buffer, so at most 7 segments of a
+stopped pass can still leave: six in the buffer and one in the port register.
+The same 7 bound the granted segments of a pass that can still wait in a
+stalled port while a later pass of the replica starts on the other lane.
 
 Completions
 -----------
@@ -368,12 +371,15 @@ write's last beat, with the egress port ready, the steps are:
      - 3
      - 17
    * - Grant register to egress port register
-     - 5, at most 6
+     - 4, at most 5
+     - 21
+   * - Transfer at the ready port
+     - 1
      - 22
 
-The first segment therefore leaves a ready port 22 cycles after the last
-beat, and never later than 23. A write sent alone to an idle block, of any
-size and to any replica, must meet that.
+The first segment therefore leaves a ready port at edge 22 after the last
+beat, and never later than edge 23. A write sent alone to an idle block, of
+any size and to any replica, must meet that.
 
 Acks, expiries and redirects
 ============================
@@ -423,8 +429,23 @@ queued or running, nor while its redirect is pending. A NAK restarts the
 replica only when it is armed. The restart is a
 resend from ``acked`` and does not raise the retry count. A NAK that arrives
 while a pass is queued or running only raises ``acked``. That pass continues,
-and the replica is resent when its deadline expires. A NAK for a done replica
-counts under ``NAKS`` and requests nothing.
+and the replica is resent when its deadline expires. The tracker judges this by
+the replica's state when the port took the NAK: a NAK taken before the tracker
+takes the pass end of a queued or running pass only raises ``acked``, however
+long it waits to be applied. A NAK for a done replica counts under ``NAKS`` and
+requests nothing.
+
+Acks and NAKs wait in a queue of two entries behind each ack port. The tracker
+applies each one at most 51 core cycles after its transfer at the port (it
+issues it within 48 cycles and applies it 3 cycles later), with two
+exceptions. Nothing is applied while the datapath is held for BIST or the
+walk. And a NAK that may restart its replica, one whose pass end the tracker
+has not taken since the port took the NAK, keeps the lowest priority in the
+tracker and issues only when the stream request queue has room for the
+restart. Redirects, new writes and expiries take that room first, so while
+egress holds the streams such a NAK waits at the head of its port for as long
+as the stall lasts, and the acks and NAKs behind it on that port wait with it.
+The 51 cycles count from the end of that wait for them.
 
 When a pass ends, the replica is armed with ``deadline = now + T`` modulo 256
 unless it is already done, and a done replica is never armed. *T* is the
@@ -438,12 +459,14 @@ below 128. A replica whose deadline is not reached puts the write back on the
 wheel at that deadline. A replica whose deadline is reached expires:
 
 * With fewer than 3 retries, it is resent from ``acked`` and its retry count
-  rises by one. ``RESENDS`` rises when the resent stream starts, and a resend
-  that a final ack cancels before then is not counted.
+  rises by one. ``RESENDS`` rises when the scheduler takes the resend's stream
+  request, so a resend that a final ack stops after that is counted even if
+  none of its segments leaves, and one that a final ack cancels before then is
+  not counted.
 * With 3 retries it is redirected. The tracker asks for a spare, the first node
   after the one chosen last whose valid and spare flags are set and which is
   not the current node of any live replica of the write, the expiring one
-  included (the search starts at node 0 after a core reset or BIST). Done
+  included (after a core reset or BIST, node 0 is the first candidate). Done
   replicas count as live here, since their node holds a copy. The replica
   takes the spare as its node and the ``EPOCH`` register as its epoch,
   ``acked`` and the retry count go to 0, the write's redirected bit for the
@@ -485,8 +508,10 @@ segment leaves a ready port. The tracker acts on an expiry no earlier than
 short, it acts no later than *T* x *K* + 600 core cycles after the pass ended.
 The wheel hands over at most one write every 2 cycles, or every 4 while the
 tracker also sends it requests, so each write ahead on the same list, or on a
-list the walk still has to pass, can add up to 4 cycles. The resent segments
-then follow as the lanes allow. After a redirect, acks and NAKs from the old
+list the walk still has to pass, can add up to 4 cycles. An expiry that resends
+also waits for room in the stream request queue, so while egress is busy it
+can act later than this. The resent segments then follow as the lanes
+allow. After a redirect, acks and NAKs from the old
 node, or carrying the old epoch, are stale.
 
 Formats
@@ -663,7 +688,8 @@ Registers
 The registers are 32 bits wide at byte addresses on ``ahb_haddr``. Counters
 count events of the core domain, wrap at 2\ :sup:`32` and are cleared by a
 write of any value. A write to another read-only register is ignored with an
-OKAY response, and a read of a write-only register returns 0.
+OKAY response, and a read of a write-only register returns 0. Bits outside the
+fields listed read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -797,7 +823,10 @@ OKAY response, and a read of a write-only register returns 0.
      - ``SIDEBAND``
      - RO, clear
      - 0
-     - Sideband and descriptor errors, including release walk mismatches
+     - Sideband and descriptor errors, including release walk mismatches,
+       counted when the intake takes the first beat whose last flag
+       disagrees, or, for a zero live mask, when the intake reaches the
+       descriptor
    * - 0x080
      - ``BIST_FAIL_LO``
      - RO
@@ -816,15 +845,16 @@ Only word transfers (``HSIZE`` = ``010``) to the addresses above are served.
 Any other size or address gets the two-cycle ERROR response. IDLE and BUSY
 transfers get a zero-wait OKAY. A served transfer waits while the slave passes
 it to the core domain and back. At the nominal clocks that is 6 or 7 wait
-states, and 7 in steady back-to-back traffic, since a transfer also waits until
-the previous handshake has closed. The first transfer after a fabric reset has
+states, and 8 or 9 when a transfer follows the previous one back to back, since
+it also waits until the previous handshake has closed. The first transfer after a fabric reset has
 about 12. Every transfer completes within 64 fabric cycles, whatever the core
 domain is doing.
 
 ``NODE_COMMAND`` completes when the table access is done. A read loads
 ``NODE_ROUTE`` and ``NODE_FLAGS`` from the entry. When both bits are set, only
 the write is done. While the datapath is held (``STATUS`` bit 1), a
-``NODE_COMMAND`` access gets ERROR and the table is not touched. A datapath
+``NODE_COMMAND`` write gets ERROR and the table is not touched. A read of
+``NODE_COMMAND``, which is write-only, gets OKAY with 0 then as at any time. A datapath
 reset clears the node table, so software loads it after every core reset and
 every BIST run, once ``STATUS`` bit 1 has cleared.
 
@@ -869,8 +899,10 @@ reset.
      - Within 8 core cycles of the start (the ``bist_start`` edge or the
        ``CONTROL`` write reaching the core), the core ports behave as at a
        ``core_rst_n`` fall and outstanding writes are lost. Registers and
-       counters keep their values. The walk runs as BIST ends, and the ports
-       become ready within 270 core cycles after ``bist_done`` rises.
+       counters keep their values. A transfer at the edge at which the hold
+       takes effect may be left out of its counter. The walk runs as BIST
+       ends, and the ports become ready within 270 core cycles after
+       ``bist_done`` rises.
 
 A ``bist_start`` that is high while the core reset ends does not start BIST.
 Only a rising edge seen after the reset does. A core reset during BIST aborts
@@ -929,7 +961,9 @@ checker must accept both outcomes.
      - Outcome
    * - Ack and expiry on one replica
      - The tracker applies them one after the other with forwarding, and the
-       order is free. If the ack completes the replica first, the expiry finds
+       order is free while the ack waits to be applied, at most 51 cycles
+       after its transfer outside the waits given under Acks, expiries and
+       redirects. If the ack completes the replica first, the expiry finds
        it not armed and nothing is resent. If the expiry comes first, the
        replica is resent and counted, then the ack stops that pass as
        described under Egress. No update is lost either way.
@@ -948,14 +982,16 @@ checker must accept both outcomes.
        nothing, whatever its node, epoch and PSN.
    * - A NAK while the replica's stream is queued or running
      - ``acked`` rises to the NAK's offset if that is higher, and the pass
-       continues. The resend comes at the deadline.
+       continues. The resend comes at the deadline. This holds even when the
+       NAK waits at its port until after the pass has ended.
    * - A NAK on an armed replica
      - A resend from ``acked`` starts at once, without raising the retry
        count.
    * - A NAK against the pass end of its replica
-     - Order free. If the pass end is taken first, the replica is armed and
-       the NAK restarts it. Otherwise the NAK only raises ``acked`` and the
-       resend comes at the deadline.
+     - Order free as seen at the ports. If the tracker takes the pass end
+       before the port takes the NAK, the replica is armed and the NAK
+       restarts it. Otherwise the NAK only raises ``acked`` and the resend
+       comes at the deadline.
    * - A NAK against an expiry of its replica
      - Order free. If the NAK is applied first, the replica restarts and the
        expiry finds it not armed. If the expiry is applied first, its resend or
@@ -1027,8 +1063,8 @@ checker must accept both outcomes.
    * - AHB access during the core reset
      - ERROR, as under Resets at the ports.
    * - AHB access during BIST or the walk
-     - Served normally, except ``NODE_COMMAND``, which gets ERROR. A
-       ``CONTROL`` start while BIST runs is ignored.
+     - Served normally, except a ``NODE_COMMAND`` write, which gets ERROR.
+       A ``CONTROL`` start while BIST runs is ignored.
    * - Completion port held not ready
      - Completions queue. When the queue is full, completions wait in the
        tracker and the ack ports may go not ready. Nothing is lost.

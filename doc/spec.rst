@@ -272,13 +272,29 @@ operation, the tracker issues in this order: a redirect, a completion, a new
 write, an expiry, a pass end, and then acks and NAKs, alternating between the
 two ports when both hold one. A source whose tables are busy in that cycle
 holds back every source below it, so an expiry that needs all five tables is
-not starved by a stream of acks.
+not starved by a stream of acks. An ack or NAK whose transfer at the port lies
+31 cycles back is forced and comes second, after a redirect, unless it is a
+NAK that may restart its replica. A forced entry whose tables are busy holds
+back every source below it in the same way. It issues within 8 more cycles,
+and an entry behind it reaches the head already forced if it has waited as
+long, so an ack issues at most 48 cycles after its transfer at the port
+(interface specification, section Acks, expiries and redirects). The
+simulation check ``ack_wait_bounded`` in the tracker holds every ack of every
+testbench run to that figure. Acks come last otherwise, since new writes set
+the rate of short writes.
 
 Each ack port has an edge register and a two-entry queue, and its ready counts
 the beat that may arrive while it is high. Pass ends wait in a one-entry
 register, stream requests in a four-entry queue with an output register, and
 wheel requests in a four-entry queue. An operation issues only when the queues
-it may fill have room for it.
+it may fill have room for it. An entry of the ack port queue, and the edge
+register, note a pass end of their replica that issues while they wait. A NAK
+so noted cannot restart its replica, so it needs no room in the stream request
+queue and only raises ``acked``. Any other NAK may restart, and issues only when
+the stream request queue has room, with the lowest priority, while the entries
+behind it wait. The tracker thus applies a NAK to the replica as it stood when
+the port took it, as the message model of the protocol assumes, however long
+the NAK waits for room.
 
 Per write, the tracker keeps two fields in flops. ``outstanding`` (3 bits) is 0
 for a free slot and otherwise 1 plus the number of live replicas that are not
@@ -410,9 +426,10 @@ Registers and AHB-Lite slave
 The AHB-Lite slave is the only logic on the fabric clock. It passes each access
 to the register block through a four-phase request and acknowledge handshake
 with two-stage synchronisers at both ends, and holds ``HREADYOUT`` low until
-the answer returns. At the nominal clocks this costs 6 or 7 wait states, and 7
-in steady back-to-back traffic, because a new request also waits until the
-previous acknowledge has fallen. The register block lies outside the datapath
+the answer returns. At the nominal clocks this costs 6 or 7 wait states, and 8
+or 9 when a transfer follows the previous one back to back, since it also waits
+until the previous handshake has closed: the slave raises a new request only
+after the previous acknowledge has fallen through its synchroniser. The register block lies outside the datapath
 reset, so configuration, counters and BIST results survive a BIST run. The
 register map is in the interface specification.
 
@@ -497,7 +514,8 @@ Clocks
 
 The two clocks are asynchronous. Signals cross between them only through the
 register handshake and the core-reset indication, each through a two-stage
-synchroniser. Every flop has a synchronous reset or none, because the ASAP7
+synchroniser. ``fabric_clk`` may stop while ``core_clk`` runs. The core domain
+and its ports keep running, and the slave resumes when the clock returns. Every flop has a synchronous reset or none, because the ASAP7
 scan flops have no asynchronous reset. Uncertainty is 25 ps for setup and
 10 ps for hold in every mode, with 5% OCV on cells and nets and 10% on the
 SRAMs, whose only timing view is typical.
@@ -759,13 +777,21 @@ The short-write workload is the three-way fan-out workload with every write 4
 segments long. By the table its bound is 1.5 egress segments per cycle, and
 the target is at least 1.35, the same 10% allowance as the main target.
 
-The RTL does not reach this bound, which is an open item of the design. The
-testbench run ``test=short`` draws writes of 1 to 4 segments (7.5 egress
-segments per write on average) with a round trip of 500 cycles. There the
-bound is 0.125 writes or 0.94 segments per cycle. The run measures
-``short_egress_per_cycle`` 0.779, which is 0.104 writes per cycle and 83% of
-the bound (bench of the RTL at RTL freeze). The 4-segment workload itself is
-not run, so the 1.35 target is not shown.
+The RTL does not reach this bound, which is an open item of the design. In
+steady state it sustains 0.727 egress segments per cycle with 8 slices and
+0.725 with 4 (``short_steady_egress_per_cycle`` of ``make figures``), which is
+0.097 writes per cycle and 77% of the bound of 0.94 for these writes. The
+figure holds under these conditions: three live replicas, writes of 1 to 4
+segments drawn uniformly (7.5 egress segments per write on average), the host
+back to back, both egress ports ready, and ``TIMEOUT`` 8 and ``TICK`` 1,000.
+Each node acknowledges every fourth segment and the last, 500 cycles after the
+segment left, on ack port 0 when the slot number and the replica number are
+both even or both odd and on ack port 1 otherwise. The window is 8,000 cycles
+long and starts 1,000 cycles after the first completion, so 1,200 writes are
+sent. The testbench run ``test=short`` sends 400 and counts from the first
+completion until the intake runs dry, which includes the start while slots and
+stream contexts are still free, so its ``short_egress_per_cycle`` is higher.
+The 4-segment workload itself is not run, so the 1.35 target is not shown.
 
 The cost lies in the per-write path between the intake and the scheduler. A
 new write needs all five tracker tables in one issue slot and room for its
@@ -783,10 +809,14 @@ segments of 2,048 (65%). Because slots are freed at completion and not at a
 deadline, a long timeout costs no slots. The testbench run ``test=workload``
 sees at most 51 slots busy at once.
 
-With four slices the buffer holds 1,024 segments, which the same hold time
-fills at 0.47 segments per cycle. Four slices thus sustain about 1.4 to 1.5
-egress segments per cycle. That is the figure the requirements give for four
-slices.
+With four slices the buffer holds 1,024 segments. The same workload then gives
+1.229 egress segments per cycle over a steady window of 50,004 cycles (600
+writes, ``make figures``), so four slices miss both the 1.8 target and the 1.5
+that the requirements expect of them, which counts the buffer over the round
+trip alone. The buffer is full, and at 0.41 segments written per cycle each
+segment is held about 2,500 cycles, longer than the 2,200 above, since the
+three passes of a write share the lanes and the release walk follows the
+completion.
 
 Flops and scan chains
 ---------------------
@@ -962,8 +992,8 @@ rounded to tens.
      - 113,151
 
 Four slices would remove about a third of the cells, but they give 27 macros
-and about 1.5 egress segments per cycle, against the 47 macros and 1.8 that the
-block must have. ``SLICES`` therefore stays at 8 (run record "Trial synthesis
+and 1.229 egress segments per cycle on the workload (section Write slots and
+retention buffer), against the 47 macros and 1.8 that the block must have. ``SLICES`` therefore stays at 8 (run record "Trial synthesis
 and the slice count"). The layout adds its buffers to these, and the routed
 design holds 141,496 cells, 5,187 of them hold buffers and 17,654 repair
 buffers (run record "Hold buffers, cell count and congestion").
