@@ -190,7 +190,8 @@ check: $(PLACE_DB)
 	@echo "bands of release 1.0 fail as they must:"; grep "^FAIL m7_share:" $(REPORTS)/check_bands_case.txt
 
 # The same targets on the routed design, with its wires,
-# and the router's and timing reports of the last stage; a placed DEF with bad reports must fail.
+# and the router's and timing reports of the last stage; a placed DEF with bad reports must fail,
+# and so must the routed layout with its cells swapped to their SLVT twins.
 check-final: $(FINAL_DB)
 	DEF_IN=$(FINAL_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=signoff/pending \
 	  ROUTE_DRC=$(REPORTS)/eco_drc.rpt ROUTE_SUMMARY=$(REPORTS)/eco_summary.txt \
@@ -203,10 +204,16 @@ check-final: $(FINAL_DB)
 	  grep -q "^FAIL $$item:" $(REPORTS)/check_final_bad_case.txt || { echo "check-final: bad case not caught on $$item"; exit 1; }; \
 	done
 	@echo "check-final: bad routed case fails as it must:"; grep -E "^FAIL (nets_routed|router_drc|setup_slack|hold_slack)" $(REPORTS)/check_final_bad_case.txt
+	DEF_IN=$(FINAL_DEF) SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt PENDING=/dev/null CASE_TCL=tests/cases/slvt_heavy.tcl \
+	  openroad -exit -no_splash flow/check_floorplan.tcl > $(REPORTS)/check_final_slvt_case.txt 2>&1 || true
+	@grep -q "^FAIL slvt_share:" $(REPORTS)/check_final_slvt_case.txt \
+	  || { echo "check-final: the layout with SLVT twins was not caught"; exit 1; }
+	@echo "check-final: SLVT share case fails as it must:"; grep -E "^(case|FAIL slvt_share)" $(REPORTS)/check_final_slvt_case.txt
 
 # Clock insertion, skew and port registers within 30 ps of their clock's mean arrival on the
-# routed design at SS, TT and FF, then a late port register and every port register late by
-# the same amount, each of which must fail
+# routed design at SS, TT and FF, then a late port register, the same with the open items set
+# and a row that gives no figure, and every port register late by the same amount, each of
+# which must fail
 # The func constraints give the port budgets. The layout constraints also give the scan
 # inputs a clocked delay, for hold repair, which would count the first flop of each chain.
 CHECK_CLOCKS = DEF_IN=$(FINAL_DEF) SDC_FILE=constraints/rtm_func.sdc $(PNR)
@@ -221,6 +228,15 @@ check-clocks: $(FINAL_DB)
 	  > $(REPORTS)/check_clocks_bad.txt 2>&1 || true
 	@grep -q "^check_clocks: FAIL" $(REPORTS)/check_clocks_bad.txt || { echo "check-clocks: the late port register case was not caught"; exit 1; }
 	@echo "check-clocks: late port register caught:"; grep "^FAIL" $(REPORTS)/check_clocks_bad.txt | head -n 3
+	cat tests/clocks/open_items.txt tests/cases/open_items_unparsed_row.txt > $(REPORTS)/open_items_bad.txt
+	OPEN_ITEMS=$(REPORTS)/open_items_bad.txt CASE_TCL=tests/cases/late_port_register.tcl $(CHECK_CLOCKS) \
+	  $(LOGS)/check_clocks_listed.log flow/check_clocks.tcl > $(REPORTS)/check_clocks_listed.txt 2>&1 || true
+	@grep -q "^FAIL port_registers_core_clk_[a-z]*: .*outside and not listed" $(REPORTS)/check_clocks_listed.txt \
+	  || { echo "check-clocks: with the open items set, the late port register was not caught"; exit 1; }
+	@grep -q "^FAIL open_items: row not understood" $(REPORTS)/check_clocks_listed.txt \
+	  || { echo "check-clocks: the open items row without a figure was not refused"; exit 1; }
+	@echo "check-clocks: with the open items set, the late port register and a row without a figure caught:"; \
+	  grep "^FAIL" $(REPORTS)/check_clocks_listed.txt | cut -c 1-200 | head -n 3
 	SPEF_IN=$(FINAL_DIR)/$(DESIGN_NAME)_final.spef CASE_TCL=tests/cases/shifted_port_registers.tcl \
 	  $(CHECK_CLOCKS) $(LOGS)/check_clocks_shifted.log flow/check_clocks.tcl > $(REPORTS)/check_clocks_shifted.txt 2>&1 || true
 	@for corner in slow typical fast; do \

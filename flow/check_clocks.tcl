@@ -81,18 +81,44 @@ proc mean {values} {
 set port_window 30.0
 set failures 0
 
-# Known misses: an item listed in the file that OPEN_ITEMS names is reported as OPEN and
-# does not fail the check; a listed item that passes does.
+# Known misses. A row of the file that OPEN_ITEMS names holds an item, the name prefix of the
+# port registers it covers, the largest offset from the register mean that it allows in ps,
+# then its reason. A port register outside the window is OPEN only if a row of its item
+# covers its name and its offset; any other fails. A row whose registers all pass fails too,
+# and so does a row that does not parse.
 set open_items {}
 if {[info exists ::env(OPEN_ITEMS)] && $::env(OPEN_ITEMS) ne ""} {
   set rows [open $::env(OPEN_ITEMS)]
   foreach line [split [read $rows] \n] {
-    if {[regexp {^(port_registers_\S+)} $line -> item]} {
-      dict set open_items $item 1
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^(port_registers_\S+)\s+(\S+)\s+([0-9]+(?:\.[0-9]+)?)\s+\S} $line -> item prefix limit]} {
+      dict lappend open_items $item [list $prefix $limit]
+    } else {
+      puts "FAIL open_items: row not understood: $line"
+      incr failures
     }
   }
   close $rows
 }
+
+# Whether an open item row covers a port register at an offset
+proc covered {item name offset} {
+  global open_items
+  if {![dict exists $open_items $item]} {
+    return 0
+  }
+  foreach row [dict get $open_items $item] {
+    lassign $row prefix limit
+    if {[string first $prefix $name] == 0 && abs($offset) <= $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach clock {core_clk fabric_clk} {
   set pins {}
   set macro_pins {}
@@ -140,6 +166,7 @@ foreach clock {core_clk fabric_clk} {
     set centre [mean $times]
     set port_mean [mean [lmap entry $port_times { lindex $entry 0 }]]
     set outside {}
+    set listed {}
     set widest 0.0
     set spread 0.0
     foreach entry $port_times {
@@ -147,7 +174,9 @@ foreach clock {core_clk fabric_clk} {
       set offset [expr {$time - $centre}]
       set widest [expr {max($widest, abs($offset))}]
       set spread [expr {max($spread, abs($time - $port_mean))}]
-      if {abs($offset) > $port_window} {
+      if {abs($offset) > $port_window && [covered $item $name $offset]} {
+        lappend listed [format "%s %+.1f ps" $name $offset]
+      } elseif {abs($offset) > $port_window} {
         lappend outside [format "%s %+.1f ps" $name $offset]
       }
     }
@@ -155,11 +184,11 @@ foreach clock {core_clk fabric_clk} {
       $clock $corner $port_mean [expr {$port_mean - $centre}] $spread]
     set detail [format "%d port registers about the register mean of %.1f ps, widest %.1f ps, window %.0f ps" \
       [llength $port_times] $centre $widest $port_window]
-    if {[llength $outside] && [dict exists $open_items $item]} {
-      puts "OPEN $item: $detail; outside: [lrange $outside 0 4]"
-    } elseif {[llength $outside]} {
-      puts "FAIL $item: $detail; outside: [lrange $outside 0 4]"
+    if {[llength $outside]} {
+      puts "FAIL $item: $detail; outside and not listed: [lrange $outside 0 4]"
       incr failures
+    } elseif {[llength $listed]} {
+      puts "OPEN $item: $detail; outside as listed in the open items: [lrange $listed 0 4]"
     } elseif {[dict exists $open_items $item]} {
       puts "FAIL $item: passes, so its row in the open items must go ($detail)"
       incr failures

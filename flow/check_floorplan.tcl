@@ -69,6 +69,7 @@ set top_signal_layer 7
 set supply_layers {M8 M9}
 set scan_chains 32
 set scan_chain_limit 1000
+set slvt_limit_pct 35.0
 
 # Flow settings
 judge settings_utilisation [expr {abs($core_utilisation - $target_utilisation) < 1e-6}] "core_utilisation $core_utilisation"
@@ -77,6 +78,27 @@ set highest_signal [[$tech findLayer [lindex [split $signal_layers -] 1]] getRou
 set highest_clock [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel]
 judge settings_layers [expr {$highest_signal <= $top_signal_layer && $highest_clock <= $top_signal_layer}] \
   "signals $signal_layers, clocks $clock_layers"
+
+# Vt mix: SLVT cells at most 35% of the standard cells, taps, fillers and decaps left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+if {$cells == 0} {
+  judge slvt_share 0 "no standard cells in the layout"
+} else {
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  judge slvt_share [expr {$slvt_pct <= $slvt_limit_pct}] \
+    [format "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" $slvt $cells $slvt_pct $slvt_limit_pct]
+}
 
 # Outline and starting utilisation
 set die [$block getDieArea]
