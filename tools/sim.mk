@@ -6,8 +6,9 @@ SIM_SEED ?= 1
 # $(call simulate,file list,top,include folder,plusargs)
 simulate = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -f $(1) --top $(2) +incdir+$(3) $(4)
 
-# The same with a parameter of the top set: $(call simulate_param,file list,top,include folder,plusargs,NAME=VALUE)
-simulate_param = $(call simulate,$(1),$(2),$(3),-G $(5) $(4))
+# The same with a second top beside the first, such as a module of defparams:
+# $(call simulate_beside,file list,top,include folder,plusargs,second top)
+simulate_beside = $(call simulate,$(1),$(2) --top $(5),$(3),$(4))
 
 # The kit's cell models: zero delay, without their timing checks
 simulate_cells = $(call simulate,$(1),$(2),$(3),-nospecify $(4))
