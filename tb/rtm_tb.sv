@@ -1,10 +1,6 @@
 `timescale 1ns/1ps
 // Top-level testbench of the retransmission and timeout manager
-module rtm_tb #(
-  // Slices of the block under test. The block is built with 8, and the runs of tb/runs.txt
-  // and their checks assume 8; 4 serves only the measurement of the four-slice option.
-  parameter int SLICES = 8
-);
+module rtm_tb;
 
   import rtm_pkg::*;
   import rtm_ref_pkg::*;
@@ -100,7 +96,7 @@ module rtm_tb #(
   // Single slave: HREADY returns the slave's own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-  rtm #(.SLICES(SLICES)) dut (
+  rtm dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),
@@ -1442,7 +1438,7 @@ module rtm_tb #(
     if (steady_cycles == STEADY_CYCLES)
       $display("FIGURE short_steady_egress_per_cycle %0.3f", real'(steady_segments) / real'(steady_cycles));
     else
-      $display("FIGURE short_steady_egress_per_cycle none (%0d of %0d cycles)", steady_cycles, STEADY_CYCLES);
+      note($sformatf("no steady figure: the run reached %0d of the window's %0d cycles", steady_cycles, STEADY_CYCLES));
     if (window_cycles < 1000)
       fail($sformatf("steady window only %0d cycles long", window_cycles));
     check_counters("short writes");

@@ -14,13 +14,17 @@ FIGURE_WORKLOAD_RUN := +test=workload +writes=600
 
 .PHONY: figures
 
-figures: $(LATENCY_DIR)/frozen.f
-	@mkdir -p $(FIGURE_DIR)
-	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_SHORT_RUN),SLICES=8) > $(FIGURE_DIR)/short_8.log 2>&1; \
+# The block is built with four slices by the defparam of tests/figures/four_slices.sv
+$(FIGURE_DIR)/four_slices.f: $(LATENCY_DIR)/frozen.f tests/figures/four_slices.sv
+	@mkdir -p $(@D)
+	{ cat $<; echo tests/figures/four_slices.sv; } > $@
+
+figures: $(LATENCY_DIR)/frozen.f $(FIGURE_DIR)/four_slices.f
+	$(call simulate,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_SHORT_RUN)) > $(FIGURE_DIR)/short_8.log 2>&1; \
 	  echo $$? > $(FIGURE_DIR)/short_8.status
-	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_SHORT_RUN),SLICES=4) > $(FIGURE_DIR)/short_4.log 2>&1; \
+	$(call simulate_beside,$(FIGURE_DIR)/four_slices.f,rtm_tb,tb,$(FIGURE_SHORT_RUN),four_slices) > $(FIGURE_DIR)/short_4.log 2>&1; \
 	  echo $$? > $(FIGURE_DIR)/short_4.status
-	$(call simulate_param,$(LATENCY_DIR)/frozen.f,rtm_tb,tb,$(FIGURE_WORKLOAD_RUN),SLICES=4) > $(FIGURE_DIR)/workload_4.log 2>&1; \
+	$(call simulate_beside,$(FIGURE_DIR)/four_slices.f,rtm_tb,tb,$(FIGURE_WORKLOAD_RUN),four_slices) > $(FIGURE_DIR)/workload_4.log 2>&1; \
 	  echo $$? > $(FIGURE_DIR)/workload_4.status
 	@for run in short_8 short_4; do \
 	  test "$$(cat $(FIGURE_DIR)/$$run.status)" = 0 && grep -q "^BENCH PASS" $(FIGURE_DIR)/$$run.log \
