@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Layout of the NAK repair
+     - final layout of 9b5ae68 with the ECO's copy of the port gates' enable gate; not handed on
+     - 9b5ae68
+     - -15.7 (flow, a port gate's enable)
+     - -21.5
+     - +5.9 at FF
+     - not read; the routing stage left 19 violations (14 after four calls)
+     - 24
+     - 23,033 (first ECO)
    * - Sign-off of record of release 1.2
      - whole sign-off from a clean checkout of 15778ea, SIGNOFF PASS; port register window at SS missed by 3.1 ps in the project's own check
      - 9155cbd

@@ -32,6 +32,20 @@ registers arrive 33.1 ps after the registers' mean at SS, against the 30 ps wind
 the port budgets assume (`make check-clocks` lists it as OPEN, see Open items). An ECO
 that made their leaf stronger broke setup by 11.2 ps and was taken back.
 
+The tree builds release 1.2's RTL and layout. One design fault of that RTL is open: the
+tracker applies a NAK to its replica as the replica stands when the NAK issues, and a NAK
+that may restart waits for room in the stream request queue, so a NAK taken while a pass
+of its replica is queued or running restarts the replica again once that pass has ended
+(interface specification, section Acks, expiries and redirects). The directed case
+`nak_during_restart` shows it (a second restart pass) and runs by its name alone. A repair
+(5f74af2 and 9b5ae68) notes in each ack port entry a pass end of its replica issued while
+the entry waits, and forces an entry 31 cycles after its transfer. It passes that case,
+the bench, coverage and the mutants, but its layout has not closed (run record "Layout of
+the NAK repair": at best -15.7 ps setup and 24 router violations), so the tree keeps
+release 1.2's tracker and the repair stays in the history. The flow changes tried for its
+layout are kept in `eco/nak_repair_flow.patch`, which applies to the flow at e3beb92 and
+is outside the build and CI.
+
 The first whole sign-off of the gated design (commit 2a1283e) had failed three checks
 (run record "Whole sign-off of the gated design"), and each has its fix (design review,
 rows G10 to G12): the event counters are a packed array, which the command's RTL reader
@@ -56,8 +70,8 @@ two timers"), so the top budgets its outputs with the flow's figures and
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
 Every check stands on the limits of the locked specification. What stays open is listed
-under Open items: the port register window on release 1.2's layout, the sign-off's timer
-on output ports, a design bound on short writes that no limit holds, mutant survivors
+under Open items: the NAK fault and its repair's layout, the port register window on
+release 1.2's layout, the sign-off's timer on output ports, a design bound on short writes that no limit holds, mutant survivors
 that no run reaches, and figures that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
@@ -193,13 +207,26 @@ share for the top level.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | flow changes tried on a layout that did not close, outside the build and CI |
 
 ## Open items
 
 `signoff/pending` holds one row of the project's own, `output_port_capture`, on the
 sign-off's timer (below). These items stand open:
 
-- **Port register window on release 1.2's layout** (`tests/clocks/open_items.txt`). Four
+- **NAK applied long after its port took it** (interface specification, section Acks,
+  expiries and redirects). The tracker issues a NAK that may restart its replica only while
+  the stream request queue has room, and applies it to the replica as it stands then, so a
+  NAK taken while a pass of its replica is queued or running restarts the replica once that
+  pass has ended, and every ack behind it on its port waits as long; the specification
+  gives no bound on that wait. `+test=nak_during_restart` fails on it with a second restart
+  pass. The repair of 5f74af2 and 9b5ae68 passes that case and `make bench`, with every
+  ack issued within 48 cycles of its transfer in every run (longest seen 34), but its
+  layout missed setup at the egress port gates' enable and left router violations over the
+  link macro of slice 5 (run record "Layout of the NAK repair"); the whole sign-off of a
+  repaired layout has not been run.
+
+- **Port register window on release 1.2's layout** (`tests/clocks/open_items.txt`, which names the four registers and allows them 33.2 ps). Four
   of the tracker's ack port registers (`u_tracker.g_port[0].edge_fields`) arrive 33.1 ps
   after the mean of all registers at SS, against the plan's 30 ps window about that mean,
   which the port budgets assume; at TT and FF the widest is 21.2 and 19.9 ps. Their leaf
@@ -210,12 +237,6 @@ sign-off's timer (below). These items stand open:
   margin, and the sign-off's hold check of `ack0_*` at the budgets' minimum delay passed
   (integration notes, section Port budgets).
 
-- **Mutant 108's verdict.** In the run of record the control draw caught 18 of 20 (90%),
-  against 19 of 20 in the run of f61ccec with the same draw: the command's proof that
-  mutant 108 (a scheduler context's load condition stuck at 0) changes no output decided
-  it in 28 s there and ended undecided after 8.8 s here, so 108 counted as a survivor.
-  The testbench's notes give why the change is harmless. The figure can move between
-  runs for this reason alone; both are over the bar of 70%.
 - **Output ports in the sign-off's timer** (`signoff/pending`, row `output_port_capture`,
   reason starting 'tool:'). The sign-off's timer captures the setup check of an output at
   the late clock arrival of its reference register and the hold check at the early one,
@@ -242,20 +263,22 @@ sign-off's timer (below). These items stand open:
   over capacity after rerouting, against 68 in release 1.1. The router's first call ends
   with no violation. Two nets detoured far round it, one 322 um long between cells 65 um
   apart, and got relay buffers in the ECO.
-- **Short writes.** The RTL sustains 0.779 egress segments per cycle on writes of 1 to 4
-  segments (bench `test=short`), against a design bound of 0.94 that no locked limit holds.
-  The tracker's per-write operations limit it.
-- **Mutant 27** (a pass end queued in entry 3 left out of one write's busy flag) survives
-  the mutant check: in the bench's runs entry 3 of the queue holds a pass end for at most
-  five cycles at a time (`test=short`), and no run's ports change under the mutant.
-  `make formal` proves by k-induction that every queued pass end keeps the busy flag of
-  its write high, and finds a counterexample from reset on the mutant's change. The
-  tracker's assertion `complete_after_pass_end` checks the hazard in every run. Mutant 26
-  is now also caught by the deterministic case `stale_unlink`, with each of eight seeds
-  tried. Survivors 24 and 29 change only the order in which
-  contexts of one lane win a slice, which the specification leaves free, 28 adds an idle
-  read whose data reaches no rail, and 107 (control) loads the AHB request address during
-  the fabric reset, which is loaded again before use.
+- **Short writes.** In steady state the RTL sustains 0.728 egress segments per cycle on
+  writes of 1 to 4 segments with 8 slices and 0.724 with 4 (`make figures`, over 8,000
+  cycles that start 1,000 cycles after the first completion, under the conditions that the
+  specification's section Short writes gives), against a design bound of 0.94 that no locked
+  limit holds. The tracker's per-write operations and the scheduler's intake of stream
+  requests limit it.
+- **Mutant survivors.** The mutant check of release 1.2's sign-off of record catches 26 of
+  30 and 19 of 20 in control, and leaves 7, 9, 26 and 27, and 97 in control; the repaired
+  tracker left the same with the same draw (`make bench` at e3beb92). No run's ports change under them. Survivors 7, 27 and 97 change the
+  timer wheel's link entries of write slots 179, 145 and 107 (27 in bit 3 of
+  `previous_link` entry 145), while the traffic runs hold at most 51 slots busy at once
+  (`test=workload`); why the runs that take every slot do not show them has not been traced.
+  Survivor 26 inverts context 7's bit of the scheduler's context mask, and survivor 9 writes
+  the spare flag of a node inverted into the membership unit's mirror. Neither is analysed.
+  `make formal` proves by k-induction that every queued pass end keeps the busy flag of its
+  write high, the hazard behind release 1.1's survivor 27.
 - **Review cases T4 and T8** are fixed in the RTL: `spare_is_spare` compares with the flags
   of the cycle that fetched the node's group, which the case `spare_fetch` in the plan run
   reaches (the assertion of release 1.0 fails there), and the tracker's header comment
@@ -263,7 +286,10 @@ sign-off's timer (below). These items stand open:
 - **Reference model.** The testbench's model keeps a slot busy until the completion
   transfer, stricter than the specification (review case T7), so a run in which a new
   write takes a slot before the old completion leaves needs its own check, which
-  `early_free` makes.
+  `early_free` makes. Any run can meet that order when completions queue behind release
+  walks: with a form of the NAK repair that put acks ahead of new writes, the model failed
+  `test=plan` on a new write's first header in slot 3, 120 cycles after the tracker had
+  completed the slot's old write and before that completion left.
 - **Size.** 114,495 synthesised and 152,144 routed cells in release 1.2 (113,151 and
   142,883 in release 1.1) against the plan's 85,000
   (specification, section Outline, gives why). Release 1.0's routed count was 141,496, of
