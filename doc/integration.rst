@@ -10,12 +10,12 @@ Every port is registered at the block edge. The top level feeds the block two
 clocks, two resets and one supply pair on M9, and routes top-level buses across it
 in bands of M7 that the block leaves free.
 
-The figures here are for release 1.1, the frozen RTL (commit bfa01ea, with the
-assertions added since) on the final layout of release 1.1 (commit fcea42c, the same
-layout as f61ccec), and each names the run that measured it, as in the README's table
-of targets. The block passed every check of its own level, SIGNOFF PASS, in the run of
-record "Sign-off of record of release 1.1". The items that stay open are listed in the
-README.
+The figures here are for release 1.2, the RTL of commit 9155cbd on the final layout
+of commit 15778ea, which this tree builds again, and each names the run that measured
+it, as in the README's table of targets. The block passed every check of its own level,
+SIGNOFF PASS, in the run of record "Sign-off of record of release 1.2". The project's
+own checks read the same layout in ``make test`` at f242a2b. The items that stay open
+are listed in the README.
 
 Placement in the NIC
 ====================
@@ -68,7 +68,7 @@ first pin to the centre of its last, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The pin placer
 interleaves the ports of an edge, and their spans overlap. The position of each
 bit is in the final DEF and the LEF. The figures are from the final DEF of the
-final layout of release 1.1, whose pins the floorplan script placed
+final layout of release 1.2, whose pins the floorplan script placed
 (``flow/floorplan.tcl``), and the hand-off LEF gives the same pins.
 
 West edge
@@ -356,7 +356,7 @@ to the nearest track boundary. ``make check`` counts the tracks inside the bands
 the layout's own M7 track grid and fails below a third.
 
 The block has no wire or via in any band (``make check-final`` on the final
-layout of release 1.1). A top-level wire in a band must stay on M7 for the whole
+layout of release 1.2). A top-level wire in a band must stay on M7 for the whole
 crossing, because M6 below it and M8 above it belong to the block, and it enters
 and leaves at the north and south edges. The block's M7 power straps stand in
 the 6.336 um between bands, a VDD and a VSS strap 0.5 um apart, starting 0.5 um
@@ -444,15 +444,15 @@ all along its M9 straps and count only the drop below the pins. The top must hol
 the straps within its share of the drop (see Static IR drop). The top runs no
 other wire on M8 or M9 over the block.
 
-The block draws about 373 mW on the
+The block draws about 355 mW on the
 functional workload at TT (sign-off power check on the bench run
-``test=workload``, run "Sign-off of record of release 1.1") and about 363 mW in BIST
-at SS (``make ir-check`` on the final layout of release 1.1). These are 592 mA
-and 576 mA at 0.63 V. The functional figure holds each macro twice: the
-sign-off adds the specification's figures (155.5 mW for the 47) to the 156.2 mW
-that the macros' Liberty views give on the workload. At the specification's macro
-figures alone the block draws 216.6 mW on the workload (61.1 mW of cells), which
-is the figure for the top's budget. Both figures are estimates (see Estimates).
+``test=workload``, run "Sign-off of record of release 1.2") and about 347 mW in BIST
+at SS (``make ir-check`` on the final layout of release 1.2). These are 563 mA
+and 551 mA at 0.63 V. The functional figure holds each macro twice: the
+sign-off adds the specification's figures (155.5 mW for the 47) to what the
+macros' Liberty views give on the workload. At the specification's macro figures
+alone the block draws 198.4 mW on the workload (42.9 mW of cells), which is the
+figure for the top's budget. Both figures are estimates (see Estimates).
 
 Clocks
 ======
@@ -479,18 +479,19 @@ M5 and feeds a separate tree.
 
 The port budgets count from the mean clock arrival over every register of the
 clock, with clock gates and SRAMs left out. The top therefore balances the
-registers next to the block against that mean. At SS it is 368.0 ps after the
-``core_clk`` pin and 91.6 ps after the ``fabric_clk`` pin. The port registers
+registers next to the block against that mean. At SS it is 365.5 ps after the
+``core_clk`` pin and 104.1 ps after the ``fabric_clk`` pin. The port registers
 are those of the ports with budgets, on the west, east and north edges, which
 are 2,066 registers on ``core_clk`` and 75 on ``fabric_clk``. The registers at
 the south pins (scan, BIST and reset) are not counted, because those pins have
 no budget in func mode. Every port register stays within 30 ps of the mean at
-SS, TT and FF, which ``make check-clocks`` checks. Because the check counts from
+SS, TT and FF, which ``make check-clocks`` checks, but for the four ack
+registers that Port budgets names, which it lists as open. Because the check counts from
 the mean of all registers, as the budgets do, it also fails when the port
 registers move together. Its bad case puts a 50 ps clock wire on all 2,141 of
 them, which leaves the ``core_clk`` port registers within 27.0 ps of their own
 mean at SS but moves them 43.9 ps after the mean of all registers. The table
-gives the figures of ``make check-clocks`` on the final layout of release 1.1.
+gives the figures of ``make check-clocks`` on the final layout of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -504,42 +505,42 @@ gives the figures of ``make check-clocks`` on the final layout of release 1.1.
      - Widest from the register mean
    * - ``core_clk``, SS
      - 29,989
-     - 350.5 to 408.5 ps (368.0 ps)
-     - 58.0 ps
-     - 366.8 ps (2,066)
-     - 24.3 ps
+     - 347.0 to 404.7 ps (365.5 ps)
+     - 57.7 ps
+     - 365.8 ps (2,066)
+     - 33.1 ps (listed, see Port budgets)
    * - ``core_clk``, TT
      - 29,989
-     - 258.6 to 300.8 ps (272.7 ps)
-     - 42.2 ps
-     - 272.3 ps
-     - 23.7 ps
+     - 258.2 to 305.1 ps (271.3 ps)
+     - 46.8 ps
+     - 271.7 ps
+     - 21.2 ps
    * - ``core_clk``, FF
      - 29,989
-     - 206.6 to 244.0 ps (218.8 ps)
-     - 37.4 ps
-     - 219.1 ps
-     - 23.1 ps
+     - 207.2 to 248.4 ps (218.3 ps)
+     - 41.2 ps
+     - 218.5 ps
+     - 19.9 ps
    * - ``fabric_clk``, SS
      - 79
-     - 91.0 to 92.2 ps (91.6 ps)
-     - 1.2 ps
-     - 91.6 ps (75)
-     - 0.6 ps
+     - 103.7 to 104.5 ps (104.1 ps)
+     - 0.8 ps
+     - 104.1 ps (75)
+     - 0.4 ps
    * - ``fabric_clk``, TT
      - 79
-     - 66.7 to 68.2 ps (67.6 ps)
-     - 1.5 ps
-     - 67.5 ps
-     - 0.8 ps
+     - 77.8 to 78.8 ps (78.3 ps)
+     - 1.0 ps
+     - 78.3 ps
+     - 0.5 ps
    * - ``fabric_clk``, FF
      - 79
-     - 53.4 to 55.1 ps (54.4 ps)
-     - 1.8 ps
-     - 54.4 ps
-     - 1.0 ps
+     - 63.1 to 64.3 ps (63.8 ps)
+     - 1.2 ps
+     - 63.8 ps
+     - 0.7 ps
 
-In the same run the 47 SRAM clock pins see ``core_clk`` at 364.5 to 418.2 ps at
+In the same run the 47 SRAM clock pins see ``core_clk`` at 386.7 to 449.9 ps at
 SS, which is inside the block and does not concern the top. The two clocks need
 no balance against each other.
 
@@ -676,7 +677,7 @@ Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
 ``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
 clocks. The collar flops are in the chains. The figures are from ``make
 scan-check`` and ``make handoff`` on the routed netlist of the final layout of
-release 1.1.
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -686,13 +687,13 @@ release 1.1.
      - Clock
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13, 15, 16, 23, 24, 26, 27, 29, 30
+   * - 0, 2, 3, 5, 6, 7, 8, 9, 10, 13, 15, 19, 22, 23, 25, 26, 27
      - ``core_clk``
-     - odd, 955 to 979
+     - odd, 961 to 981
      - inverted
-   * - 2, 4, 7, 9, 12, 14, 17, 18, 19, 20, 21, 22, 25, 28
+   * - 1, 4, 11, 12, 14, 16, 17, 18, 20, 21, 24, 28, 29, 30
      - ``core_clk``
-     - even, 952 to 982
+     - even, 956 to 976
      - not inverted
    * - 31
      - ``fabric_clk``
@@ -715,7 +716,7 @@ The shift procedure is:
    the gates in front of ``scan_out``.
 2. Run ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns) from one source. The
    tester has 40% of the period (4,000 ps) each way at the scan ports.
-3. Shift 982 cycles to load or unload the longest chain, chain 18 (9.82 us). The
+3. Shift 981 cycles to load or unload the longest chain, chain 0 (9.81 us). The
    fabric chain needs 79.
 
 The project's shift simulation holds both resets inactive and the functional
@@ -725,8 +726,8 @@ would fail it. No capture mode is constrained, and capture timing is not part of
 this hand-off.
 
 The scan enable and test mode trees are built by location and load. In the
-flow's final report on the final layout of release 1.1 every pin of the block,
-those of these trees included, has at least 21.9 ps of its slew limit in hand.
+flow's final report on the final layout of release 1.2 every pin of the block,
+those of these trees included, has at least 32.6 ps of its slew limit in hand.
 
 BIST schedule
 =============
@@ -784,7 +785,7 @@ w0 and r0 operations and 1 for w1 and r1.
 
 The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
 ``make bist-check`` measures 5,149 on the routed netlist of the final layout of
-release 1.1.
+release 1.2.
 With all 47 macros active the macros draw 155.5 mW at the
 specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
 of this case is given under Static IR drop.
@@ -856,7 +857,7 @@ The testbench faults one instance at a time, named by its path in the table
 ``bist_fail`` and in the registers. ``make bist-macro-check`` runs all 47
 instances this way on the RTL, and ``make bist-check`` runs twelve of them on
 the routed netlist, which cover every macro type and every slice. Both pass on
-the RTL and on the routed netlist of the final layout of release 1.1.
+the RTL and on the routed netlist of the final layout of release 1.2.
 
 Collar select timing
 --------------------
@@ -879,7 +880,7 @@ the one-cycle slack as well. The paths reach 5,264 endpoints: the enable, write
 enable, address and write data pins of the 47 macros, the 47 compare flags, and
 the scan inputs of the nine flops that follow the select registers in their
 chains. The figures are from ``make check-macros`` on the final layout of
-release 1.1.
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -890,17 +891,17 @@ release 1.1.
      - Setup, two cycles
      - Hold
    * - SS
-     - +71.1 ps
-     - +922.1 ps
-     - +32.7 ps
+     - +47.8 ps
+     - +898.8 ps
+     - +39.0 ps
    * - TT
-     - +281.3 ps
-     - +1,132.3 ps
-     - +21.4 ps
+     - +280.4 ps
+     - +1,131.4 ps
+     - +24.9 ps
    * - FF
-     - +397.9 ps
-     - +1,248.9 ps
-     - +12.5 ps
+     - +387.9 ps
+     - +1,238.9 ps
+     - +15.7 ps
 
 The worst hold at each corner is at the scan input of a flop after a select
 register. The worst setup is at the address pins of the macros, whose
@@ -926,28 +927,27 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Sign-off of record of release 1.1"
-     - 1.12% (7.82 mV)
-     - 1.03% (7.18 mV)
+     - Sign-off IR check, run "Sign-off of record of release 1.2"
+     - 1.12% (7.84 mV)
+     - 1.01% (7.07 mV)
      - 1.88% (13.2 mV)
-     - 1.97% (13.8 mV)
+     - 1.99% (13.9 mV)
    * - BIST, all 47 macros active
-     - ``make ir-check`` on the final layout of release 1.1
-     - 1.50% (9.45 mV)
-     - 1.54% (9.70 mV)
-     - 1.50% (9.45 mV)
-     - 1.46% (9.20 mV)
+     - ``make ir-check`` on the final layout of release 1.2
+     - 1.65% (10.42 mV)
+     - 1.50% (9.43 mV)
+     - 1.35% (8.48 mV)
+     - 1.50% (9.47 mV)
 
-While BIST runs, the top therefore has 9.45 mV on VDD and 9.20 mV on VSS from
+While BIST runs, the top therefore has 8.48 mV on VDD and 9.47 mV on VSS from
 its supply to the block's M9 straps. The functional analysis runs at TT (0.70 V),
 and its percentages and the top's share are of that supply. It uses the activity
-of the bench run ``test=workload``. Its worst points are at the wheel's slot table
-macro on VDD (x = 336.6, y = 114.4 um) and at the link macro of slice 6 on VSS
-(x = 272.5, y = 187.8 um). The BIST analysis sets each macro at its
+of the bench run ``test=workload``; where its worst points lie was not recorded for
+this layout. The BIST analysis sets each macro at its
 full figure in each cycle and lets all inputs toggle in a tenth of the cycles,
 which overstates the cells, since the datapath is held in reset through the
-march. Its worst points are an OA21 gate at x = 242.1, y = 137.4 um on VDD and a
-repair inverter at x = 266.4, y = 136.6 um on VSS, both in the spine. All of
+march. Its worst points are an AO21 gate at x = 235.7, y = 218.4 um on VDD and a
+tap cell at x = 224.0, y = 175.5 um on VSS, both in the spine. All of
 these figures are estimates (see Estimates).
 
 Hand-off views
@@ -986,7 +986,7 @@ Timing models
 The top level signs off func, bist and shift at SS and FF, so each mode has a
 model at both corners. The TT model of the func mode is for typical-corner
 estimates. The last column gives the read-back of ``make handoff-check`` on the
-final layout of release 1.1, as the largest difference of a port slack between
+final layout of release 1.2, as the largest difference of a port slack between
 the model and the flat block, setup and hold.
 
 .. list-table::
@@ -1002,43 +1002,43 @@ the model and the flat block, setup and hold.
      - SS
      - ``rtm_func_ss.lib``
      - Setup of the functional ports at 1.175 GHz
-     - 1.22 / 0.56
+     - 1.01 / 0.53
    * - func
      - TT
      - ``rtm_func_tt.lib``
      - Typical-corner estimates, not signed off
-     - 0.89 / 0.38
+     - 0.77 / 0.40
    * - func
      - FF
      - ``rtm_func_ff.lib``
      - Hold of the functional ports
-     - 0.66 / 0.32
+     - 0.73 / 0.31
    * - bist
      - SS
      - ``rtm_bist_ss.lib``
      - Setup in memory BIST mode, at speed on the core clock
-     - 1.22 / 0.56
+     - 1.01 / 0.53
    * - bist
      - FF
      - ``rtm_bist_ff.lib``
      - Hold in memory BIST mode
-     - 0.66 / 0.32
+     - 0.73 / 0.31
    * - shift
      - SS
      - ``rtm_shift_ss.lib``
      - Setup in scan shift at 100 MHz
-     - 1.52 / 0.80
+     - 1.57 / 0.53
    * - shift
      - FF
      - ``rtm_shift_ff.lib``
      - Hold in scan shift, where that mode binds
-     - 0.82 / 0.44
+     - 0.83 / 0.31
 
 Every port is registered, and the collar selects that tell bist from func only
 change paths into and out of the macros. The port arcs of a bist model are
 therefore those of the func model at the same corner. On the final layout of
-release 1.1 the two are the same but for the library name, with a minimum period
-of 811.8 ps for the core clock at SS and 676.5 ps at FF in both. We still write
+release 1.2 the two are the same but for the library name, with a minimum period
+of 834.3 ps for the core clock at SS and 650.7 ps at FF in both. We still write
 the bist models, so that the top level reads each mode's own model.
 
 Each model is written in a session with only its own corner loaded, from the
@@ -1071,25 +1071,25 @@ estimates:
      - Run
    * - Setup slack of the functional paths into and out of the macros, with
        the BIST muxing in place (30 ps required)
-     - SS +81.8 ps in, +44.2 ps out; TT +292.2 ps in, +129.2 ps out;
-       FF +369.8 ps in, +174.5 ps out
-     - ``make check-macros`` on the final layout of release 1.1
+     - SS +49.9 ps in, +56.1 ps out; TT +251.1 ps in, +151.1 ps out;
+       FF +335.0 ps in, +200.3 ps out
+     - ``make check-macros`` on the final layout of release 1.2
    * - Setup of the collar select paths at two cycles
-     - +922.1 ps at SS (see Collar select timing)
-     - ``make check-macros`` on the final layout of release 1.1
+     - +898.8 ps at SS (see Collar select timing)
+     - ``make check-macros`` on the final layout of release 1.2
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
-     - no worse than the sign-off's worst, +41.8 ps setup and +7.4 ps hold
-     - Sign-off of record of release 1.1
+     - no worse than the sign-off's worst, +17.5 ps setup and +7.0 ps hold
+     - Sign-off of record of release 1.2
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
-     - met at SS, TT and FF (+41.8 ps setup at SS, +7.4 ps hold at FF)
-     - Sign-off of record of release 1.1
+     - met at SS, TT and FF (+17.5 ps setup at SS, +7.0 ps hold at FF)
+     - Sign-off of record of release 1.2
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there
    * - Power
-     - 373 mW functional at TT (216.6 mW at the specification's macro figures),
-       363 mW in BIST at SS
+     - 355 mW functional at TT (198.4 mW at the specification's macro figures),
+       347 mW in BIST at SS
      - as given under Power
 
 The macros are timed with twice the cells' derate (10% OCV) to cover the missing

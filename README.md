@@ -99,40 +99,40 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 ## Targets and results
 
 Each figure names the run that made it. In this table "sign-off of record" is `make
-signoff` on a clean checkout of commit fcea42c (run record "Sign-off of record of release
-1.1"), and "final layout" is the flow's final database of the same commit, which the
-project's own checks read (`make test`). Release 1.2's figures are in the status above
-and in its run record "Sign-off of record of release 1.2". Figures that rest on the SRAMs' typical-only timing view are estimates.
+signoff` on a clean checkout of commit 15778ea (run record "Sign-off of record of release
+1.2"), and "final layout" is the flow's final database of that commit, which this tree
+builds again, and which the project's own checks read (`make -k -j 4 test` at f242a2b, which passed in 76 minutes beside the bench's own build).
+Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987; 1.993 after two full recyclings of the buffer | bench test=workload, test=plan, sign-off of record |
-| Grant to egress port register, uncontended | at most 6 cycles | 5 (22 from last beat to port); an added stage of 7 is caught | bench test=plan (egress_latency), make latency-check |
+| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987 | bench test=workload, sign-off of record, `make test` |
+| Grant to egress port register, uncontended | at most 6 cycles | 5 (the first segment transfers at edge 22 after the last beat); an added stage of 7 is caught | bench test=plan (egress_latency), make latency-check |
 | BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
 | BIST fault reported per macro | the failing macro alone | exactly the instance's own bit on `bist_fail` and in the registers, for all 47 instances on the RTL and 12 (every type and slice) on the routed netlist; swapped bits 4 and 9 caught | bench test=bist_fault, make bist-macro-check, make bist-check |
-| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.779 segments per cycle, **open** | bench test=short |
-| Coverage, lines and branches | 90% each | 99.04%, 97.89% | sign-off of record |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20); survivor 27 and the verdict of 108 listed under Open items | sign-off of record |
-| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.0% | final layout, make check |
-| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 982 flops, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make handoff |
+| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.728 segments per cycle in steady state (0.724 with 4 slices), **open**; 0.779 from the first completion in test=short | `make figures`; bench test=short |
+| Coverage, lines and branches | 90% each | 99.07%, 95.46% | sign-off of record |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivors under Open items | sign-off of record, `make test` |
+| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,534 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
+| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 981 flops on the final layout, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make check-final |
 | M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 51 tracks every 9.6 um, 1,938 of the die's 5,716 tracks (33.9%), no wire or via in a band | make check, make check-final |
 | Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
-| SLVT share | at most 35% of cells | 7.8% | final layout |
-| Setup and hold, every mode and corner | no negative slack | +41.8 ps setup (func and bist, SS), +7.4 ps hold (FF), met in func, bist and shift at SS, TT and FF | sign-off of record |
-| Flow's own final report | no negative slack | +22.9 ps setup at SS, +7.4 ps hold at FF | final layout |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +81.8 ps in and +44.2 ps out at SS, +292.2 and +129.2 at TT, +369.8 and +174.5 at FF, over all 9,922 macro pins (estimates) | make check-macros |
-| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +922.1 ps setup, +12.5 ps hold (FF) | make check-macros |
-| Port registers about the mean arrival of all registers | within 30 ps | 24.3 ps at SS, 23.7 at TT, 23.1 at FF; sign-off's port skew 24.2, 23.7 and 23.0 ps in func (and 40.5 ps in shift, at most 500, at the first flop of scan chain 26) | make check-clocks, sign-off of record |
-| Clock insertion and skew, core_clk | no limit stated | 350.5 to 408.5 ps, 58.0 ps at SS | make check-clocks |
-| Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.82 mV), 1.03% VSS (7.18 mV) (estimate) | sign-off of record |
-| Static IR drop, BIST with all macros active | 3% per rail | 1.50% VDD (9.45 mV), 1.54% VSS (9.70 mV) (estimate); release 1.0 read 2.72% on VSS | make ir-check |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over; in the flow every pin has 21.9 ps in hand | sign-off of record; flow's final report |
-| Router DRC, DRC and LVS of the GDS | none | 0, passed (230 windows in the run, 727 distinct over twelve draws, each passed), passed (without devices) | final layout, sign-off of record |
+| SLVT share | at most 35% of cells | 8.8% (13,363 of 152,144 cells); a copy with every cell swapped to its SLVT twin is caught | make check-final |
+| Setup and hold, every mode and corner | no negative slack | +17.5 ps setup (`egr_hdr[71]` of egress lane 0, func and bist, SS), +7.0 ps hold (FF) | sign-off of record |
+| Flow's own final report | no negative slack | +10.6 ps setup at SS (an output, `egr0_hdr[5]`), +7.0 ps hold at FF | final layout |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +49.9 ps in and +56.1 ps out at SS, +251.1 and +151.1 at TT, +335.0 and +200.3 at FF, over all 9,922 macro pins (estimates) | make check-macros |
+| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +898.8 ps setup at SS, +15.7 ps hold (FF) | make check-macros |
+| Port registers about the mean arrival of all registers | within 30 ps | 33.1 ps at SS (four ack registers of port 0, listed as open), 21.2 at TT, 19.9 at FF; sign-off's port skew 33.2, 21.1 and 19.9 ps in func (at most 42.55) | make check-clocks, sign-off of record |
+| Clock insertion and skew, core_clk | no limit stated | 347.0 to 404.7 ps, 57.7 ps at SS | make check-clocks |
+| Static IR drop, functional workload | 3% per rail | 1.12% VDD, 1.01% VSS (estimate) | sign-off of record |
+| Static IR drop, BIST with all macros active | 3% per rail | 1.65% VDD (10.42 mV), 1.50% VSS (9.43 mV) (estimate) | make ir-check |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over; in the flow every pin has 32.6 ps in hand | sign-off of record; flow's final report |
+| Router DRC, DRC and LVS of the GDS | none | 0, passed (the command's draw of 230 windows), passed (without devices) | final layout, sign-off of record |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
-| Cells | about 85,000 planned | 113,151 synthesised, 142,883 routed | final layout |
-| Power, functional workload at TT | no limit stated | 372.8 mW, of which the macros 311.7 mW: the specification's 155.5 mW added to 156.2 mW from their Liberty views; 216.6 mW at the specification's macro figures (estimate) | sign-off of record |
-| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.9 mW in release 1.2 (15778ea), from 61.1 mW in release 1.1; 13.84 mW in the flops, 9.99 mW in the tree, gated clocks active in 3.2% of cycles | sign-off of record of release 1.2, split by `tests/power_shares.py` |
-| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 11,011 s from a clean checkout | sign-off of record |
+| Cells | about 85,000 planned | 114,495 synthesised, 152,144 routed | final layout |
+| Power, functional workload at TT | no limit stated | 354.6 mW, of which the cells 42.9 mW (estimate) | sign-off of record |
+| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.9 mW, from 61.1 mW in release 1.1; 13.84 mW in the flops, 9.99 mW in the tree, gated clocks active in 3.2% of cycles | sign-off of record, split by `tests/power_shares.py` |
+| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock in a run of its own), in 10,832 s | sign-off of record |
 
 ## Building and testing
 
@@ -156,10 +156,11 @@ a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the
 command runs the testbench, coverage and the mutants on the RTL with four jobs, once its
 early check has ended: the mutant bench's build compiles one file in 27.6 GB, and the early
 check's nine timers with the router beside them took about 17 GB. At commit
-bc7f9f3, on release 1.2's layout with the flow already built and its sign-off report in
-place, `make -k -j 4 test` passed in 31 minutes on this machine's 15 cores, with the port
-register window at SS printed as OPEN (see Open items); a clean run at a4b9aaf took 37
-minutes. Run
+f242a2b, from an empty build folder, `make -k -j 4 test` passed in 76 minutes on this
+machine's 15 cores while another layout ran beside it, with the port register window at
+SS printed as OPEN (see Open items); at bc7f9f3, with the flow already built, it took 31.
+`make figures`, outside the test, gives the short-write and four-slice figures of the
+specification from the simulator. Run
 beside `make signoff`, `make test` ran out of the machine's 47 GB in the mutant bench's
 compile.
 
