@@ -536,7 +536,7 @@ begin
   return false;
 end;
 
-procedure clock();
+procedure clock(urgent: boolean);
 var chosen: op_t;
     wheel_new: wheel_op_t;
     took: boolean;
@@ -620,11 +620,18 @@ begin
   end;
 
   -- tracker issue: new write, expiry, pass end, ack. A source whose tables are
-  -- busy holds back the sources below it.
+  -- busy holds back the sources below it. An ack that has waited long enough
+  -- at its port (urgent, left open) goes first and holds back the others.
   undefine chosen;
   chosen.valid := false;
   took := false;
-  if new_in.valid & !new_in_flight() then
+  if urgent & ack_in.valid then
+    if wheel_room() & tables_free(ack_in) then
+      chosen := ack_in;
+      clear_op(ack_in);
+      took := true;
+    end;
+  elsif new_in.valid & !new_in_flight() then
     if tables_free(new_in) then
       chosen := new_in;
       clear_op(new_in);
@@ -897,23 +904,25 @@ end;
 
 -- Each cycle at most one new input arrives: an ack or NAK, a pass end from
 -- the scheduler, a new write from intake, or a wheel tick.
+ruleset urgent: boolean do
 rule "cycle with no input"
   true
 ==>
 begin
-  clock();
+  clock(urgent);
+end;
 end;
 
 -- An ack or NAK of the write in the slot, or a late ack of an earlier write.
 -- An ack of the write that takes the slot next cannot come before its headers.
-ruleset w: write_t; r: replica_t; nak: boolean; g: generation_t do
+ruleset w: write_t; r: replica_t; nak: boolean; g: generation_t; urgent: boolean do
   rule "cycle with an ack"
     !ack_in.valid &
     (in_use[w] & g = expected_generation[w] |
      LATE_ACKS & !nak & (in_use[w] != (g = expected_generation[w])))
   ==>
   begin
-    clock();
+    clock(urgent);
     ack_in.valid := true;
     ack_in.kind := (nak ? NAK : ACK);
     ack_in.write := w;
@@ -923,12 +932,12 @@ ruleset w: write_t; r: replica_t; nak: boolean; g: generation_t do
   end;
 end;
 
-ruleset w: write_t; r: replica_t do
+ruleset w: write_t; r: replica_t; urgent: boolean do
   rule "cycle with a pass end"
     !pass_in.valid & stream[w][r] = RUNNING
   ==>
   begin
-    clock();
+    clock(urgent);
     -- a stream stopped in this cycle ends without a pass end
     if stream[w][r] = RUNNING then
       pass_in.valid := true;
@@ -945,12 +954,12 @@ ruleset w: write_t; r: replica_t do
   end;
 end;
 
-ruleset w: write_t do
+ruleset w: write_t; urgent: boolean do
   rule "cycle with a new write"
     !new_in.valid & !in_use[w] & busy[w] = 0 & !new_in_flight_for(w)
   ==>
   begin
-    clock();
+    clock(urgent);
     new_in.valid := true;
     new_in.kind := NEW;
     new_in.write := w;
@@ -965,11 +974,13 @@ end;
 
 -- The tick is at least 600 cycles, longer than a walk, so a tick never
 -- arrives during a walk or while an expiry is still with the tracker.
+ruleset urgent: boolean do
 rule "cycle with a wheel tick"
   !walking & !expiry_out.valid & !(exists k: 1..3 do stage[k].valid & stage[k].kind = EXPIRY end)
 ==>
 begin
-  clock();
+  clock(urgent);
   now := (now + 1) % LISTS;
   walking := true;
+end;
 end;

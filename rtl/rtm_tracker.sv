@@ -96,6 +96,9 @@ module rtm_tracker (
 
   // Queue depths
   localparam int ACK_DEPTH = 2;
+  // Age of an ack port entry, in cycles since its transfer at the port, at
+  // which every source but a redirect gives way to it. Ages saturate there.
+  localparam int ACK_FORCED = 31;
   localparam int STREAM_DEPTH = 4;
   localparam int WHEEL_DEPTH = 4;
 
@@ -143,6 +146,7 @@ module rtm_tracker (
     logic               wheel_need;
     logic               spare_reserved;
     logic               nak;
+    logic               ended;
     logic [23:0]        psn;
     logic [7:0]         node;
     logic [7:0]         epoch;
@@ -270,6 +274,16 @@ module rtm_tracker (
   logic [1:0]           head_valid;
   ack_fields_t [1:0]    head;
   logic [1:0]           head_take;
+  logic [1:0]           head_ended;
+  logic [1:0]           head_forced;
+
+  // The pass end that issues in this cycle. An ack or NAK of its replica that
+  // the port took before then, and that still waits, notes it as ended: a NAK
+  // taken while the pass was queued or running must not restart the replica
+  // that this pass end arms, however long it waits for its turn.
+  logic                 ending_now;
+  logic [7:0]           ending_slot;
+  logic [1:0]           ending_replica;
 
   assign port_valid = {ack1_valid, ack0_valid};
   assign port_data = {ack1_data, ack0_data};
@@ -292,6 +306,17 @@ module rtm_tracker (
     ack_fields_t next_second;
     logic        first_clock;
     logic        second_clock;
+    logic        edge_hit;
+    logic        first_hit;
+    logic        second_hit;
+    logic        first_ended;
+    logic        second_ended;
+    logic        next_first_ended;
+    logic        next_second_ended;
+    logic [4:0]  first_age;
+    logic [4:0]  second_age;
+    logic [4:0]  next_first_age;
+    logic [4:0]  next_second_age;
 
     assign raw = ack_t'(port_data[p]);
     assign unused_reserved = ^raw.reserved;
@@ -319,21 +344,54 @@ module rtm_tracker (
       keep_second = second_valid;
       next_first = first;
       next_second = second;
+      next_first_ended = first_ended || first_hit;
+      next_second_ended = second_ended || second_hit;
+      next_first_age = (first_age == 5'(ACK_FORCED)) ? first_age : first_age + 5'd1;
+      next_second_age = (second_age == 5'(ACK_FORCED)) ? second_age : second_age + 5'd1;
       if (!keep_first && keep_second) begin
         keep_first = 1'b1;
         keep_second = 1'b0;
         next_first = second;
+        next_first_ended = second_ended || second_hit;
+        next_first_age = next_second_age;
       end
       if (edge_valid) begin
         if (!keep_first) begin
           keep_first = 1'b1;
           next_first = edge_fields;
+          next_first_ended = edge_hit;
+          next_first_age = 5'd2;
         end else begin
           keep_second = 1'b1;
           next_second = edge_fields;
+          next_second_ended = edge_hit;
+          next_second_age = 5'd2;
         end
       end
     end
+
+    assign edge_hit = ending_now && edge_fields.slot == ending_slot && edge_fields.replica == ending_replica;
+    assign first_hit = ending_now && first.slot == ending_slot && first.replica == ending_replica;
+    assign second_hit = ending_now && second.slot == ending_slot && second.replica == ending_replica;
+
+    // Ended flags and ages of the two entries. An entry enters the queue two
+    // cycles after its transfer, and its age saturates at ACK_FORCED.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first_ended <= 1'b0;
+        second_ended <= 1'b0;
+        first_age <= '0;
+        second_age <= '0;
+      end else begin
+        first_ended <= keep_first && next_first_ended;
+        second_ended <= keep_second && next_second_ended;
+        first_age <= keep_first ? next_first_age : '0;
+        second_age <= keep_second ? next_second_age : '0;
+      end
+    end
+
+    assign head_ended[p] = first_ended;
+    assign head_forced[p] = first_valid && (first_age == 5'(ACK_FORCED));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -525,6 +583,10 @@ module rtm_tracker (
   logic              expiry_wanted;
   logic              pass_wanted;
   logic [1:0]        ack_wanted;
+  logic [1:0]        may_restart;
+  logic [1:0]        ack_can;
+  logic              forced_go;
+  logic [1:0]        ack_pick;
   logic [TABLES-1:0] redirect_tables;
   logic [TABLES-1:0] new_tables;
   logic [TABLES-1:0] ack_reads [2];
@@ -585,6 +647,10 @@ module rtm_tracker (
   assign redirect_wanted = (spare_state == SPARE_ANSWERED) && (stream_claimed + 4'd1 <= 4'(STREAM_DEPTH));
   assign complete_wanted = candidate_valid && candidate_checked && candidate_clear && !complete_in_flight
                         && !finish_valid && (wheel_claimed < 3'(WHEEL_DEPTH));
+  // A NAK may restart its replica, and so needs room in the stream queue,
+  // unless a pass end of the replica issued while it waited
+  assign may_restart = head_valid & {head[1].nak, head[0].nak} & ~head_ended;
+
   assign new_wanted = new_valid && new_seen && !new_in_flight
                    && (stream_claimed + 4'(new_need) <= 4'(STREAM_DEPTH));
   assign expiry_wanted = expiry_valid && (expiry_seen_write == expiry_write)
@@ -596,13 +662,24 @@ module rtm_tracker (
   for (genvar p = 0; p < 2; p++) begin : g_ack_issue
     assign ack_reads[p] = replica_table(head[p].replica) | TABLES'(1);
     assign ack_writes[p] = replica_table(head[p].replica);
-    assign ack_wanted[p] = head_valid[p] && (!head[p].nak || stream_claimed + 4'd1 <= 4'(STREAM_DEPTH))
+    assign ack_can[p] = head_valid[p] && (!may_restart[p] || stream_claimed + 4'd1 <= 4'(STREAM_DEPTH));
+    assign ack_wanted[p] = ack_can[p]
                         && tables_free(ack_reads[p], ack_writes[p], head[p].slot, last_used, third_written);
   end
 
-  // Fixed priority. A wanted operation whose tables are busy holds back every
-  // source below it, so an expiry that needs all five tables is not starved by
-  // a stream of acks.
+  // A forced head that needs no room goes ahead of every source but a redirect
+  // and holds them back while its tables are busy. A NAK that may restart
+  // keeps its place behind every other source.
+  assign forced_go = ((head_forced & ~may_restart) != 2'b00);
+  assign ack_pick = (ack_wanted == 2'b11) ? (ack_turn ? 2'b10 : 2'b01) : ack_wanted;
+
+  // Fixed priority, acks last, except that a forced ack comes after redirects.
+  // A wanted operation whose tables are busy holds back every source below it,
+  // so an expiry that needs all five tables is not starved by a stream of acks,
+  // and an ack issues a few cycles after it is forced at the latest. A NAK that
+  // may restart waits instead until it finds room in the stream queue, which
+  // only the scheduler makes and which redirects, new writes and expiries take
+  // first; the entries behind it wait with it.
   always_comb begin
     issue_redirect = 1'b0;
     issue_complete = 1'b0;
@@ -613,6 +690,8 @@ module rtm_tracker (
     if (!held) begin
       if (redirect_wanted) begin
         issue_redirect = tables_free(redirect_tables, redirect_tables, spare_slot, last_used, third_written);
+      end else if (forced_go) begin
+        issue_ack = ack_pick;
       end else if (complete_wanted) begin
         issue_complete = tables_free('1, '0, candidate_slot, last_used, third_written);
       end else if (new_wanted) begin
@@ -622,15 +701,16 @@ module rtm_tracker (
       end else if (pass_wanted) begin
         issue_pass = tables_free(replica_table(pass_held_replica), replica_table(pass_held_replica),
                                  pass_held_slot, last_used, third_written);
-      end else if (ack_wanted == 2'b11) begin
-        issue_ack = ack_turn ? 2'b10 : 2'b01;
       end else begin
-        issue_ack = ack_wanted;
+        issue_ack = ack_pick;
       end
     end
   end
 
   assign head_take = issue_ack;
+  assign ending_now = issue_pass;
+  assign ending_slot = pass_held_slot;
+  assign ending_replica = pass_held_replica;
   assign expiry_ready = issue_expiry;
 
   // Pass ends wait in a one-entry skid register, so pass_ready is a register
@@ -665,7 +745,9 @@ module rtm_tracker (
   end
 
   ack_fields_t taken;
+  logic        taken_ended;
   assign taken = issue_ack[1] ? head[1] : head[0];
+  assign taken_ended = issue_ack[1] ? head_ended[1] : head_ended[0];
 
   always_comb begin
     issue = '0;
@@ -714,8 +796,9 @@ module rtm_tracker (
       issue.replica = taken.replica;
       issue.reads = issue_ack[1] ? ack_reads[1] : ack_reads[0];
       issue.writes = issue_ack[1] ? ack_writes[1] : ack_writes[0];
-      issue.stream_need = 3'(taken.nak);
+      issue.stream_need = 3'(taken.nak && !taken_ended);
       issue.nak = taken.nak;
+      issue.ended = taken_ended;
       issue.psn = taken.psn;
       issue.node = taken.node;
       issue.epoch = taken.epoch;
@@ -921,7 +1004,7 @@ module rtm_tracker (
   assign ack_duplicate = ({1'b0, offset[5:0]} < chosen.acked);
   assign ack_finish = (offset[5:0] == chosen.last_segment);
   assign nak_raise = ({1'b0, offset[5:0]} > chosen.acked);
-  assign nak_restart = chosen.armed && !done[stage3.replica];
+  assign nak_restart = chosen.armed && !done[stage3.replica] && !stage3.ended;
 
   // A redirect applies only if the replica still waits for it on its old node
   assign redirect_matched = entry_live[stage3.replica] && !done[stage3.replica] && !chosen.armed
@@ -1726,6 +1809,50 @@ module rtm_tracker (
     else $error("tracker: slot %0d completes while a pass end of it waits in the scheduler", result.slot);
 
 `ifndef SYNTHESIS
+  // An ack or NAK issues at most ACK_WAIT_LIMIT cycles after its transfer at
+  // the port, leaving out the cycles in which the datapath is held and those in
+  // which a NAK that may restart its replica stands at the head of the port
+  // (interface specification, section Acks, expiries and redirects).
+  localparam int ACK_WAIT_LIMIT = 48;
+  int unsigned ack_clock;
+  int unsigned ack_excused [2];
+  int unsigned ack_taken_at [2][$];
+  int unsigned ack_excused_at [2][$];
+  int unsigned ack_wait_longest;
+  int unsigned ack_wait;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      for (int p = 0; p < 2; p++) begin
+        ack_taken_at[p].delete();
+        ack_excused_at[p].delete();
+      end
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (head_take[p]) begin
+          ack_wait = (ack_clock - ack_taken_at[p].pop_front()) - (ack_excused[p] - ack_excused_at[p].pop_front());
+          if (ack_wait > ack_wait_longest) begin
+            ack_wait_longest = ack_wait;
+          end
+          ack_wait_bounded: assert (ack_wait <= ACK_WAIT_LIMIT)
+            else $error("tracker: ack port %0d issued an ack %0d cycles after its transfer", p, ack_wait);
+        end
+        if (port_valid[p] && port_ready[p]) begin
+          ack_taken_at[p].push_back(ack_clock);
+          ack_excused_at[p].push_back(ack_excused[p]);
+        end
+        if (init_busy || may_restart[p]) begin
+          ack_excused[p] = ack_excused[p] + 1;
+        end
+      end
+      ack_clock = ack_clock + 1;
+    end
+  end
+
+  final begin
+    $display("tracker: longest ack wait %0d cycles", ack_wait_longest);
+  end
+
   // Every entry that the modify stage works on equals the table's content at
   // that moment, so no write-back starts from a stale value.
   logic [63:0] shadow [TABLES][WRITES];

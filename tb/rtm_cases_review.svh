@@ -425,8 +425,7 @@
 
   // ------------------------------------------------------------------
   // A NAK taken while the replica's restart is queued only raises acked, however long it waits for the
-  // stream queue (interface specification, section Acks, expiries and redirects). The tracker fails it, so
-  // it runs by its name alone and not in the plan run.
+  // stream queue (interface specification, section Acks, expiries and redirects)
 
   // Writes that take every stream context with egress held: the pass of the first, of one segment, still ends
   // into the egress pipeline, and the other sixteen hold the contexts
@@ -512,6 +511,7 @@
     test_deferred_redirect();
     test_early_free();
     test_spare_fetch();
+    test_nak_during_restart();
   endtask
 
   initial begin
