@@ -43,7 +43,7 @@ PICTURE := doc/images/$(DESIGN_NAME)_placed.png
 
 SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/macro_placement.tcl flow/pdn.tcl
-PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/port_gate_enable.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report_timing.tcl
 CTS_SCRIPTS := $(SETUP_SCRIPTS) flow/cts.tcl flow/scan_buffers.tcl flow/scan_tree.tcl flow/scan_stitch.tcl flow/report_timing.tcl
 ROUTE_SCRIPTS := $(SETUP_SCRIPTS) flow/route.tcl flow/parasitics.tcl flow/extract.tcl flow/report_timing.tcl
 ECO_SCRIPTS := $(SETUP_SCRIPTS) flow/eco.tcl flow/scan_tree.tcl flow/parasitics.tcl flow/extract.tcl flow/report_timing.tcl

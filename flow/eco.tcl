@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M7 0.1
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 read_extracted_parasitics $results/${design}_routed.spef
 
 # Repair within an incremental routing session, so that only the nets it touches are

@@ -84,6 +84,20 @@ foreach entry $link_macros {
   place $inst $strip_x [expr {$north_bottom - $link_gap - $height}] MY
 }
 
+# The link macros' pins face east into the spine, from the macro's south-east corner
+# upwards, where the east-west wires that pass over or round the macro meet them. Logic
+# placed against that edge left the router no room there (the knots over the link macro
+# of slice 5, at the east end of the spine). A channel along the pin edge, and round the
+# south-east corner, is kept free of logic by the global placer; repair and hold buffers
+# of the macro's pins may still stand in it.
+foreach entry $link_macros {
+  lassign $entry slice inst
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - round($link_corner * $dbu)}] \
+    [expr {[$box xMax] + round($link_channel * $dbu)}] [$box yMax]]
+  $blockage setSoft
+}
+
 # Tables at the east end of the spine
 # West to east: write table, replica tables 0 to 3, wheel, membership, in pairs that
 # face a channel; membership faces the east channel.

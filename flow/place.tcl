@@ -4,8 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 source $flow_dir/scan_swap.tcl
+source $flow_dir/port_gate_enable.tcl
 
-global_placement -timing_driven -density $place_density
+# The placer judges routes with the routing stage's layers and adjustment. Over a macro only
+# M6 runs east-west, and the spine's east end, between the link macros of slices 5 to 7 and
+# the tracker's macro row, is where the horizontal demand overflows; with routability the
+# placer swells the cells there, so that the tracker's logic spreads into the free rows
+# nearby instead of packing beside the macros. The density cap keeps the rest of the core
+# from being packed to make that room.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_placement -timing_driven -routability_driven -routability_max_density $place_max_density \
+  -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 estimate_parasitics -placement

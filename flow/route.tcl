@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # buses over the tiers with too few tracks. What overflow is left goes on to the
 # detailed router, whose violation count decides. The congestion of every round is
 # kept, because the first round's map shows where the demand lies.
-set_global_routing_layer_adjustment M2-M7 0.1
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt \
   -congestion_report_iter_step 1
 

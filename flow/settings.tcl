@@ -8,6 +8,9 @@ set macro_halo 1.0
 set west_channel 8.0
 set east_channel 10.0
 set link_gap 10.8
+# Pin channel east of each link macro, and its reach below the macro's corner
+set link_channel 4.0
+set link_corner 2.0
 set tracker_gap 8.1
 set tracker_channel 5.0
 set tap_distance 25
@@ -25,9 +28,12 @@ set band_pitch 9.6
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# A tenth of each layer is kept back in global routing
+set route_adjustment 0.1
 
 # Placement
 set place_density 0.55
+set place_max_density 0.7
 
 # Repair
 # The SDC's setup uncertainty, and the setup slack that every path into or out of a macro
