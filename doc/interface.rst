@@ -429,8 +429,23 @@ queued or running, nor while its redirect is pending. A NAK restarts the
 replica only when it is armed. The restart is a
 resend from ``acked`` and does not raise the retry count. A NAK that arrives
 while a pass is queued or running only raises ``acked``. That pass continues,
-and the replica is resent when its deadline expires. A NAK for a done replica
-counts under ``NAKS`` and requests nothing.
+and the replica is resent when its deadline expires. The tracker judges this by
+the replica's state when the port took the NAK: a NAK taken before the tracker
+takes the pass end of a queued or running pass only raises ``acked``, however
+long it waits to be applied. A NAK for a done replica counts under ``NAKS`` and
+requests nothing.
+
+Acks and NAKs wait in a queue of two entries behind each ack port. The tracker
+applies each one at most 51 core cycles after its transfer at the port (it
+issues it within 48 cycles and applies it 3 cycles later), with two
+exceptions. Nothing is applied while the datapath is held for BIST or the
+walk. And a NAK that may restart its replica, one whose pass end the tracker
+has not taken since the port took the NAK, keeps the lowest priority in the
+tracker and issues only when the stream request queue has room for the
+restart. Redirects, new writes and expiries take that room first, so while
+egress holds the streams such a NAK waits at the head of its port for as long
+as the stall lasts, and the acks and NAKs behind it on that port wait with it.
+The 51 cycles count from the end of that wait for them.
 
 When a pass ends, the replica is armed with ``deadline = now + T`` modulo 256
 unless it is already done, and a done replica is never armed. *T* is the
@@ -946,7 +961,9 @@ checker must accept both outcomes.
      - Outcome
    * - Ack and expiry on one replica
      - The tracker applies them one after the other with forwarding, and the
-       order is free. If the ack completes the replica first, the expiry finds
+       order is free while the ack waits to be applied, at most 51 cycles
+       after its transfer outside the waits given under Acks, expiries and
+       redirects. If the ack completes the replica first, the expiry finds
        it not armed and nothing is resent. If the expiry comes first, the
        replica is resent and counted, then the ack stops that pass as
        described under Egress. No update is lost either way.
@@ -965,14 +982,16 @@ checker must accept both outcomes.
        nothing, whatever its node, epoch and PSN.
    * - A NAK while the replica's stream is queued or running
      - ``acked`` rises to the NAK's offset if that is higher, and the pass
-       continues. The resend comes at the deadline.
+       continues. The resend comes at the deadline. This holds even when the
+       NAK waits at its port until after the pass has ended.
    * - A NAK on an armed replica
      - A resend from ``acked`` starts at once, without raising the retry
        count.
    * - A NAK against the pass end of its replica
-     - Order free. If the pass end is taken first, the replica is armed and
-       the NAK restarts it. Otherwise the NAK only raises ``acked`` and the
-       resend comes at the deadline.
+     - Order free as seen at the ports. If the tracker takes the pass end
+       before the port takes the NAK, the replica is armed and the NAK
+       restarts it. Otherwise the NAK only raises ``acked`` and the resend
+       comes at the deadline.
    * - A NAK against an expiry of its replica
      - Order free. If the NAK is applied first, the replica restarts and the
        expiry finds it not armed. If the expiry is applied first, its resend or

@@ -104,7 +104,9 @@ the last update, which gives the same order.
 
 The model's tracker issues at most one operation per cycle, in the RTL's order: a new write, an
 expiry, a pass end, then an ack or NAK. A source that cannot issue because its tables are busy
-holds back the sources below it. An ack is final (every segment acknowledged), a NAK asks for
+holds back the sources below it. In any cycle the ack may instead be urgent, which the model
+leaves open: it then comes first and holds back the others while its tables are busy. This
+stands for the RTL's forced ack, whose age the model does not count. An ack is final (every segment acknowledged), a NAK asks for
 offset 1 onwards, and a late ack is a final ack of the write before in the slot. A write
 completes in the modify stage of its last ack, or when its idle event is taken three cycles
 after it arrives, once no pass end of the write is still before its modify stage. The wheel
@@ -140,7 +142,12 @@ Left out of the pipeline model:
 * Completions as operations of their own with the commit-stage checks of the RTL, the stream
   request queue and its output register, and the completion picker.
 * The ack port queues and their alternation, the one-cycle delays before a new write or an
-  expiry may issue, and a tick that arrives during a walk.
+  expiry may issue, and a tick that arrives during a walk. The queues add two rules that the
+  model does not hold. An entry notes a pass end of its replica that issues while it waits, and
+  such a NAK only raises ``acked``, so a NAK acts on its replica as it stood when the port took
+  it; the message model's tracker, which takes each ack or NAK at once, assumes this of the
+  ports. And an entry is forced 31 cycles after its transfer, which the model leaves open as the
+  urgent ack above.
 * The RTL wheel's link encoding and its two-entry hand-over queue. The model keeps a list number
   per write and one expiry register.
 
@@ -155,8 +162,8 @@ Sizes and results
 -----------------
 
 The figures are from one run of ``make model`` with two threads (``MODEL_THREADS``, default 2),
-on commit f2f237d with the models as this document describes them. Each run must end within five
-minutes. The whole run took 6 minutes.
+on commit 4b58cfb with the models as this document describes them. Each run must end within five
+minutes. The whole run took 13 minutes.
 
 .. list-table:: Design runs
    :header-rows: 1
@@ -171,17 +178,17 @@ minutes. The whole run took 6 minutes.
        flight, retry limit 1
      - 3,026,390
      - 21,338,956
-     - 113 s
+     - 136 s
    * - pipeline_replicas
      - 1 write, 2 replicas, late acks, 2 wheel slots, 4-entry wheel queue
-     - 822,442
-     - 2,863,862
-     - 41 s
+     - 1,117,678
+     - 7,629,232
+     - 130 s
    * - pipeline_lists
      - 2 writes, 1 replica, no late acks, 2 wheel slots, 4-entry wheel queue
-     - 2,343,514
-     - 6,834,966
-     - 85 s
+     - 3,241,986
+     - 18,478,572
+     - 265 s
 
 Each rule that the models add to the contract can be switched off by a constant at the top of the
 model. The run then switches each one off in turn, together with three deliberate faults, and fails
@@ -200,86 +207,86 @@ and they vary a little between runs because the search is threaded.
    * - messages_idle_first
      - ``PASS_BEFORE_IDLE: false``
      - pass end for a write that has completed
-     - 1,825
-     - 5,742
+     - 2,943
+     - 9,770
      - 0 s
    * - messages_expiry_after_unlink
      - ``UNLINK_CANCELS_EXPIRY: false``
      - expiry for a write that has completed
-     - 6,961
-     - 25,834
+     - 14,811
+     - 60,822
      - 0 s
    * - messages_done_armed
      - ``DONE_NEVER_ARMED: false``
      - stream chases past the last segment
-     - 11,792
-     - 46,654
-     - 0 s
+     - 33,295
+     - 143,490
+     - 1 s
    * - messages_redirect_keeps_progress
      - ``REDIRECT_KEEPS_ACKED: true``
      - acknowledged segments are held by the replica's current node
-     - 4,868
-     - 17,611
+     - 7,197
+     - 26,743
      - 0 s
    * - messages_complete_while_busy
      - ``COMPLETE_WHILE_BUSY: true``
      - a free slot holds nothing
-     - 6,950
-     - 24,252
+     - 6,585
+     - 24,320
      - 0 s
    * - messages_no_generation
      - ``GENERATION_CHECK: false``
      - acknowledged segments are held by the replica's current node
-     - 43,829
-     - 200,507
+     - 34,782
+     - 155,268
      - 1 s
    * - messages_spare_own_node
      - ``SPARE_SKIPS_SIBLINGS: false``
      - two live replicas of one write never share a node
-     - 190,512
-     - 1,058,078
-     - 3 s
+     - 189,845
+     - 1,054,143
+     - 4 s
    * - messages_searches_at_once
      - ``ONE_SEARCH_AT_A_TIME: false``
      - two live replicas of one write never share a node
-     - 140,698
-     - 765,646
-     - 2 s
+     - 149,468
+     - 830,946
+     - 3 s
    * - pipeline_no_forwarding
      - ``NO_FORWARDING: true``
      - write table update lost
-     - 458
-     - 682
+     - 780
+     - 1,858
      - 0 s
    * - pipeline_idle_early
      - ``IDLE_IN_ORDER: false``
      - pass end for a free write slot
-     - 517,646
-     - 1,271,768
-     - 5 s
+     - 349,645
+     - 1,492,474
+     - 6 s
    * - pipeline_pass_ahead
      - ``PASS_BEHIND_CHECK: false``
      - pass end for a free write slot
-     - 149,984
-     - 270,379
-     - 1 s
+     - 280,414
+     - 1,100,280
+     - 5 s
    * - pipeline_same_slot
      - ``SAME_SLOT_SPACING: false``
      - write table update lost
-     - 818
-     - 857
+     - 1,145
+     - 3,640
      - 0 s
    * - pipeline_forward_any_slot
      - ``FORWARD_BY_SLOT: false``, lists configuration
      - replica entry update lost
-     - 60,845
-     - 104,204
-     - 0 s
+     - 74,491
+     - 255,602
+     - 1 s
    * - pipeline_ack_without_generation
      - ``ACK_READS_WRITE_TABLE: false``
      - late ack of an earlier write taken
-     - 519
-     - 577
+     - 1,568
+     - 6,234
      - 0 s
 
 Rules the RTL follows

@@ -272,19 +272,29 @@ operation, the tracker issues in this order: a redirect, a completion, a new
 write, an expiry, a pass end, and then acks and NAKs, alternating between the
 two ports when both hold one. A source whose tables are busy in that cycle
 holds back every source below it, so an expiry that needs all five tables is
-not starved by a stream of acks.
+not starved by a stream of acks. An ack or NAK whose transfer at the port lies
+31 cycles back is forced and comes second, after a redirect, unless it is a
+NAK that may restart its replica. A forced entry whose tables are busy holds
+back every source below it in the same way. It issues within 8 more cycles,
+and an entry behind it reaches the head already forced if it has waited as
+long, so an ack issues at most 48 cycles after its transfer at the port
+(interface specification, section Acks, expiries and redirects). The
+simulation check ``ack_wait_bounded`` in the tracker holds every ack of every
+testbench run to that figure. Acks come last otherwise, since new writes set
+the rate of short writes.
 
 Each ack port has an edge register and a two-entry queue, and its ready counts
 the beat that may arrive while it is high. Pass ends wait in a one-entry
 register, stream requests in a four-entry queue with an output register, and
 wheel requests in a four-entry queue. An operation issues only when the queues
-it may fill have room for it. A NAK issues only while the stream request queue
-has room, because it may restart its replica, and the entries behind it on its
-port wait with it. The tracker applies the NAK to the replica as it stands when
-the NAK issues, which can be long after the port took it, so a NAK taken while
-a pass of its replica is queued or running can restart the replica once that
-pass has ended. This breaks the rule of the interface specification (section
-Acks, expiries and redirects) and is an open item of the design.
+it may fill have room for it. An entry of the ack port queue, and the edge
+register, note a pass end of their replica that issues while they wait. A NAK
+so noted cannot restart its replica, so it needs no room in the stream request
+queue and only raises ``acked``. Any other NAK may restart, and issues only when
+the stream request queue has room, with the lowest priority, while the entries
+behind it wait. The tracker thus applies a NAK to the replica as it stood when
+the port took it, as the message model of the protocol assumes, however long
+the NAK waits for room.
 
 Per write, the tracker keeps two fields in flops. ``outstanding`` (3 bits) is 0
 for a free slot and otherwise 1 plus the number of live replicas that are not
@@ -768,8 +778,8 @@ segments long. By the table its bound is 1.5 egress segments per cycle, and
 the target is at least 1.35, the same 10% allowance as the main target.
 
 The RTL does not reach this bound, which is an open item of the design. In
-steady state it sustains 0.728 egress segments per cycle with 8 slices and
-0.724 with 4 (``short_steady_egress_per_cycle`` of ``make figures``), which is
+steady state it sustains 0.727 egress segments per cycle with 8 slices and
+0.725 with 4 (``short_steady_egress_per_cycle`` of ``make figures``), which is
 0.097 writes per cycle and 77% of the bound of 0.94 for these writes. The
 figure holds under these conditions: three live replicas, writes of 1 to 4
 segments drawn uniformly (7.5 egress segments per write on average), the host
@@ -1019,10 +1029,12 @@ east.
    * - Data macros
      - North tier MY and R0 pairs, south tier the same, touching the edge
    * - Link macros
-     - In the spine against the south tier, at the edge of their strip
+     - In the spine, 10.8 um under the north tier, at the west edge of their
+       strip, pins facing east, with a 4 um channel along the pin edge that
+       the placer keeps free of logic
    * - Tracker, wheel and membership macros
-     - One row in the spine against the north tier, at the east end, about
-       101 um long
+     - One row in the spine, 8.1 um over the south tier, at the east end,
+       about 116 um long
    * - Intake
      - West end of the spine and the west column
    * - AHB-Lite slave
@@ -1088,7 +1100,10 @@ stages, the scheduler's busy flags, the arbiter's read index) stay on the
 ungated clock. On the workload the gated clocks run in about 3% of cycles. The
 egress port registers have one gate per 64 data bits and one for the header, so
 that each gate lies among its registers and late in the tree, where its enable
-from ``egr_ready`` has time to settle. The clock path has a slew limit of
+from ``egr_ready`` has time to settle. Synthesis forms that enable in gates
+that also drive the lane's entry logic, so the layout copies the gates on the
+way from ``egr_ready`` to the nine port gates before placement, and the copies
+stand between the pin and the gates. The clock path has a slew limit of
 75 ps, from which the tree builder aims at 57.8 ps at the registers. It saved no
 measurable power against the libraries' 37.5 ps, but the layout tried at the
 libraries' aim did not route clean. A leaf whose routed wire still gives a register
