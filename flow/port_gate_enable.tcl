@@ -86,13 +86,14 @@ proc copy_port_gate_enable {block lane} {
     return
   }
   # Copies from the port's end: each takes the original's side inputs and the previous
-  # copy's output on the way
+  # copy's output on the way. Cells and nets take different names, since a netlist reader
+  # may refuse a cell named like a wire.
   set previous [$port getNet]
   set copied {}
   set index 0
   foreach step [lreverse $way] {
     lassign $step original way_pin
-    set copy [odb::dbInst_create $block [$original getMaster] port_gate_enable_${lane}_$index]
+    set copy [odb::dbInst_create $block [$original getMaster] port_gate_copy_${lane}_$index]
     foreach term [$original getITerms] {
       if {![$term isInputSignal]} {
         continue
