@@ -8,10 +8,12 @@ source $flow_dir/port_gate_enable.tcl
 
 # The placer judges routes with the routing stage's layers and adjustment. Over a macro only
 # M6 runs east-west, and the spine's east end, between the link macros of slices 5 to 7 and
-# the tracker's macro row, is where the horizontal demand overflows; with routability the
-# placer swells the cells there, so that the tracker's logic spreads into the free rows
-# nearby instead of packing beside the macros. The density cap keeps the rest of the core
-# from being packed to make that room.
+# the tracker's macro row, is where the horizontal demand overflows. The placer swells the
+# cells where its route estimate overflows; routability lets it do so up to the density cap,
+# which keeps the rest of the core from being packed to make that room. On the repaired
+# tracker the placement came out the same without the option (run record "Layout of the NAK
+# repair"), so the cap has not yet been reached; the link macros' pin channels in the
+# floorplan are what cleared the router's knots.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_placement -timing_driven -routability_driven -routability_max_density $place_max_density \
   -density $place_density
