@@ -20,6 +20,24 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Layout of the NAK repair, link macro pin channels
+     - final layout of 0daf6df (port gate enable copies and link macro pin channels), handed to the checks and the sign-off
+     - 7a83236
+     - +15.6 (flow, a read rail register)
+     - 0
+     - +7.5 at FF
+     - 172 edges after the first route, 179 after the repair's rerouting
+     - 0
+     - 23,447
+   * - Layout of the NAK repair, port gate enable copies alone
+     - routing stage clean; the ECO's router left 28 violations, then 99, and the run was stopped
+     - 7a83236
+     - -72.4 (routing stage), +9.9 on estimates in the ECO
+     - -121.0 (routing stage)
+     - +5.3 at FF (routing stage)
+     - 399 edges after the first route
+     - 28 (ECO, first call)
+     - 23,144 (routing stage)
    * - Layout of the NAK repair
      - final layout of 9b5ae68 with the ECO's copy of the port gates' enable gate; not handed on
      - 9b5ae68

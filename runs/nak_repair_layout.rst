@@ -113,13 +113,88 @@ run.
      - +42.9, +35.7 ps
      - 1 (-200.4 ps)
 
+Layout that closed
+------------------
+
+The congestion maps of the routing stage, of release 1.2's layout and of the repaired
+tracker's, both show one column of horizontal overflow at x = 232 to 237 um, from the link
+macro of slice 5 down to the south tier, at its worst around the macro's south-east corner
+(233.4, 167.0 um). The link macro's pins face east from that corner upwards, rd_out[0] 48 nm
+above it, and the router's knots of every trial lay there, on M6 and at the corner's
+vias. In release 1.2's final global route that column held 184 of the 452 tracks of
+overflow; its layout routed clean by a small margin, and the repaired tracker's did not.
+
+Two changes went into the next layout together (0daf6df):
+
+* The gates on the way from ``egr_ready`` to each lane's nine port gates are copied before
+  placement and drive the gates alone (``flow/port_gate_enable.tcl``): one OA211 gate for
+  lane 0, and an inverter, an AO32, an AO21 and an inverter for lane 1, as synthesis formed
+  them. The placer sets the copies between the pin and the gates.
+* Each link macro keeps a channel of 4 um along its pin edge, reaching 2 um below its
+  south-east corner, free of logic in global placement (a soft blockage, so that repair and
+  hold buffers of the macro's pins may still stand there).
+
+A first run with the copies alone, and with the placer's routability option, gave +46.9 ps
+after placement and +29.9 ps after the tree (release 1.2's tree stage: +3.6 ps), but the
+same overflow column (399 gcell edges over by 408 tracks after rerouting). The option made
+no difference: a run without it, at another thread count, gave the same placement figures,
+because the placer already swells cells where its route estimate overflows. The routing
+stage ended clean, the ECO's first router call left 28 violations round the same corner and the
+second stood at 99 when the run was stopped. The same ECO on that routed database, at 6 threads and without the hold repair's
+padding (a margin just under 0), touched 1,954 nets in place of 2,061 and its router call
+still left 34, so the padding was not the cause.
+
+With the link macros' pin channels as well, the routing stage's global route ended with
+172 gcell edges over by 173 tracks, its router call ended clean, and the ECO's first call
+ended clean too.
+
+.. list-table:: Layout of 0daf6df, flow's reports at SS (hold at FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Macro paths in, out
+     - Router violations
+     - Cells
+   * - Placement
+     - +53.6 ps
+     - +16.6 ps (SS)
+     - +84.9, +72.8 ps
+     - not routed
+     - 136,918
+   * - Clock tree
+     - +10.8 ps
+     - +6.3 ps
+     - +41.7, +69.8 ps
+     - not routed
+     - 145,484
+   * - Routing
+     - +7.3 ps
+     - +6.4 ps
+     - +32.5, +35.6 ps
+     - 0
+     - 152,006
+   * - ECO (final)
+     - +15.6 ps
+     - +7.5 ps
+     - +51.9, +49.0 ps
+     - 0
+     - 152,744
+
+The final layout has no pin over slew, 9.6% SLVT cells and 23,447 um2 of cells, and passes
+``make check-final``, ``make check-macros``, ``make ir-check`` (BIST 2.15% VDD and 2.05% VSS)
+and ``make equiv``. Its ack port edge registers arrive up to 39.2 ps after the register mean
+at SS (35.9 at TT, 34.9 at FF): they hang on two leaves fed by one clock net of 18 loads
+and 74 fF, and are listed in the clock check's open items. Ten of that net's loads are
+the twins of leaf buffers that the clock tree stage gives the SRAM clock pins of the east
+end, two of them about 150 um north of the net's driver at the north tier's pins.
+
 What was not run or not met
 ---------------------------
 
-No layout of the repaired tracker met the flow's setup or left the router clean, so none was
-handed to ``make test`` or to the sign-off. The tree keeps release 1.2's tracker and layout. The
-flow changes of these trials (the copy of the enable gate in the ECO, the further router calls
-and the repair on the routed extraction) are kept as ``eco/nak_repair_flow.patch``, which applies
-to the flow at commit e3beb92 and is outside the build and CI. A repaired layout needs the congestion over the link macro of slice 5
-mended first, in the floorplan or the placement, which is a change of the frozen outline's
-contents that this record did not try.
+The flow changes of the failed trials (the copy of the enable gate in the ECO, the further
+router calls and the repair on the routed extraction) are kept as
+``eco/nak_repair_flow.patch``, which applies to the flow at commit e3beb92 and is outside the
+build and CI; the layout of 0daf6df needs none of them. The port register window of the
+ack port edge registers was not mended in this layout.
