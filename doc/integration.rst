@@ -10,12 +10,12 @@ Every port is registered at the block edge. The top level feeds the block two
 clocks, two resets and one supply pair on M9, and routes top-level buses across it
 in bands of M7 that the block leaves free.
 
-The figures here are for release 1.2, the RTL of commit 9155cbd on the final layout
-of commit 15778ea, which this tree builds again, and each names the run that measured
-it, as in the README's table of targets. The block passed every check of its own level,
-SIGNOFF PASS, in the run of record "Sign-off of record of release 1.2". The project's
-own checks read the same layout in ``make test`` at f242a2b. The items that stay open
-are listed in the README.
+The figures here are for release 1.3, the RTL of commit 7a83236 on the final layout
+that the flow builds from commit af5d186, and each names the run that measured it, as
+in the README's table of targets. The block's sign-off is in the run of record "Sign-off
+of record of release 1.3". The project's own checks read the same layout in the make
+targets of ``make test`` at af5d186, run one by one on the built flow. The items that
+stay open are listed in the README.
 
 Placement in the NIC
 ====================
@@ -68,7 +68,7 @@ first pin to the centre of its last, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The pin placer
 interleaves the ports of an edge, and their spans overlap. The position of each
 bit is in the final DEF and the LEF. The figures are from the final DEF of the
-final layout of release 1.2, whose pins the floorplan script placed
+final layout of release 1.3, whose pins the floorplan script placed
 (``flow/floorplan.tcl``), and the hand-off LEF gives the same pins.
 
 West edge
@@ -356,7 +356,7 @@ to the nearest track boundary. ``make check`` counts the tracks inside the bands
 the layout's own M7 track grid and fails below a third.
 
 The block has no wire or via in any band (``make check-final`` on the final
-layout of release 1.2). A top-level wire in a band must stay on M7 for the whole
+layout of release 1.3). A top-level wire in a band must stay on M7 for the whole
 crossing, because M6 below it and M8 above it belong to the block, and it enters
 and leaves at the north and south edges. The block's M7 power straps stand in
 the 6.336 um between bands, a VDD and a VSS strap 0.5 um apart, starting 0.5 um
@@ -444,14 +444,14 @@ all along its M9 straps and count only the drop below the pins. The top must hol
 the straps within its share of the drop (see Static IR drop). The top runs no
 other wire on M8 or M9 over the block.
 
-The block draws about 355 mW on the
+The block draws about 354 mW on the
 functional workload at TT (sign-off power check on the bench run
-``test=workload``, run "Sign-off of record of release 1.2") and about 347 mW in BIST
-at SS (``make ir-check`` on the final layout of release 1.2). These are 563 mA
-and 551 mA at 0.63 V. The functional figure holds each macro twice: the
+``test=workload``, run "Sign-off of record of release 1.3") and about 334 mW in BIST
+at SS (``make ir-check`` on the final layout of release 1.3). These are 562 mA
+and 530 mA at 0.63 V. The functional figure holds each macro twice: the
 sign-off adds the specification's figures (155.5 mW for the 47) to what the
 macros' Liberty views give on the workload. At the specification's macro figures
-alone the block draws 198.4 mW on the workload (42.9 mW of cells), which is the
+alone the block draws 197.9 mW on the workload (42.4 mW of cells), which is the
 figure for the top's budget. Both figures are estimates (see Estimates).
 
 Clocks
@@ -479,19 +479,19 @@ M5 and feeds a separate tree.
 
 The port budgets count from the mean clock arrival over every register of the
 clock, with clock gates and SRAMs left out. The top therefore balances the
-registers next to the block against that mean. At SS it is 365.5 ps after the
-``core_clk`` pin and 104.1 ps after the ``fabric_clk`` pin. The port registers
+registers next to the block against that mean. At SS it is 372.7 ps after the
+``core_clk`` pin and 117.6 ps after the ``fabric_clk`` pin. The port registers
 are those of the ports with budgets, on the west, east and north edges, which
 are 2,066 registers on ``core_clk`` and 75 on ``fabric_clk``. The registers at
 the south pins (scan, BIST and reset) are not counted, because those pins have
 no budget in func mode. Every port register stays within 30 ps of the mean at
-SS, TT and FF, which ``make check-clocks`` checks, but for the four ack
+SS, TT and FF, which ``make check-clocks`` checks, but for the ack port edge
 registers that Port budgets names, which it lists as open. Because the check counts from
 the mean of all registers, as the budgets do, it also fails when the port
 registers move together. Its bad case puts a 50 ps clock wire on all 2,141 of
-them, which leaves the ``core_clk`` port registers within 27.0 ps of their own
-mean at SS but moves them 43.9 ps after the mean of all registers. The table
-gives the figures of ``make check-clocks`` on the final layout of release 1.2.
+them, which moves the mean of the ``core_clk`` port registers to 46.7 ps after the
+mean of all registers at SS, and fails. The table
+gives the figures of ``make check-clocks`` on the final layout of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -504,43 +504,43 @@ gives the figures of ``make check-clocks`` on the final layout of release 1.2.
      - Port registers, mean
      - Widest from the register mean
    * - ``core_clk``, SS
-     - 29,989
-     - 347.0 to 404.7 ps (365.5 ps)
-     - 57.7 ps
-     - 365.8 ps (2,066)
-     - 33.1 ps (listed, see Port budgets)
+     - 30,016
+     - 343.2 to 427.2 ps (372.7 ps)
+     - 84.0 ps
+     - 374.1 ps (2,066)
+     - 39.2 ps (listed, see Port budgets)
    * - ``core_clk``, TT
-     - 29,989
-     - 258.2 to 305.1 ps (271.3 ps)
-     - 46.8 ps
-     - 271.7 ps
-     - 21.2 ps
+     - 30,016
+     - 256.3 to 327.8 ps (276.3 ps)
+     - 71.5 ps
+     - 278.4 ps
+     - 35.9 ps (listed)
    * - ``core_clk``, FF
-     - 29,989
-     - 207.2 to 248.4 ps (218.3 ps)
-     - 41.2 ps
-     - 218.5 ps
-     - 19.9 ps
+     - 30,016
+     - 207.7 to 272.6 ps (222.0 ps)
+     - 64.9 ps
+     - 224.8 ps
+     - 34.9 ps (listed)
    * - ``fabric_clk``, SS
      - 79
-     - 103.7 to 104.5 ps (104.1 ps)
-     - 0.8 ps
-     - 104.1 ps (75)
-     - 0.4 ps
+     - 116.1 to 119.4 ps (117.6 ps)
+     - 3.3 ps
+     - 117.6 ps (75)
+     - 1.8 ps
    * - ``fabric_clk``, TT
      - 79
-     - 77.8 to 78.8 ps (78.3 ps)
-     - 1.0 ps
-     - 78.3 ps
-     - 0.5 ps
+     - 86.2 to 89.6 ps (87.8 ps)
+     - 3.4 ps
+     - 87.8 ps
+     - 1.8 ps
    * - ``fabric_clk``, FF
      - 79
-     - 63.1 to 64.3 ps (63.8 ps)
-     - 1.2 ps
-     - 63.8 ps
-     - 0.7 ps
+     - 69.4 to 73.0 ps (71.1 ps)
+     - 3.7 ps
+     - 71.2 ps
+     - 1.9 ps
 
-In the same run the 47 SRAM clock pins see ``core_clk`` at 386.7 to 449.9 ps at
+In the same run the 47 SRAM clock pins see ``core_clk`` at 367.3 to 455.5 ps at
 SS, which is inside the block and does not concern the top. The two clocks need
 no balance against each other.
 
@@ -601,11 +601,14 @@ is the delay outside the block from the pin to the capturing edge, both counted
 from the mean clock arrival over the registers of the clock (see Clocks). Minimum
 delays are 0.
 
-On release 1.2's layout four ack registers of port 0 (``u_tracker.g_port[0].edge_fields``)
-capture 33.1 ps after that mean at SS, 3.1 ps outside the 30 ps window. A later capture
-edge gives those inputs more setup time and less hold margin. The sign-off's hold check
-of ``ack0_*``, with the budgets' minimum delay of 0 counted from the mean, passed, so the
-budgets hold as given. At TT and FF every port register lies within 21.2 ps of the mean.
+On release 1.3's layout the ack port edge registers of the tracker
+(``u_tracker.g_port[0].edge_fields`` and ``u_tracker.g_port[1].edge_fields``) capture up
+to 39.2 ps after that mean at SS (57 of them beyond 30 ps), up to 35.9 ps at TT (10) and
+34.9 ps at FF (one), against the 30 ps window. They hang on two clock leaves fed by one
+net of 18 loads and 74 fF, which also feeds the clock buffers of ten SRAMs at the
+block's east end. A later capture edge gives those inputs more setup time and
+less hold margin. The sign-off's hold check of ``ack0_*`` and ``ack1_*``, with the budgets' minimum delay of 0 counted from the mean, passed, so the budgets hold as given, and its port skew check reads 39.1 ps against its limit of 42.55 ps. Every other port register lies within 30 ps of the
+mean at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -657,10 +660,10 @@ reference register and the hold check at the early one, with no credit for the t
 that the register shares with the launching one. On release 1.1's layout that read
 the egress outputs about 29 ps optimistic in both (run record "Capture clock of the
 output ports in the two timers"), and the sign-off's pending list keeps the item
-under ``output_port_capture``. The router's timer captures soundly. On release 1.2's
-layout (commit 15778ea) it gives the outputs +10.6 ps of setup at SS (``egr0_hdr[5]``),
-on the flow's final extraction, where the sign-off reads +53.7 ps; the outputs' hold at
-FF is in the hand-off check's slacks. Inputs are timed soundly by both timers.
+under ``output_port_capture``. The router's timer captures soundly. On release 1.3's
+layout it gives the outputs +36.5 ps of setup at SS (``egr0_data[78]``) and +50.2 ps of
+hold at FF (``egr1_data[246]``), on the flow's final extraction; the sign-off's own
+figures for the outputs were not read from the run of record's reports. Inputs are timed soundly by both timers.
 
 In func and bist modes the south pins are not synchronous ports. ``core_rst_n``
 and ``bist_start`` are asynchronous and each is bounded to 851 ps into its
@@ -677,7 +680,7 @@ Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
 ``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
 clocks. The collar flops are in the chains. The figures are from ``make
 scan-check`` and ``make handoff`` on the routed netlist of the final layout of
-release 1.2.
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -687,20 +690,20 @@ release 1.2.
      - Clock
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 3, 5, 6, 7, 8, 9, 10, 13, 15, 19, 22, 23, 25, 26, 27
+   * - 1, 5, 7, 8, 11, 14, 16, 18, 19, 22, 24, 25, 26, 27, 28, 29
      - ``core_clk``
-     - odd, 961 to 981
+     - odd, 955 to 977
      - inverted
-   * - 1, 4, 11, 12, 14, 16, 17, 18, 20, 21, 24, 28, 29, 30
+   * - 0, 2, 3, 4, 6, 9, 10, 12, 13, 15, 17, 20, 21, 23, 30
      - ``core_clk``
-     - even, 956 to 976
+     - even, 954 to 982
      - not inverted
    * - 31
      - ``fabric_clk``
      - 79
      - inverted
 
-The chains hold all 30,068 flops, within the limit of 1,000 per chain. The flow
+The chains hold all 30,095 flops, within the limit of 1,000 per chain. The flow
 orders them again after the clock tree, by clock leaf and location, so the length
 of each chain follows its leaves, and the scan order file gives each chain's
 length. The kit's
@@ -716,7 +719,7 @@ The shift procedure is:
    the gates in front of ``scan_out``.
 2. Run ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns) from one source. The
    tester has 40% of the period (4,000 ps) each way at the scan ports.
-3. Shift 981 cycles to load or unload the longest chain, chain 0 (9.81 us). The
+3. Shift 982 cycles to load or unload the longest chain, chain 0 (9.82 us). The
    fabric chain needs 79.
 
 The project's shift simulation holds both resets inactive and the functional
@@ -726,8 +729,8 @@ would fail it. No capture mode is constrained, and capture timing is not part of
 this hand-off.
 
 The scan enable and test mode trees are built by location and load. In the
-flow's final report on the final layout of release 1.2 every pin of the block,
-those of these trees included, has at least 32.6 ps of its slew limit in hand.
+flow's final report on the final layout of release 1.3 every pin of the block,
+those of these trees included, has at least 33.0 ps of its slew limit in hand.
 
 BIST schedule
 =============
@@ -785,7 +788,7 @@ w0 and r0 operations and 1 for w1 and r1.
 
 The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
 ``make bist-check`` measures 5,149 on the routed netlist of the final layout of
-release 1.2.
+release 1.3.
 With all 47 macros active the macros draw 155.5 mW at the
 specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
 of this case is given under Static IR drop.
@@ -857,7 +860,7 @@ The testbench faults one instance at a time, named by its path in the table
 ``bist_fail`` and in the registers. ``make bist-macro-check`` runs all 47
 instances this way on the RTL, and ``make bist-check`` runs twelve of them on
 the routed netlist, which cover every macro type and every slice. Both pass on
-the RTL and on the routed netlist of the final layout of release 1.2.
+the RTL and on the routed netlist of the final layout of release 1.3.
 
 Collar select timing
 --------------------
@@ -880,7 +883,7 @@ the one-cycle slack as well. The paths reach 5,264 endpoints: the enable, write
 enable, address and write data pins of the 47 macros, the 47 compare flags, and
 the scan inputs of the nine flops that follow the select registers in their
 chains. The figures are from ``make check-macros`` on the final layout of
-release 1.2.
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -891,17 +894,17 @@ release 1.2.
      - Setup, two cycles
      - Hold
    * - SS
-     - +47.8 ps
-     - +898.8 ps
-     - +39.0 ps
+     - +54.4 ps
+     - +905.4 ps
+     - +26.9 ps
    * - TT
-     - +280.4 ps
-     - +1,131.4 ps
-     - +24.9 ps
+     - +276.0 ps
+     - +1,127.0 ps
+     - +14.7 ps
    * - FF
-     - +387.9 ps
-     - +1,238.9 ps
-     - +15.7 ps
+     - +401.2 ps
+     - +1,252.2 ps
+     - +8.7 ps
 
 The worst hold at each corner is at the scan input of a flop after a select
 register. The worst setup is at the address pins of the macros, whose
@@ -927,27 +930,28 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Sign-off of record of release 1.2"
-     - 1.12% (7.84 mV)
-     - 1.01% (7.07 mV)
+     - Sign-off IR check, run "Sign-off of record of release 1.3"
+     - 1.12% (7.81 mV)
+     - 1.02% (7.13 mV)
      - 1.88% (13.2 mV)
-     - 1.99% (13.9 mV)
+     - 1.98% (13.9 mV)
    * - BIST, all 47 macros active
-     - ``make ir-check`` on the final layout of release 1.2
-     - 1.65% (10.42 mV)
-     - 1.50% (9.43 mV)
-     - 1.35% (8.48 mV)
-     - 1.50% (9.47 mV)
+     - ``make ir-check`` on the final layout of release 1.3
+     - 2.15% (13.54 mV)
+     - 2.05% (12.94 mV)
+     - 0.85% (5.36 mV)
+     - 0.95% (5.96 mV)
 
-While BIST runs, the top therefore has 8.48 mV on VDD and 9.47 mV on VSS from
+While BIST runs, the top therefore has 5.36 mV on VDD and 5.96 mV on VSS from
 its supply to the block's M9 straps. The functional analysis runs at TT (0.70 V),
 and its percentages and the top's share are of that supply. It uses the activity
 of the bench run ``test=workload``; where its worst points lie was not recorded for
 this layout. The BIST analysis sets each macro at its
 full figure in each cycle and lets all inputs toggle in a tenth of the cycles,
 which overstates the cells, since the datapath is held in reset through the
-march. Its worst points are an AO21 gate at x = 235.7, y = 218.4 um on VDD and a
-tap cell at x = 224.0, y = 175.5 um on VSS, both in the spine. All of
+march. Its worst points are a buffer at x = 292.3, y = 110.4 um on VDD and an
+inverter at x = 292.5, y = 109.6 um on VSS, both in the channel between the second
+and third replica tables of the tracker's macro row. All of
 these figures are estimates (see Estimates).
 
 Hand-off views
@@ -986,7 +990,7 @@ Timing models
 The top level signs off func, bist and shift at SS and FF, so each mode has a
 model at both corners. The TT model of the func mode is for typical-corner
 estimates. The last column gives the read-back of ``make handoff-check`` on the
-final layout of release 1.2, as the largest difference of a port slack between
+final layout of release 1.3, as the largest difference of a port slack between
 the model and the flat block, setup and hold.
 
 .. list-table::
@@ -1002,43 +1006,44 @@ the model and the flat block, setup and hold.
      - SS
      - ``rtm_func_ss.lib``
      - Setup of the functional ports at 1.175 GHz
-     - 1.01 / 0.53
+     - 1.17 / 0.54
    * - func
      - TT
      - ``rtm_func_tt.lib``
      - Typical-corner estimates, not signed off
-     - 0.77 / 0.40
+     - 0.84 / 0.41
    * - func
      - FF
      - ``rtm_func_ff.lib``
      - Hold of the functional ports
-     - 0.73 / 0.31
+     - 0.64 / 0.31
    * - bist
      - SS
      - ``rtm_bist_ss.lib``
      - Setup in memory BIST mode, at speed on the core clock
-     - 1.01 / 0.53
+     - 1.17 / 0.54
    * - bist
      - FF
      - ``rtm_bist_ff.lib``
      - Hold in memory BIST mode
-     - 0.73 / 0.31
+     - 0.64 / 0.31
    * - shift
      - SS
      - ``rtm_shift_ss.lib``
      - Setup in scan shift at 100 MHz
-     - 1.57 / 0.53
+     - 1.53 / 0.77
    * - shift
      - FF
      - ``rtm_shift_ff.lib``
      - Hold in scan shift, where that mode binds
-     - 0.83 / 0.31
+     - 0.86 / 0.39
 
 Every port is registered, and the collar selects that tell bist from func only
 change paths into and out of the macros. The port arcs of a bist model are
 therefore those of the func model at the same corner. On the final layout of
-release 1.2 the two are the same but for the library name, with a minimum period
-of 834.3 ps for the core clock at SS and 650.7 ps at FF in both. We still write
+release 1.3 the two are the same but for the library name and, at FF, the core
+clock's minimum period: 835.4 ps at SS in both, 652.0 ps (func) and 651.9 ps (bist)
+at FF. We still write
 the bist models, so that the top level reads each mode's own model.
 
 Each model is written in a session with only its own corner loaded, from the
@@ -1071,25 +1076,25 @@ estimates:
      - Run
    * - Setup slack of the functional paths into and out of the macros, with
        the BIST muxing in place (30 ps required)
-     - SS +49.9 ps in, +56.1 ps out; TT +251.1 ps in, +151.1 ps out;
-       FF +335.0 ps in, +200.3 ps out
-     - ``make check-macros`` on the final layout of release 1.2
+     - SS +52.1 ps in, +49.0 ps out; TT +247.7 ps in, +168.1 ps out;
+       FF +325.0 ps in, +199.0 ps out
+     - ``make check-macros`` on the final layout of release 1.3
    * - Setup of the collar select paths at two cycles
-     - +898.8 ps at SS (see Collar select timing)
-     - ``make check-macros`` on the final layout of release 1.2
+     - +905.4 ps at SS (see Collar select timing)
+     - ``make check-macros`` on the final layout of release 1.3
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
-     - no worse than the sign-off's worst, +17.5 ps setup and +7.0 ps hold
-     - Sign-off of record of release 1.2
+     - no worse than the sign-off's worst, +15.5 ps setup and +7.5 ps hold
+     - Sign-off of record of release 1.3
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
-     - met at SS, TT and FF (+17.5 ps setup at SS, +7.0 ps hold at FF)
-     - Sign-off of record of release 1.2
+     - met at SS, TT and FF (+15.5 ps setup at SS, +7.5 ps hold at FF)
+     - Sign-off of record of release 1.3
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there
    * - Power
-     - 355 mW functional at TT (198.4 mW at the specification's macro figures),
-       347 mW in BIST at SS
+     - 354 mW functional at TT (197.9 mW at the specification's macro figures),
+       334 mW in BIST at SS
      - as given under Power
 
 The macros are timed with twice the cells' derate (10% OCV) to cover the missing

@@ -1083,9 +1083,11 @@ Clock structure
 The core clock runs from its pin up the slice 3 pin channel to the centre of
 the spine and branches east and west along the spine. Taps run into every
 strip's pin channel for the command and read registers, and to the end columns
-for the port registers. The clock tree keeps every port register within 30 ps
-of the mean arrival, because the port budgets count from that mean. The
-insertion delay, about 335 ps from the pin, is the top level's to balance.
+for the port registers. The clock tree is to keep every port register within
+30 ps of the mean arrival, because the port budgets count from that mean; the
+tracker's ack port edge registers miss it by up to 9.2 ps at SS, an open item of
+the layout. The insertion delay, about 373 ps from the pin to the mean at SS, is
+the top level's to balance.
 Clock gates sit at the root of each wide register group, such as the egress
 buffer entries and the slice read registers.
 

@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Sign-off of record of release 1.3
+     - whole sign-off from a clean checkout of 2f5cf48, SIGNOFF PASS; port register window missed by the ack port edge registers (39.2 ps at SS) in the project's own check
+     - 7a83236
+     - +15.5 (sign-off), +15.6 (flow)
+     - 0
+     - +7.5 at FF
+     - 172 edges after the first route, 179 after rerouting
+     - 0
+     - 23,447
    * - Layout of the NAK repair, link macro pin channels
      - final layout of 0daf6df (port gate enable copies and link macro pin channels), handed to the checks and the sign-off
      - 7a83236

@@ -9,18 +9,19 @@ rtm,bench_egress_per_cycle,1.987
 rtm,bench_egress_window_cycles,7385
 rtm,bench_free_segments_min,224
 rtm,bench_idle_write_latency_cycles,22
-rtm,bench_short_egress_per_cycle,0.779
-rtm,bench_short_writes_per_cycle,0.1039
-rtm,cell_area_um2,23149.4
+rtm,bench_short_egress_per_cycle,0.776
+rtm,bench_short_window_cycles,2990
+rtm,bench_short_writes_per_cycle,0.1035
+rtm,cell_area_um2,23446.5
 rtm,core_area_um2,110062
 rtm,die_area_um2,111506
 rtm,excepted_endpoints,604
 rtm,exceptions,19
-rtm,hold_slack_ns,0.007034
+rtm,hold_slack_ns,0.00751
 rtm,max_delays_ns,2.101
 rtm,period_ns,0.851
-rtm,power_mw,354.585
-rtm,setup_slack_ns,0.017456
-rtm,synth_cells,114495
-rtm,timed_endpoints,201474
-rtm,wire_length_um,2.8993e+06
+rtm,power_mw,354.12
+rtm,setup_slack_ns,0.015454
+rtm,synth_cells,114777
+rtm,timed_endpoints,201636
+rtm,wire_length_um,2.80631e+06

@@ -16,44 +16,42 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ## Status
 
-**Release 1.2 is signed off at commit 15778ea** (run record "Sign-off of record of
-release 1.2"). It gates the clocks of the register groups that load on an enable, 497
-clock gates in all (design review, section Review of clock gating for release 1.2), and
-cuts the cells' power on the workload at TT from 61.1 mW to 42.9 mW, under the target of
-52 mW: 13.84 mW in the flops and 9.99 mW in the clock tree, with the gated clocks active
-in 3.2% of cycles on average. `make signoff` on a clean checkout of 15778ea ended
-SIGNOFF PASS with 27 checks passed (lock, run on its own, passed too): setup +17.5 ps and
-hold +7.0 ps over every mode and corner, the worst register clock edge 42.0 ps at TT,
-port skew 33.2, 21.1 and 19.9 ps at SS, TT and FF (at most 42.55), mutants 86.7% and 95%,
-coverage 99.07% and 95.46%, IR 1.12% and 1.01%, and the frozen die of 111,506 um2.
+**Release 1.3 repairs the tracker's NAK rule** (interface specification, section Acks,
+expiries and redirects). Each ack port entry notes a pass end of its replica that issues
+while the entry waits, so a NAK taken while a pass of its replica is queued or running only
+raises `acked`, however long it waits for room in the stream request queue; and an entry is
+forced 31 cycles after its transfer, so the tracker applies every ack within 51 cycles of
+its transfer outside the waits that the specification names (7a83236). The directed case
+`nak_during_restart`, which release 1.2's tracker fails with a second restart pass, passes,
+and the simulation check `ack_wait_bounded` holds every ack of every testbench run to 48
+cycles (the longest seen is 34).
 
-One target of the plan is missed by this layout: four of the tracker's ack port
-registers arrive 33.1 ps after the registers' mean at SS, against the 30 ps window that
-the port budgets assume (`make check-clocks` lists it as OPEN, see Open items). An ECO
-that made their leaf stronger broke setup by 11.2 ps and was taken back.
+The layout of the repaired tracker needed two changes of the floorplan and placement (run
+record "Layout of the NAK repair"): each link macro keeps a 4 um channel free of logic along
+its pin edge, where the router had left its last violations over the link macro of slice 5,
+and the gates that form the egress port gates' enable from `egr_ready` are copied before
+placement, so that they stand between the pin and the gates. The flow's final report reads
++15.6 ps setup at SS and +7.5 ps hold at FF, with no router violation. `make signoff` on a clean checkout of 2f5cf48 ended SIGNOFF PASS
+with 28 checks passed (run record "Sign-off of record of release 1.3"): setup +15.5 ps and
+hold +7.5 ps over every mode and corner, port skew 39.1 ps (at most 42.55), the worst
+register clock edge 43.0 ps, mutants 86.7% and 95%, coverage 99.09% and 95.57%, IR 1.12%
+and 1.02%, and the cells' power 42.43 mW on the workload at TT, under the target of 52 mW.
 
-The tree builds release 1.2's RTL and layout. One design fault of that RTL is open: the
-tracker applies a NAK to its replica as the replica stands when the NAK issues, and a NAK
-that may restart waits for room in the stream request queue, so a NAK taken while a pass
-of its replica is queued or running restarts the replica again once that pass has ended
-(interface specification, section Acks, expiries and redirects). The directed case
-`nak_during_restart` shows it (a second restart pass) and runs by its name alone. A repair
-(5f74af2 and 9b5ae68) notes in each ack port entry a pass end of its replica issued while
-the entry waits, and forces an entry 31 cycles after its transfer. It passes that case,
-the bench, coverage and the mutants, but its layout has not closed (run record "Layout of
-the NAK repair": at best -15.7 ps setup and 24 router violations), so the tree keeps
-release 1.2's tracker and the repair stays in the history. The flow changes tried for its
-layout are kept in `eco/nak_repair_flow.patch`, which applies to the flow at e3beb92 and
-is outside the build and CI.
+One target of the plan is missed by this layout: the tracker's ack port edge registers
+arrive up to 39.2 ps after the registers' mean at SS (35.9 at TT, 34.9 at FF), against the
+30 ps window that the port budgets assume. `make check-clocks` lists them as OPEN, by port
+and corner with their figures, and fails on any other port register outside the window (see
+Open items).
 
-The first whole sign-off of the gated design (commit 2a1283e) had failed three checks
-(run record "Whole sign-off of the gated design"), and each has its fix (design review,
-rows G10 to G12): the event counters are a packed array, which the command's RTL reader
-maps (9155cbd); the floorplan gives the frozen outline (19d8988); and the ECO splits the
-clock leaves whose routed wires gave registers slow edges, so the worst register clock
-edge at TT fell from 64.0 ps to 42.0 ps in the sign-off (003030b). The ECO also puts a relay buffer
-half way along a routed wire that no driver size can carry within the slew limit, and
-calls the router a second time where its first call leaves violations (15778ea).
+Release 1.2 (commit 15778ea, run record "Sign-off of record of release 1.2") gated the
+clocks of the register groups that load on an enable, 497 clock gates in all (design
+review, section Review of clock gating for release 1.2), and cut the cells' power on the
+workload at TT from 61.1 mW to 42.9 mW, under the target of 52 mW. Its first whole
+sign-off (commit 2a1283e) had failed three checks (run record "Whole sign-off of the gated
+design"), each with its fix (design review, rows G10 to G12). The flow changes tried for the
+repaired tracker's first layouts, which the layout of release 1.3 does not need, are kept in
+`eco/nak_repair_flow.patch`; it applies to the flow at commit e3beb92 and is outside the
+build and CI.
 
 Release 1.1 (commit fcea42c) gave SIGNOFF PASS at level `rtm` with 28 checks passed (run
 record "Sign-off of record of release 1.1"). The sign-off's timer turned out to read
@@ -64,14 +62,15 @@ two timers"), so the top budgets its outputs with the flow's figures and
 
 | Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
 |---|---|---|---|---|---|
+| 1.3 | 2f5cf48 (RTL of 7a83236) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.5 ps, +7.5 ps | 1,938 of 5,716 (33.9%) | 2.15%, 2.05% (`make ir-check`) |
 | 1.2 | 15778ea | `make signoff` on a clean checkout, SIGNOFF PASS | +17.5 ps, +7.0 ps | 1,938 of 5,716 (33.9%) | 1.65%, 1.50% (`make ir-check`) |
 | 1.2, first try | 2a1283e, first whole sign-off of the gated design | `make signoff` on a clean checkout, SIGNOFF FAIL (rtl, clocks, goals), fixed after | +9.4 ps, +6.5 ps | 1,938 of 5,716 (33.9%) | 1.59%, 1.73% (`make ir-check`) |
 | 1.1 | fcea42c (layout of f61ccec, models mended in 8a7923e) | `make signoff` on a clean checkout, SIGNOFF PASS | +41.8 ps, +7.4 ps | 1,938 of 5,716 (33.9%) | 1.50%, 1.54% |
 | 1.0 | 2428dd9 (README at d2ac059) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.3 ps, +7.3 ps | 1,900 of 5,716 (33.24%) | 1.55%, 2.72% |
 
 Every check stands on the limits of the locked specification. What stays open is listed
-under Open items: the NAK fault and its repair's layout, the port register window on
-release 1.2's layout, the sign-off's timer on output ports, a design bound on short writes that no limit holds, mutant survivors
+under Open items: the port register window of the ack port edge registers, the sign-off's
+timer on output ports, a design bound on short writes that no limit holds, mutant survivors
 that no run reaches, and figures that rest on the SRAMs' typical-only view.
 
 ![Routed layout](doc/images/rtm_final.png)
@@ -95,44 +94,47 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 | 6a499ed | intake: 20 clock gates, 498 flops gated | as for a287272 |
 | c10c944 | egress port gate split into eight gates of 64 data bits and one for the header | the single gate, deep in front of 608 port registers, sat 145 ps from the root and its enable from `egr_ready` missed by 51.7 ps after the tree (same run record, trial 2) |
 | 9155cbd | event counters of the registers as one packed array, same registers under new names | the sign-off's RTL reader took the unpacked array, with one gated clock per counter, for a memory with fourteen write clocks and read no RTL (design review G10; run record "Whole sign-off of the gated design") |
+| 7a83236 | tracker: each ack port entry notes a pass end of its replica that issues while it waits, and an entry is forced 31 cycles after its transfer (first in 5f74af2 and 9b5ae68) | a NAK taken while a restart of its replica waited in the stream request queue restarted the replica a second time, against the interface specification (section Acks, expiries and redirects); the directed case `nak_during_restart` fails on the tracker before it |
 
 ## Targets and results
 
 Each figure names the run that made it. In this table "sign-off of record" is `make
-signoff` on a clean checkout of commit 15778ea (run record "Sign-off of record of release
-1.2"), and "final layout" is the flow's final database of that commit, which this tree
-builds again, and which the project's own checks read (`make -k -j 4 test` at f242a2b, which passed in 76 minutes beside the bench's own build).
-Figures that rest on the SRAMs' typical-only timing view are estimates.
+signoff` on a clean checkout of commit 2f5cf48 (run record "Sign-off of record of release
+1.3"), and "final layout" is the flow's final database that this tree builds, which the
+project's own checks read (the targets of `make test` other than the bench, run one by one
+on the built flow of af5d186, whose layout equals that of 2f5cf48; see Building and
+testing). Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987 | bench test=workload, sign-off of record, `make test` |
+| Sustained egress, three-way fan-out | at least 1.8 segments per cycle | 1.987; 1.991 in the simulator, seed 1 | sign-off of record; bench test=workload in the simulator |
 | Grant to egress port register, uncontended | at most 6 cycles | 5 (the first segment transfers at edge 22 after the last beat); an added stage of 7 is caught | bench test=plan (egress_latency), make latency-check |
 | BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
 | BIST fault reported per macro | the failing macro alone | exactly the instance's own bit on `bist_fail` and in the registers, for all 47 instances on the RTL and 12 (every type and slice) on the routed netlist; swapped bits 4 and 9 caught | bench test=bist_fault, make bist-macro-check, make bist-check |
-| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.728 segments per cycle in steady state (0.724 with 4 slices), **open**; 0.779 from the first completion in test=short | `make figures`; bench test=short |
-| Coverage, lines and branches | 90% each | 99.07%, 95.46% | sign-off of record |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivors under Open items | sign-off of record, `make test` |
-| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,534 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
-| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 981 flops on the final layout, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make check-final |
+| NAK while a pass of its replica is queued or running | only raises `acked` (interface specification) | exactly one restart pass in `nak_during_restart`; every ack applied within 51 cycles of its transfer, issued within 48 (longest seen 34) | bench test=review and test=nak_during_restart, check `ack_wait_bounded` in every run |
+| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.727 segments per cycle in steady state (0.725 with 4 slices), **open**; 0.776 from the first completion in test=short | `make figures`; sign-off of record |
+| Coverage, lines and branches | 90% each | 99.09%, 95.57% | sign-off of record |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivors under Open items | sign-off of record |
+| Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,584 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
+| Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 982 flops on the final layout, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make check-final |
 | M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 51 tracks every 9.6 um, 1,938 of the die's 5,716 tracks (33.9%), no wire or via in a band | make check, make check-final |
 | Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
-| SLVT share | at most 35% of cells | 8.8% (13,363 of 152,144 cells); a copy with every cell swapped to its SLVT twin is caught | make check-final |
-| Setup and hold, every mode and corner | no negative slack | +17.5 ps setup (`egr_hdr[71]` of egress lane 0, func and bist, SS), +7.0 ps hold (FF) | sign-off of record |
-| Flow's own final report | no negative slack | +10.6 ps setup at SS (an output, `egr0_hdr[5]`), +7.0 ps hold at FF | final layout |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +49.9 ps in and +56.1 ps out at SS, +251.1 and +151.1 at TT, +335.0 and +200.3 at FF, over all 9,922 macro pins (estimates) | make check-macros |
-| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +898.8 ps setup at SS, +15.7 ps hold (FF) | make check-macros |
-| Port registers about the mean arrival of all registers | within 30 ps | 33.1 ps at SS (four ack registers of port 0, listed as open), 21.2 at TT, 19.9 at FF; sign-off's port skew 33.2, 21.1 and 19.9 ps in func (at most 42.55) | make check-clocks, sign-off of record |
-| Clock insertion and skew, core_clk | no limit stated | 347.0 to 404.7 ps, 57.7 ps at SS | make check-clocks |
-| Static IR drop, functional workload | 3% per rail | 1.12% VDD, 1.01% VSS (estimate) | sign-off of record |
-| Static IR drop, BIST with all macros active | 3% per rail | 1.65% VDD (10.42 mV), 1.50% VSS (9.43 mV) (estimate) | make ir-check |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over; in the flow every pin has 32.6 ps in hand | sign-off of record; flow's final report |
+| SLVT share | at most 35% of cells | 9.6% (14,716 of 152,744 cells); a copy with every cell swapped to its SLVT twin is caught | make check-final |
+| Setup and hold, every mode and corner | no negative slack | +15.5 ps setup (`u_rails.g_rail[0].rail_value[278]`, func and bist, SS), +7.5 ps hold (FF) | sign-off of record |
+| Flow's own final report | no negative slack | +15.6 ps setup at SS (`u_rails.g_rail[0].rail_value[278]`), +7.5 ps hold at FF; outputs +36.5 ps setup at SS, +50.2 ps hold at FF | final layout |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +52.1 ps in and +49.0 ps out at SS, +247.7 and +168.1 at TT, +325.0 and +199.0 at FF, over all 9,922 macro pins (estimates) | make check-macros |
+| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +905.4 ps setup at SS, +8.7 ps hold (FF) | make check-macros |
+| Port registers about the mean arrival of all registers | within 30 ps | 39.2 ps at SS, 35.9 at TT, 34.9 at FF (the tracker's ack port edge registers, listed as open); sign-off's port skew 39.1 ps (at most 42.55) | make check-clocks, sign-off of record |
+| Clock insertion and skew, core_clk | no limit stated | 343.2 to 427.2 ps, 84.0 ps at SS | make check-clocks |
+| Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.81 mV), 1.02% VSS (7.13 mV) (estimate) | sign-off of record |
+| Static IR drop, BIST with all macros active | 3% per rail | 2.15% VDD (13.54 mV), 2.05% VSS (12.94 mV) (estimate) | make ir-check |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over (19 of 19 electrical items); in the flow every pin has 33.0 ps in hand | sign-off of record; flow's final report |
 | Router DRC, DRC and LVS of the GDS | none | 0, passed (the command's draw of 230 windows), passed (without devices) | final layout, sign-off of record |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
-| Cells | about 85,000 planned | 114,495 synthesised, 152,144 routed | final layout |
-| Power, functional workload at TT | no limit stated | 354.6 mW, of which the cells 42.9 mW (estimate) | sign-off of record |
-| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.9 mW, from 61.1 mW in release 1.1; 13.84 mW in the flops, 9.99 mW in the tree, gated clocks active in 3.2% of cycles | sign-off of record, split by `tests/power_shares.py` |
-| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (lock in a run of its own), in 10,832 s | sign-off of record |
+| Cells | about 85,000 planned | 114,777 synthesised, 152,744 routed | final layout |
+| Power, functional workload at TT | no limit stated | 354.1 mW, of which the cells 42.43 mW (estimate) | sign-off of record |
+| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.43 mW; 14.27 mW in the flops, 9.37 mW in the tree, gated clocks active in 3.19% of cycles | sign-off of record, split by `tests/power_shares.py` |
+| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 9,774 s with the flow from synthesis | sign-off of record |
 
 ## Building and testing
 
@@ -155,18 +157,20 @@ check on the placed DEF, and reads back every hand-off view. Each of these must 
 a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the flow, the sign-off
 command runs the testbench, coverage and the mutants on the RTL with four jobs, once its
 early check has ended: the mutant bench's build compiles one file in 27.6 GB, and the early
-check's nine timers with the router beside them took about 17 GB. At commit
-f242a2b, from an empty build folder, `make -k -j 4 test` passed in 76 minutes on this
-machine's 15 cores while another layout ran beside it, with the port register window at
-SS printed as OPEN (see Open items); at bc7f9f3, with the flow already built, it took 31.
+check's nine timers with the router beside them took about 17 GB. At commit af5d186,
+on its built flow, every target of `make test` but the bench ran and passed, with the
+port register window printed as OPEN at SS, TT and FF (see Open items); the bench,
+coverage and mutants ran in the sign-off of record. The last whole `make -k -j 4 test`
+from an empty build folder here was at f242a2b, on release 1.2's layout, in 76 minutes on
+this machine's 15 cores while another layout ran beside it.
 `make figures`, outside the test, gives the short-write and four-slice figures of the
 specification from the simulator. Run
 beside `make signoff`, `make test` ran out of the machine's 47 GB in the mutant bench's
 compile.
 
 `make signoff` rebuilds the level from the sources to GDS and runs the whole sign-off, which
-writes its figures to `runs/signoff.csv`; from a clean checkout it took 3 h 4 min here
-(run record "Sign-off of record of release 1.1"), its constraint audits up to 64 minutes
+writes its figures to `runs/signoff.csv`; from a clean checkout it took 2 h 43 min here
+(run record "Sign-off of record of release 1.3"), its constraint audits up to 64 minutes
 each, under the three hours that `patience = 3` allows. `make handoff` builds the views for the top level
 into `build/handoff` (see below), `make picture`, `make picture-final` and
 `make picture-congestion` draw the layout and the router's congestion, and `make model` runs
@@ -215,66 +219,61 @@ share for the top level.
 `signoff/pending` holds one row of the project's own, `output_port_capture`, on the
 sign-off's timer (below). These items stand open:
 
-- **NAK applied long after its port took it** (interface specification, section Acks,
-  expiries and redirects). The tracker issues a NAK that may restart its replica only while
-  the stream request queue has room, and applies it to the replica as it stands then, so a
-  NAK taken while a pass of its replica is queued or running restarts the replica once that
-  pass has ended, and every ack behind it on its port waits as long; the specification
-  gives no bound on that wait. `+test=nak_during_restart` fails on it with a second restart
-  pass. The repair of 5f74af2 and 9b5ae68 passes that case and `make bench`, with every
-  ack issued within 48 cycles of its transfer in every run (longest seen 34), but its
-  layout missed setup at the egress port gates' enable and left router violations over the
-  link macro of slice 5 (run record "Layout of the NAK repair"); the whole sign-off of a
-  repaired layout has not been run.
-
-- **Port register window on release 1.2's layout** (`tests/clocks/open_items.txt`, which names the four registers and allows them 33.2 ps). Four
-  of the tracker's ack port registers (`u_tracker.g_port[0].edge_fields`) arrive 33.1 ps
-  after the mean of all registers at SS, against the plan's 30 ps window about that mean,
-  which the port budgets assume; at TT and FF the widest is 21.2 and 19.9 ps. Their leaf
-  is fed over a routed clock wire of 193 um. The sign-off's own port skew check allows
-  42.55 ps and passes (33.2 ps). An ECO that made the leaf and its feed two sizes
-  stronger (477d494) broke setup by 11.2 ps and left three router violations, so it was
-  taken back (1ce0b9f). The late edge gives those inputs more setup time and less hold
-  margin, and the sign-off's hold check of `ack0_*` at the budgets' minimum delay passed
-  (integration notes, section Port budgets).
+- **Port register window of the ack port edge registers** (`tests/clocks/open_items.txt`,
+  rows by port and corner with the largest offset each allows). On release 1.3's layout
+  the tracker's ack port edge registers (`u_tracker.g_port[0].edge_fields` and
+  `u_tracker.g_port[1].edge_fields`) arrive up to 39.2 ps after the mean of all registers
+  at SS (57 of them beyond 30 ps), 35.9 ps at TT (10) and 34.9 ps at FF (one), against the
+  plan's 30 ps window about that mean, which the port budgets assume. They hang on two
+  clock leaves fed by one net of 18 loads and 74 fF, whose slow edge delays them: the
+  flow's clock tree stage hangs each SRAM clock pin on a twin of the leaf buffer nearest to
+  it, fed from that leaf's net, and ten of the east end's SRAMs took twins on this one net,
+  two of them about 150 um north of its driver (`flow/cts.tcl`). Feeding the twins from
+  nets with room would mend it, in a new layout that was not run. Every
+  other port register lies within the window. The sign-off's own port skew check allows 42.55 ps and passes (39.1 ps). The late edge gives
+  those inputs more setup time and less hold margin (integration notes, section Port
+  budgets). Release 1.2's layout missed the same window on four of these registers (33.1
+  ps at SS), and an ECO that made their leaf stronger then broke setup by 11.2 ps
+  (477d494, taken back in 1ce0b9f); no ECO of the clock net was tried on this layout.
 
 - **Output ports in the sign-off's timer** (`signoff/pending`, row `output_port_capture`,
   reason starting 'tool:'). The sign-off's timer captures the setup check of an output at
   the late clock arrival of its reference register and the hold check at the early one,
   with no credit for the shared trunk, which is optimistic in both (run record "Capture
   clock of the output ports in the two timers"). On release 1.1's layout it read
-  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On release 1.2's layout it
-  reads egr0_hdr[5] at +53.7 ps setup at SS, where the router's timer reads +10.6 ps,
-  the block's worst path in that timer. The flow's final report and the hand-off netlist
+  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On release 1.3's layout the
+  router's timer reads the outputs at +36.5 ps setup at SS (egr0_data[78]) and +50.2 ps
+  hold at FF, and the sign-off of record passes them, though its own figures for the outputs were not read from that run's reports. The flow's final report and the hand-off netlist
   timing, both in the router's timer, stand in for the output ports, and the top budgets
   its output paths with them (integration notes, section Port budgets).
-- **Margins below release 1.1's** (release 1.2). The flow's final setup is +10.6 ps
-  against +22.9 ps, on an output port, hold +7.0 ps at FF against +7.4 ps, and the macro
-  paths +49.9 ps in and +56.1 ps out at SS against +81.8 and +44.2 ps. Each is over its limit. The clock gates moved the tree and the
-  placement (run record "Clock gating and the clock tree for power").
+- **Margins against release 1.1's.** The flow's final setup is +15.6 ps against +22.9 ps
+  in release 1.1, hold +7.5 ps at FF against +7.4 ps, and the macro paths +52.1 ps in and
+  +49.0 ps out at SS against +81.8 and +44.2 ps. Each is over its limit. The clock gates of
+  release 1.2 moved the tree and the placement (run record "Clock gating and the clock tree
+  for power").
 - **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aims
   at 57.8 ps, gave no measurable power saving against the libraries' 37.5 ps (10.72 mW
   against 10.46 mW), and the one layout tried at the libraries' aim did not route clean.
   The ECO splits the few leaves that give a register more than 62 ps at SS. A leaf whose
   only movable load is a clock gate is left as it is: on release 1.2's layout the clock
-  pin of ``u_membership.u_read_gate`` sees 59.8 ps at TT in the router's timer, which
-  the sign-off does not judge at a gate, and the ECO says nothing of such a leaf.
-- **Congestion.** The gates raised the first round's overflow from 5,441 to 23,598 on
-  release 1.2's layout, most of it over the wheel's link macros, and 432 gcell edges stay
-  over capacity after rerouting, against 68 in release 1.1. The router's first call ends
-  with no violation. Two nets detoured far round it, one 322 um long between cells 65 um
-  apart, and got relay buffers in the ECO.
-- **Short writes.** In steady state the RTL sustains 0.728 egress segments per cycle on
-  writes of 1 to 4 segments with 8 slices and 0.724 with 4 (`make figures`, over 8,000
+  pin of ``u_membership.u_read_gate`` saw 59.8 ps at TT in the router's timer, which
+  the sign-off does not judge at a gate, and the ECO says nothing of such a leaf; that
+  pin was not measured on release 1.3's layout.
+- **Congestion.** The spine's east end, round the link macro of slice 5 and the west end of
+  the tracker's macro row, is the block's crowded place: over a macro only M6 runs east-west.
+  On release 1.3's layout 172 gcell edges exceed their capacity after the first global
+  route and 179 after the repair's rerouting, all with free tracks, and both router calls
+  end with no violation (run record "Layout of the NAK repair"). The link macros' pin
+  channels cost the placer 4 um by 44 um of rows beside each link macro.
+- **Short writes.** In steady state the RTL sustains 0.727 egress segments per cycle on
+  writes of 1 to 4 segments with 8 slices and 0.725 with 4 (`make figures`, over 8,000
   cycles that start 1,000 cycles after the first completion, under the conditions that the
   specification's section Short writes gives), against a design bound of 0.94 that no locked
   limit holds. The tracker's per-write operations and the scheduler's intake of stream
   requests limit it.
-- **Mutant survivors.** The mutant check of release 1.2's sign-off of record catches 26 of
-  30 and 19 of 20 in control, and leaves 7, 9, 26 and 27, and 97 in control; the repaired
-  tracker left the same with the same draw (`make bench` at e3beb92). No run's ports change under them. Survivors 7, 27 and 97 change the
+- **Mutant survivors.** The mutant check of release 1.3's sign-off of record catches 26 of 30 and 19 of 20 in control, and leaves 7, 9, 26 and 27, and 97 in control, the same as release 1.2's. No run's ports change under them. Survivors 7, 27 and 97 change the
   timer wheel's link entries of write slots 179, 145 and 107 (27 in bit 3 of
-  `previous_link` entry 145), while the traffic runs hold at most 51 slots busy at once
+  `previous_link` entry 145), while the traffic runs hold at most 49 slots busy at once
   (`test=workload`); why the runs that take every slot do not show them has not been traced.
   Survivor 26 inverts context 7's bit of the scheduler's context mask, and survivor 9 writes
   the spare flag of a node inverted into the membership unit's mirror. Neither is analysed.
@@ -288,19 +287,19 @@ sign-off's timer (below). These items stand open:
   transfer, stricter than the specification (review case T7), so a run in which a new
   write takes a slot before the old completion leaves needs its own check, which
   `early_free` makes. Any run can meet that order when completions queue behind release
-  walks: with a form of the NAK repair that put acks ahead of new writes, the model failed
+  walks: with an early form of the NAK repair that put acks ahead of new writes, the model failed
   `test=plan` on a new write's first header in slot 3, 120 cycles after the tracker had
   completed the slot's old write and before that completion left.
-- **Size.** 114,495 synthesised and 152,144 routed cells in release 1.2 (113,151 and
-  142,883 in release 1.1) against the plan's 85,000
-  (specification, section Outline, gives why). Release 1.0's routed count was 141,496, of
-  which 5,187 were hold buffers, 2,025 of them on input paths, most on `pay_data`, since the
-  input delay for hold is 0 and the intake's gated clock arrives up to 33 ps after the mean
-  (run record "Hold buffers, cell count and congestion").
+- **Size.** 114,777 synthesised and 152,744 routed cells in release 1.3 (113,151 and
+  142,883 in release 1.1) against the plan's 85,000 (specification, section Outline,
+  gives why). Release 1.0's routed count was 141,496, of which 5,187 were hold buffers,
+  2,025 of them on input paths, most on `pay_data`, since the input delay for hold is 0
+  and the intake's gated clock arrives up to 33 ps after the mean (run record "Hold
+  buffers, cell count and congestion").
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
   their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
   1,147 windows. On release 1.1's layout twelve draws covered 727 distinct windows
-  (`tests/drc_windows.py`); on the layouts of release 1.2 only each sign-off's own draw ran. The kit has no LVS deck, so LVS traced metal to the
+  (`tests/drc_windows.py`); on the layouts of releases 1.2 and 1.3 only each sign-off's own draw ran. The kit has no LVS deck, so LVS traced metal to the
   cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
   project's own shift simulation of every chain on the routed netlist; capture timing is not
