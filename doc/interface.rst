@@ -845,9 +845,10 @@ Only word transfers (``HSIZE`` = ``010``) to the addresses above are served.
 Any other size or address gets the two-cycle ERROR response. IDLE and BUSY
 transfers get a zero-wait OKAY. A served transfer waits while the slave passes
 it to the core domain and back. At the nominal clocks that is 6 or 7 wait
-states, and 8 or 9 when a transfer follows the previous one back to back, since
-it also waits until the previous handshake has closed. The first transfer after a fabric reset has
-about 12. Every transfer completes within 64 fabric cycles, whatever the core
+states. A transfer whose address phase lies in the last cycle of the previous
+transfer, or in the cycle after it, also waits until the previous handshake has
+closed, and takes up to 9. The first transfer after a fabric reset has about
+12. Every transfer completes within 64 fabric cycles, whatever the core
 domain is doing.
 
 ``NODE_COMMAND`` completes when the table access is done. A read loads

@@ -426,10 +426,12 @@ Registers and AHB-Lite slave
 The AHB-Lite slave is the only logic on the fabric clock. It passes each access
 to the register block through a four-phase request and acknowledge handshake
 with two-stage synchronisers at both ends, and holds ``HREADYOUT`` low until
-the answer returns. At the nominal clocks this costs 6 or 7 wait states, and 8
-or 9 when a transfer follows the previous one back to back, since it also waits
-until the previous handshake has closed: the slave raises a new request only
-after the previous acknowledge has fallen through its synchroniser. The register block lies outside the datapath
+the answer returns. At the nominal clocks this costs 6 or 7 wait states. A
+transfer whose address phase lies in the last cycle of the previous transfer,
+or in the cycle after it, also waits until the previous handshake has closed,
+and takes up to 9: the slave raises a new request only after the previous
+acknowledge has fallen through its synchroniser, about two fabric cycles after
+the previous transfer ended. The register block lies outside the datapath
 reset, so configuration, counters and BIST results survive a BIST run. The
 register map is in the interface specification.
 
