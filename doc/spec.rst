@@ -780,17 +780,24 @@ segments long. By the table its bound is 1.5 egress segments per cycle, and
 the target is at least 1.35, the same 10% allowance as the main target.
 
 The RTL does not reach this bound, which is an open item of the design. In
-steady state it sustains 0.727 egress segments per cycle with 8 slices and
-0.725 with 4 (``short_steady_egress_per_cycle`` of ``make figures``), which is
-0.097 writes per cycle and 77% of the bound of 0.94 for these writes. The
-figure holds under these conditions: three live replicas, writes of 1 to 4
+steady state, once every write slot is busy, it sustains 0.664 egress segments
+per cycle with 8 slices and 0.667 with 4 (``short_steady_egress_per_cycle`` of
+``make figures``), which is 0.089 writes per cycle and 71% of the bound of 0.94
+for these writes. While the slots fill, the rate is higher: 0.727 with 8 slices
+and 0.725 with 4 (``short_filling_egress_per_cycle``). The figures hold under
+these conditions: three live replicas, writes of 1 to 4
 segments drawn uniformly (7.5 egress segments per write on average), the host
 back to back, both egress ports ready, and ``TIMEOUT`` 8 and ``TICK`` 1,000.
 Each node acknowledges every fourth segment and the last, 500 cycles after the
 segment left, on ack port 0 when the slot number and the replica number are
-both even or both odd and on ack port 1 otherwise. The window is 8,000 cycles
-long and starts 1,000 cycles after the first completion, so 1,200 writes are
-sent. The testbench run ``test=short`` sends 400 and counts from the first
+both even or both odd and on ack port 1 otherwise. Each window is 8,000 cycles
+long. The steady window starts once every write slot has been busy for 1,000
+cycles in a row, but for up to two that a completion has just freed and the
+next write's last payload beat has not yet taken; that is about 6,200 cycles
+after the first completion, and no slot count in the window falls below 254.
+The window while the slots fill starts 1,000 cycles after the first
+completion, and about 220 of the 256 slots are busy in it on average. 3,000
+writes are sent. The testbench run ``test=short`` sends 400 and counts from the first
 completion until the intake runs dry, which includes the start while slots and
 stream contexts are still free, so its ``short_egress_per_cycle`` is higher.
 The 4-segment workload itself is not run, so the 1.35 target is not shown.

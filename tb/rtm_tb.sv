@@ -437,13 +437,22 @@ module rtm_tb;
   bit window_active = 0;
   int window_cycles = 0;
   int window_segments = 0;
-  // Steady window: STEADY_CYCLES cycles of the throughput window that start STEADY_DELAY
-  // cycles after its first completion
+  // Filling window: STEADY_CYCLES cycles of the throughput window that start STEADY_DELAY
+  // cycles after its first completion, while the write slots still fill. Steady window:
+  // STEADY_CYCLES cycles that start once every write slot has been busy for STEADY_DELAY
+  // cycles in a row, but for up to STEADY_REFILL slots that a completion has just freed and
+  // the next write's last payload beat has not yet taken.
   localparam int STEADY_DELAY = 1000;
+  localparam int STEADY_REFILL = 2;
   localparam int STEADY_CYCLES = 8000;
   int window_opened = 0;
+  int filling_cycles = 0;
+  int filling_segments = 0;
+  int full_run = 0;
+  int steady_opened = 0;
   int steady_cycles = 0;
   int steady_segments = 0;
+  int steady_busy_min = rtm_pkg::WRITES;
   int free_segments_min = BUFFER_SEGMENTS;
   int free_block_min [$];
   int busy_slots_max = 0;
@@ -709,9 +718,19 @@ module rtm_tb;
       if (window_active) begin
         window_cycles++;
         window_segments += int'(egress_taken[0]) + int'(egress_taken[1]);
-        if (cycle >= window_opened + STEADY_DELAY && steady_cycles < STEADY_CYCLES) begin
+        if (cycle >= window_opened + STEADY_DELAY && filling_cycles < STEADY_CYCLES) begin
+          filling_cycles++;
+          filling_segments += int'(egress_taken[0]) + int'(egress_taken[1]);
+        end
+        if (steady_opened == 0) begin
+          full_run = (model.busy_slots >= rtm_pkg::WRITES - STEADY_REFILL) ? full_run + 1 : 0;
+          if (full_run == STEADY_DELAY)
+            steady_opened = cycle;
+        end else if (steady_cycles < STEADY_CYCLES) begin
           steady_cycles++;
           steady_segments += int'(egress_taken[0]) + int'(egress_taken[1]);
+          if (model.busy_slots < steady_busy_min)
+            steady_busy_min = model.busy_slots;
         end
         if (window_cycles % 2048 == 1)
           free_block_min.push_back(BUFFER_SEGMENTS);
@@ -1434,10 +1453,17 @@ module rtm_tb;
     $display("FIGURE short_egress_per_cycle %0.3f", rate);
     $display("FIGURE short_writes_per_cycle %0.4f", rate / 7.5);
     $display("FIGURE short_window_cycles %0d", window_cycles);
-    // The steady figure needs the whole steady window, about 1,100 writes or more
-    if (steady_cycles == STEADY_CYCLES)
-      $display("FIGURE short_steady_egress_per_cycle %0.3f", real'(steady_segments) / real'(steady_cycles));
+    // The filling figure needs the whole filling window, about 1,100 writes or more
+    if (filling_cycles == STEADY_CYCLES)
+      $display("FIGURE short_filling_egress_per_cycle %0.3f", real'(filling_segments) / real'(filling_cycles));
     else
+      note($sformatf("no filling figure: the run reached %0d of the window's %0d cycles", filling_cycles, STEADY_CYCLES));
+    // The steady figure needs the whole steady window, about 2,500 writes or more
+    if (steady_cycles == STEADY_CYCLES) begin
+      $display("FIGURE short_steady_egress_per_cycle %0.3f", real'(steady_segments) / real'(steady_cycles));
+      $display("FIGURE short_steady_start_after_first_completion %0d", steady_opened - window_opened);
+      $display("FIGURE short_steady_busy_slots_min %0d", steady_busy_min);
+    end else
       note($sformatf("no steady figure: the run reached %0d of the window's %0d cycles", steady_cycles, STEADY_CYCLES));
     if (window_cycles < 1000)
       fail($sformatf("steady window only %0d cycles long", window_cycles));

@@ -112,7 +112,7 @@ testing). Figures that rest on the SRAMs' typical-only timing view are estimates
 | BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
 | BIST fault reported per macro | the failing macro alone | exactly the instance's own bit on `bist_fail` and in the registers, for all 47 instances on the RTL and 12 (every type and slice) on the routed netlist; swapped bits 4 and 9 caught | bench test=bist_fault, make bist-macro-check, make bist-check |
 | NAK while a pass of its replica is queued or running | only raises `acked` (interface specification) | exactly one restart pass in `nak_during_restart`; every ack applied within 51 cycles of its transfer, issued within 48 (longest seen 34) | bench test=review and test=nak_during_restart, check `ack_wait_bounded` in every run |
-| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.727 segments per cycle in steady state (0.725 with 4 slices), **open**; 0.776 from the first completion in test=short | `make figures`; sign-off of record |
+| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.664 segments per cycle in steady state, once every write slot is busy (0.667 with 4 slices), **open**; 0.727 while the slots fill; 0.776 from the first completion in test=short | `make figures`; sign-off of record |
 | Coverage, lines and branches | 90% each | 99.09%, 95.57% | sign-off of record |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivors under Open items | sign-off of record |
 | Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,584 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
@@ -265,11 +265,11 @@ sign-off's timer (below). These items stand open:
   route and 179 after the repair's rerouting, all with free tracks, and both router calls
   end with no violation (run record "Layout of the NAK repair"). The link macros' pin
   channels cost the placer 4 um by 44 um of rows beside each link macro.
-- **Short writes.** In steady state the RTL sustains 0.727 egress segments per cycle on
-  writes of 1 to 4 segments with 8 slices and 0.725 with 4 (`make figures`, over 8,000
-  cycles that start 1,000 cycles after the first completion, under the conditions that the
-  specification's section Short writes gives), against a design bound of 0.94 that no locked
-  limit holds. The tracker's per-write operations and the scheduler's intake of stream
+- **Short writes.** In steady state, once every write slot is busy, the RTL sustains 0.664
+  egress segments per cycle on writes of 1 to 4 segments with 8 slices and 0.667 with 4
+  (`make figures`, over 8,000 cycles, under the conditions that the specification's section
+  Short writes gives), 71% of a design bound of 0.94 that no locked limit holds. While the
+  slots fill, the rate is 0.727 and 0.725. The tracker's per-write operations and the scheduler's intake of stream
   requests limit it.
 - **Mutant survivors.** The mutant check of release 1.3's sign-off of record catches 26 of 30 and 19 of 20 in control, and leaves 7, 9, 26 and 27, and 97 in control, the same as release 1.2's. No run's ports change under them. Survivors 7, 27 and 97 change the
   timer wheel's link entries of write slots 179, 145 and 107 (27 in bit 3 of
