@@ -447,9 +447,10 @@ egress holds the streams such a NAK waits at the head of its port for as long
 as the stall lasts, and the acks and NAKs behind it on that port wait with it.
 The 51 cycles count from the end of that wait for them.
 
-When a pass ends, the replica is armed with ``deadline = now + T`` modulo 256
-unless it is already done, and a done replica is never armed. *T* is the
-``TIMEOUT`` value, 1 when that is 0 and 127 when it is above 127. The wheel's
+When the tracker takes a pass end, the replica is armed with ``deadline = now +
+T`` modulo 256, with ``now`` and *T* as they stand in that cycle, unless it is
+already done, and a done replica is never armed. *T* is the ``TIMEOUT`` value,
+1 when that is 0 and 127 when it is above 127. The wheel's
 current slot ``now`` starts at 0 after a datapath reset and advances every *K*
 core cycles, where *K* is ``TICK``, or 600 when ``TICK`` is below 600. A write
 rests on the list of the first deadline set while it is off the wheel. When
@@ -503,8 +504,14 @@ redirect: no pass, no count under ``REDIRECTS``, and the write completes. The
 next search still starts after the node that the dropped redirect picked.
 
 A pass ends when its last segment is granted, at most 6 cycles before that
-segment leaves a ready port. The tracker acts on an expiry no earlier than
-(*T* - 1) x *K* core cycles after the pass ended. While the wheel's lists are
+segment leaves a ready port. The tracker takes the pass end some cycles later,
+and no bound caps that wait: pass ends queue one a cycle in the scheduler's
+four-entry queue and then in the tracker's one-entry register, and the tracker
+issues a pass end only when the wheel request queue has room and no redirect,
+forced ack, completion, new write or expiry issues or waits for busy
+tables in that cycle. Under load the pass end is thus taken after the segment
+has left the port. The tracker acts on an expiry no earlier than (*T* - 1) x
+*K* core cycles after it took the pass end, and so after the pass ended. While the wheel's lists are
 short, it acts no later than *T* x *K* + 600 core cycles after the pass ended.
 The wheel hands over at most one write every 2 cycles, or every 4 while the
 tracker also sends it requests, so each write ahead on the same list, or on a
@@ -1041,7 +1048,9 @@ checker must accept both outcomes.
        or the unlink withdraws it from the hand-over. The tracker holds back an
        expiry while a completion or an unlink is on its way.
    * - ``TIMEOUT`` or ``TICK`` written in traffic
-     - ``TIMEOUT`` applies to passes that end after the write reaches the core,
+     - ``TIMEOUT`` applies to the pass ends that the tracker takes after the
+       write reaches the core, which can include a pass whose last segment was
+       granted before the write (section Acks, expiries and redirects),
        ``TICK`` from the next slot. After ``TIMEOUT`` is lowered, a replica
        armed while its write rests on a later slot expires when that slot comes
        up.

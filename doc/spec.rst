@@ -44,9 +44,10 @@ on slice 2.
 3. Each stream takes a stream context on one egress lane. It follows the links
    of slot 5 in order, and each segment leaves with a header that names the
    node, slot 5, the replica and the PSN ``start_psn + k``.
-4. When a stream has granted its last segment, its pass ends and the replica
-   is armed with a deadline. The first pass to end puts the write on the timer
-   wheel at its deadline.
+4. When a stream has granted its last segment, its pass ends. When the
+   tracker takes the pass end, some cycles later, the replica is armed with a
+   deadline from the ``TIMEOUT`` of that cycle. The first pass end taken puts
+   the write on the timer wheel at its deadline.
 5. The far ends acknowledge. When all three replicas have acknowledged
    segment 9 and no stream of slot 5 is queued or running, the tracker unlinks
    the write from the wheel, frees slot 5 and sends the completion. A release
