@@ -61,11 +61,18 @@ while {[llength $queue]} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a twin of the leaf buffer nearest to its clock pin, fed from the same net
-# and placed in the pin channel beside the pin, so it sees the arrival of the registers
-# that launch its address and take its data.
+# Each SRAM gets a twin of the leaf buffer nearest to its clock pin, placed in the pin
+# channel beside the pin, so it sees the arrival of the registers that launch its address
+# and take its data. The twins are not fed from the net that feeds that leaf: an SRAM pin
+# can lie 150 um from it, and with up to nine twins' wires on such nets the leaves beside
+# them came late, the tracker's ack port registers among them, and the registers' skew at
+# SS after this stage was 88.4 ps (run record "Port register window"). Each net that would
+# feed twins gets instead a feeder, a copy of its driver beside it on the same input net,
+# and the twins hang on the feeder's net, so the tree's own nets keep the load that the
+# tree builder balanced (34.6 ps).
 set offset [expr {round(1.5 * $dbu)}]
 set index 0
+set feeders [dict create]
 foreach pin $macro_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -80,6 +87,20 @@ foreach pin $macro_pins {
       set nearest $leaf
     }
   }
+  set feed [[$nearest findITerm A] getNet]
+  set feed_name [$feed getName]
+  if {![dict exists $feeders $feed_name]} {
+    set driver [[$feed getFirstOutput] getInst]
+    set number [dict size $feeders]
+    set feeder [odb::dbInst_create $block [$driver getMaster] macro_clock_feeder_$number]
+    set feeder_net [odb::dbNet_create $block macro_clock_feed_$number]
+    $feeder_net setSigType CLOCK
+    $feeder setLocation {*}[$driver getLocation]
+    $feeder setPlacementStatus PLACED
+    [$feeder findITerm A] connect [[$driver findITerm A] getNet]
+    [$feeder findITerm Y] connect $feeder_net
+    dict set feeders $feed_name $feeder_net
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
@@ -89,13 +110,13 @@ foreach pin $macro_pins {
     $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   }
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [dict get $feeders $feed_name]
   [$buffer findITerm Y] connect $net
   $pin connect $net
   incr index
 }
-puts "SRAM clock pins: $index hung on leaf buffers of [llength $leaves]"
-set_dont_touch [get_cells macro_clock_buffer_*]
+puts "SRAM clock pins: $index hung on leaf buffers of [llength $leaves], through [dict size $feeders] feeders"
+set_dont_touch [get_cells {macro_clock_buffer_* macro_clock_feeder_*}]
 detailed_placement
 
 # Scan chains again, with the flops of each clock leaf together

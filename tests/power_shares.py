@@ -17,7 +17,7 @@ def group_of(instance, cell):
         return "flops"
     if cell.startswith("ICG"):
         return "clock gates"
-    if re.match(r"(clkbuf|macro_clock_buffer)", instance):
+    if re.match(r"(clkbuf|macro_clock_buffer|macro_clock_feeder)", instance):
         return "clock tree buffers"
     if cell.startswith("BUF"):
         return "hold buffers" if instance.startswith("hold") else "other buffers"
