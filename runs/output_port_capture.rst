@@ -149,9 +149,20 @@ The same command (version 1.6d) read release 1.2's layout in its sign-off of rec
 ``egr_hdr[71]`` of egress lane 0 at +17.5 ps, reads +16.7 ps in the router's timer. The
 capture is therefore unchanged, and the item stays pending.
 
+Tried again on release 1.3
+--------------------------
+
+The same command (version 1.6d) read release 1.3's layout in its sign-off of record
+(run record "Sign-off of record of release 1.3"). Read from that run's slack table of the
+func mode, its worst output setup at SS is ``egr0_data[78]`` at +77.0 ps, where the flow's
+final report, in the router's timer, reads +36.5 ps for the same port, and its worst
+output hold at FF is ``egr1_data[246]`` at +67.0 ps, where the router's timer reads +50.2
+ps for the outputs. The capture is unchanged, and the item stays pending.
+
 What was not checked
 --------------------
 
 Only the func mode was read. The bist and shift modes use the same reference-pin
 helper and are expected to behave alike. The FF figures are the router's and the
-sign-off's worst over all outputs. Of later layouts only release 1.2's worst output setup was compared.
+sign-off's worst over all outputs. Of later layouts only release 1.2's worst output setup
+and release 1.3's worst output setup and hold were compared.
