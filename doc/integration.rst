@@ -479,19 +479,18 @@ M5 and feeds a separate tree.
 
 The port budgets count from the mean clock arrival over every register of the
 clock, with clock gates and SRAMs left out. The top therefore balances the
-registers next to the block against that mean. At SS it is 372.7 ps after the
-``core_clk`` pin and 117.6 ps after the ``fabric_clk`` pin. The port registers
+registers next to the block against that mean. At SS it is 373.9 ps after the
+``core_clk`` pin and 117.2 ps after the ``fabric_clk`` pin. The port registers
 are those of the ports with budgets, on the west, east and north edges, which
 are 2,066 registers on ``core_clk`` and 75 on ``fabric_clk``. The registers at
 the south pins (scan, BIST and reset) are not counted, because those pins have
 no budget in func mode. Every port register stays within 30 ps of the mean at
-SS, TT and FF, which ``make check-clocks`` checks, but for the ack port edge
-registers that Port budgets names, which it lists as open. Because the check counts from
+SS, TT and FF, which ``make check-clocks`` checks. Because the check counts from
 the mean of all registers, as the budgets do, it also fails when the port
 registers move together. Its bad case puts a 50 ps clock wire on all 2,141 of
 them, which moves the mean of the ``core_clk`` port registers to 46.7 ps after the
 mean of all registers at SS, and fails. The table
-gives the figures of ``make check-clocks`` on the final layout of release 1.3.
+gives the figures of ``make check-clocks`` on the final layout of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -505,42 +504,42 @@ gives the figures of ``make check-clocks`` on the final layout of release 1.3.
      - Widest from the register mean
    * - ``core_clk``, SS
      - 30,016
-     - 343.2 to 427.2 ps (372.7 ps)
-     - 84.0 ps
-     - 374.1 ps (2,066)
-     - 39.2 ps (listed, see Port budgets)
+     - 349.3 to 416.2 ps (373.9 ps)
+     - 66.8 ps
+     - 373.9 ps (2,066)
+     - 28.8 ps
    * - ``core_clk``, TT
      - 30,016
-     - 256.3 to 327.8 ps (276.3 ps)
-     - 71.5 ps
-     - 278.4 ps
-     - 35.9 ps (listed)
+     - 261.6 to 308.1 ps (277.8 ps)
+     - 46.6 ps
+     - 278.6 ps
+     - 23.7 ps
    * - ``core_clk``, FF
      - 30,016
-     - 207.7 to 272.6 ps (222.0 ps)
-     - 64.9 ps
-     - 224.8 ps
-     - 34.9 ps (listed)
+     - 208.4 to 248.2 ps (223.5 ps)
+     - 39.8 ps
+     - 225.1 ps
+     - 21.5 ps
    * - ``fabric_clk``, SS
      - 79
-     - 116.1 to 119.4 ps (117.6 ps)
-     - 3.3 ps
-     - 117.6 ps (75)
-     - 1.8 ps
+     - 115.1 to 119.1 ps (117.2 ps)
+     - 4.0 ps
+     - 117.3 ps (75)
+     - 1.9 ps
    * - ``fabric_clk``, TT
      - 79
-     - 86.2 to 89.6 ps (87.8 ps)
-     - 3.4 ps
+     - 85.4 to 89.6 ps (87.7 ps)
+     - 4.2 ps
      - 87.8 ps
-     - 1.8 ps
+     - 2.0 ps
    * - ``fabric_clk``, FF
      - 79
-     - 69.4 to 73.0 ps (71.1 ps)
-     - 3.7 ps
-     - 71.2 ps
-     - 1.9 ps
+     - 68.8 to 73.2 ps (71.3 ps)
+     - 4.4 ps
+     - 71.3 ps
+     - 2.2 ps
 
-In the same run the 47 SRAM clock pins see ``core_clk`` at 367.3 to 455.5 ps at
+In the same run the 47 SRAM clock pins see ``core_clk`` at 360.8 to 420.8 ps at
 SS, which is inside the block and does not concern the top. The two clocks need
 no balance against each other.
 
@@ -601,14 +600,8 @@ is the delay outside the block from the pin to the capturing edge, both counted
 from the mean clock arrival over the registers of the clock (see Clocks). Minimum
 delays are 0.
 
-On release 1.3's layout the ack port edge registers of the tracker
-(``u_tracker.g_port[0].edge_fields`` and ``u_tracker.g_port[1].edge_fields``) capture up
-to 39.2 ps after that mean at SS (57 of them beyond 30 ps), up to 35.9 ps at TT (10) and
-34.9 ps at FF (one), against the 30 ps window. They hang on two clock leaves fed by one
-net of 18 loads and 74 fF, which also feeds the clock buffers of ten SRAMs at the
-block's east end. A later capture edge gives those inputs more setup time and
-less hold margin. The sign-off's hold check of ``ack0_*`` and ``ack1_*``, with the budgets' minimum delay of 0 counted from the mean, passed, so the budgets hold as given, and its port skew check reads 39.1 ps against its limit of 42.55 ps. Every other port register lies within 30 ps of the
-mean at each corner.
+On release 1.4's layout every port register lies within 30 ps of that mean at each
+corner (28.8 ps at most, at SS; see Clocks).
 
 .. list-table::
    :header-rows: 1

@@ -1094,10 +1094,15 @@ The core clock runs from its pin up the slice 3 pin channel to the centre of
 the spine and branches east and west along the spine. Taps run into every
 strip's pin channel for the command and read registers, and to the end columns
 for the port registers. The clock tree is to keep every port register within
-30 ps of the mean arrival, because the port budgets count from that mean; the
-tracker's ack port edge registers miss it by up to 9.2 ps at SS, an open item of
-the layout. The insertion delay, about 373 ps from the pin to the mean at SS, is
-the top level's to balance.
+30 ps of the mean arrival, because the port budgets count from that mean; on
+release 1.4's layout the widest is 28.8 ps at SS (``make check-clocks``). The
+insertion delay, about 374 ps from the pin to the mean at SS, is the top level's
+to balance.
+The SRAM clock pins stay off the tree builder's sinks. Each is hung afterwards
+on a copy of the ungated leaf buffer nearest to it, placed beside the pin, and
+these copies are fed through one feeder for each tree net that would feed them:
+a copy of that net's driver beside it. The tree's own nets thus keep the load
+that the tree builder balanced.
 Clock gates sit at the root of each wide register group, such as the egress
 buffer entries and the slice read registers.
 

@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Port register window, twins on feeders
+     - final layout of ff652ce (SRAM clock twins on feeders), every port register within 30 ps of the mean (28.8 ps at SS); handed to the checks and the sign-off
+     - 7a83236
+     - +5.4 (flow, output egr0_data[368]); +21.4 register to register
+     - 0
+     - +7.0 at FF
+     - 184 edges after the first route, 185 after rerouting
+     - 0
+     - 23,026
    * - Sign-off of record of release 1.3
      - whole sign-off from a clean checkout of 2f5cf48, SIGNOFF PASS; port register window missed by the ack port edge registers (39.2 ps at SS) in the project's own check
      - 7a83236

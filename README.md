@@ -37,11 +37,11 @@ hold +7.5 ps over every mode and corner, port skew 39.1 ps (at most 42.55), the 
 register clock edge 43.0 ps, mutants 86.7% and 95%, coverage 99.09% and 95.57%, IR 1.12%
 and 1.02%, and the cells' power 42.43 mW on the workload at TT, under the target of 52 mW.
 
-One target of the plan is missed by this layout: the tracker's ack port edge registers
-arrive up to 39.2 ps after the registers' mean at SS (35.9 at TT, 34.9 at FF), against the
-30 ps window that the port budgets assume. `make check-clocks` lists them as OPEN, by port
-and corner with their figures, and fails on any other port register outside the window (see
-Open items).
+The layout of ff652ce meets the port register window that release 1.3's layout missed on
+the tracker's ack port edge registers: the clock tree stage now feeds the SRAM clock twins
+through feeders of their own, and every port register lies within 28.8 ps of the registers'
+mean at SS, 23.7 at TT and 21.5 at FF (`make check-clocks`, run record "Port register
+window").
 
 Release 1.2 (commit 15778ea, run record "Sign-off of record of release 1.2") gated the
 clocks of the register groups that load on an enable, 497 clock gates in all (design
@@ -124,8 +124,8 @@ testing). Figures that rest on the SRAMs' typical-only timing view are estimates
 | Flow's own final report | no negative slack | +15.6 ps setup at SS (`u_rails.g_rail[0].rail_value[278]`), +7.5 ps hold at FF; outputs +36.5 ps setup at SS, +50.2 ps hold at FF | final layout |
 | Macro paths, functional, with BIST muxing | 30 ps setup slack | +52.1 ps in and +49.0 ps out at SS, +247.7 and +168.1 at TT, +325.0 and +199.0 at FF, over all 9,922 macro pins (estimates) | make check-macros |
 | Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +905.4 ps setup at SS, +8.7 ps hold (FF) | make check-macros |
-| Port registers about the mean arrival of all registers | within 30 ps | 39.2 ps at SS, 35.9 at TT, 34.9 at FF (the tracker's ack port edge registers, listed as open); sign-off's port skew 39.1 ps (at most 42.55) | make check-clocks, sign-off of record |
-| Clock insertion and skew, core_clk | no limit stated | 343.2 to 427.2 ps, 84.0 ps at SS | make check-clocks |
+| Port registers about the mean arrival of all registers | within 30 ps | 28.8 ps at SS, 23.7 at TT, 21.5 at FF; no row listed | make check-clocks |
+| Clock insertion and skew, core_clk | no limit stated | 349.3 to 416.2 ps, 66.8 ps at SS | make check-clocks |
 | Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.81 mV), 1.02% VSS (7.13 mV) (estimate) | sign-off of record |
 | Static IR drop, BIST with all macros active | 3% per rail | 2.15% VDD (13.54 mV), 2.05% VSS (12.94 mV) (estimate) | make ir-check |
 | Slew, capacitance | 320 ps, Liberty limits | no pin over (19 of 19 electrical items); in the flow every pin has 33.0 ps in hand | sign-off of record; flow's final report |
@@ -218,23 +218,6 @@ share for the top level.
 
 `signoff/pending` holds one row of the project's own, `output_port_capture`, on the
 sign-off's timer (below). These items stand open:
-
-- **Port register window of the ack port edge registers** (`tests/clocks/open_items.txt`,
-  rows by port and corner with the largest offset each allows). On release 1.3's layout
-  the tracker's ack port edge registers (`u_tracker.g_port[0].edge_fields` and
-  `u_tracker.g_port[1].edge_fields`) arrive up to 39.2 ps after the mean of all registers
-  at SS (57 of them beyond 30 ps), 35.9 ps at TT (10) and 34.9 ps at FF (one), against the
-  plan's 30 ps window about that mean, which the port budgets assume. They hang on two
-  clock leaves fed by one net of 18 loads and 74 fF, whose slow edge delays them: the
-  flow's clock tree stage hangs each SRAM clock pin on a twin of the leaf buffer nearest to
-  it, fed from that leaf's net, and ten of the east end's SRAMs took twins on this one net,
-  two of them about 150 um north of its driver (`flow/cts.tcl`). Feeding the twins from
-  nets with room would mend it, in a new layout that was not run. Every
-  other port register lies within the window. The sign-off's own port skew check allows 42.55 ps and passes (39.1 ps). The late edge gives
-  those inputs more setup time and less hold margin (integration notes, section Port
-  budgets). Release 1.2's layout missed the same window on four of these registers (33.1
-  ps at SS), and an ECO that made their leaf stronger then broke setup by 11.2 ps
-  (477d494, taken back in 1ce0b9f); no ECO of the clock net was tried on this layout.
 
 - **Output ports in the sign-off's timer** (`signoff/pending`, row `output_port_capture`,
   reason starting 'tool:'). The sign-off's timer captures the setup check of an output at
