@@ -116,9 +116,9 @@ router calls ended with no violation. The routing stage read -11.5 ps of setup a
    * - Hold at FF
      - +7.5 ps
      - +7.0 ps
-   * - Macro paths at SS, in and out
+   * - Macro paths at SS, in and out (``make check-macros``)
      - +52.1 ps, +49.0 ps
-     - +35.1 ps, +39.0 ps
+     - +72.9 ps, +39.0 ps
    * - Register skew at SS / TT / FF (``make check-clocks``)
      - 84.0 / 71.5 / 64.9 ps
      - 66.8 / 46.6 / 39.8 ps
