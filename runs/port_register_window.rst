@@ -140,6 +140,12 @@ The block's worst setup is now an output of egress lane 0. The launching registe
 register, a buffer entry of the same lane, at 346.5 ps early with 16.4 ps of common path
 credit; the 5% OCV derate alone makes up most of that spread. The data path from the
 register to the pin is 353 ps (clock to output, an inverter, a slew buffer and the output
-buffer). Release 1.3's outputs read +36.5 ps in the same timer. Why the egress output paths
-lost about 31 ps was not traced; no ECO of them was tried, since the slack is positive and
-the budgets hold as given.
+buffer). Release 1.3's outputs read +36.5 ps in the same timer. Read in the router's timer
+on both final layouts (DEF and SPEF of each, func mode at SS), the clocks did not cause the
+loss: the mean arrival at the egress output registers is 377.2 and 379.1 ps on the two lanes,
+against 376.7 and 377.8 ps on release 1.3's layout, and at the lanes' buffer entries 376.3
+and 375.9 ps against 374.3 and 372.6 ps. The data path did: the register lies 186 um west of
+its pin on both layouts, at (179.3, 178.2) um, and the repair sized its path less this time
+(SDFHx2, INVx3 and BUFx3 against SDFHx4, INVx8 and BUFx6f), so the data reach the pin 109 ps
+later than on release 1.3's layout (758.4 against 649.0 ps), where this port had +112.3 ps.
+No ECO of the outputs was tried, since the slack is positive and the budgets hold as given.
