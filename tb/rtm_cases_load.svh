@@ -1,7 +1,7 @@
 // Directed cases: load and latency
 
   function automatic bit load_case(string name);
-    return name inside {"egress_latency", "wheel_queue", "lookup_burst", "stale_unlink"};
+    return name inside {"egress_latency", "wheel_queue", "lookup_burst", "stale_unlink", "wheel_lists"};
   endfunction
 
   // Settings that earlier cases of a run may have changed
@@ -203,6 +203,75 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Every write slot on a few long wheel lists
+
+  // Every slot holds a one-segment write whose node does not answer, so the passes end within a few wheel
+  // slots and each list holds dozens of writes. Some writes then get their final ack while they rest inside
+  // a list, which unlinks them there: in the first round every third slot, in the second every even slot
+  // and, once those unlinks are done, every slot that is 1 modulo 4, whose neighbours have changed by then.
+  // In the second round 128 new writes then take the lowest free slots, before the walk reaches the old
+  // lists, so a link left pointing at a freed slot leads the walk into a new write's list. Each old write
+  // that kept its slot must be resent, which it can only be if the walk still finds it on its list.
+  localparam int WHEEL_LIST_TIMEOUT = 4;
+
+  function automatic bit wheel_list_middle(int slot, int round, int step);
+    if (round == 0)
+      return step == 0 && slot % 3 == 1;
+    return (step == 0) ? (slot % 2 == 0) : (slot % 4 == 1);
+  endfunction
+
+  task automatic test_wheel_lists();
+    int first;
+    int refill;
+    int retransmit_before;
+    int resend_limit;
+    string what;
+    what = "wheel lists";
+    plan_start();
+    load_start();
+    // Expiry bound of the interface specification, with up to 4 cycles for each write ahead on the lists
+    resend_limit = WHEEL_LIST_TIMEOUT * 600 + 600 + 4 * WRITES + 60;
+    for (int round = 0; round < 2; round++) begin
+      retransmit_before = model.retransmit_passes;
+      configure(WHEEL_LIST_TIMEOUT, 600);
+      model.settle();
+      peer_manual = 1;
+      first = next_serial;
+      for (int i = 0; i < WRITES; i++)
+        plan_write(1, 4'b0001 << (i % 4), pick_nodes(1, 15), pick_psn());
+      for (int w = first; w < first + WRITES; w++)
+        wait_passes(w, (w - first) % 4, 1, 20000, what);
+      // The middle acks and their unlinks must all come before the first expiry
+      for (int step = 0; step < 2; step++) begin
+        for (int w = first; w < first + WRITES; w++)
+          if (wheel_list_middle(model.get(w).slot, round, step))
+            send_replica_ack(w, (w - first) % 4, 1, 0, ACK_ACCEPTED);
+        wait_cycles(150);
+      end
+      if (model.retransmit_passes != retransmit_before)
+        fail($sformatf("%s: %0d resends before the middle acks were done", what, model.retransmit_passes - retransmit_before));
+      refill = next_serial;
+      if (round == 1)
+        for (int i = 0; i < WRITES / 2; i++)
+          plan_write(1, 4'b0001 << (i % 4), pick_nodes(1, 15), pick_psn());
+      for (int w = first; w < first + WRITES; w++)
+        if (!wheel_list_middle(model.get(w).slot, round, 0) && !wheel_list_middle(model.get(w).slot, round, 1))
+          wait_passes(w, (w - first) % 4, 2, resend_limit, what);
+      for (int w = first; w < first + WRITES; w++)
+        if (!wheel_list_middle(model.get(w).slot, round, 0) && !wheel_list_middle(model.get(w).slot, round, 1))
+          send_replica_ack(w, (w - first) % 4, 1, 0, ACK_ACCEPTED);
+      for (int w = refill; w < next_serial; w++) begin
+        wait_passes(w, (w - refill) % 4, 1, 20000, what);
+        send_replica_ack(w, (w - refill) % 4, 1, 0, ACK_ACCEPTED);
+      end
+      peer_manual = 0;
+      wait_idle(20000, what);
+      model.expected[COUNT_RESENDS] += model.retransmit_passes - retransmit_before;
+    end
+    check_counters(what);
+  endtask
+
+  // ------------------------------------------------------------------
   // Route lookups held back by node table accesses
 
   bit table_busy = 0;
@@ -283,6 +352,14 @@
     wait (run_started);
     if (test_name == "stale_unlink") begin
       test_stale_unlink();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "wheel_lists") begin
+      test_wheel_lists();
       run_finished = 1;
     end
   end

@@ -400,7 +400,7 @@
   initial begin
     wait (run_started);
     if (test_name == "plan") begin
-      // The cases together run for about 220,000 cycles
+      // The cases together run for about 340,000 cycles
       if (!$test$plusargs("watchdog="))
         watchdog_cycles = 500000;
       test_late_ack();
@@ -414,6 +414,8 @@
       test_lookup_burst();
       test_review();
       test_stale_unlink();
+      test_wheel_lists();
+      test_spare_sweep();
       run_finished = 1;
     end
   end

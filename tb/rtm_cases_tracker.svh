@@ -1,7 +1,7 @@
 // Directed cases: tracker
 
   function automatic bit tracker_case(string name);
-    return name inside {"spare_pair", "late_ack"};
+    return name inside {"spare_pair", "late_ack", "spare_sweep"};
   endfunction
 
   // ------------------------------------------------------------------
@@ -218,6 +218,52 @@
     check_counters("spare held by the write");
   endtask
 
+  // ------------------------------------------------------------------
+  // Spare search over a full node table
+
+  // Every node is valid and every eighth is a spare. Forty one-replica writes on dead nodes each reach their
+  // fourth expiry and are redirected. The searches run one at a time and each starts after the spare chosen
+  // last, so forty of them pass every node of the table and must take every one of the 32 spares; a search
+  // that takes a node which is no spare fails at once. Redirects close together may leave egress in either
+  // order, so the order itself is not checked.
+  localparam int SWEEP_WRITES = 40;
+
+  task automatic test_spare_sweep();
+    int first;
+    int chosen [int];
+    write_t w;
+    string what;
+    what = "spare sweep";
+    plan_start();
+    configure(1, 100);
+    load_nodes();
+    clear_counters();
+    model.settle();
+    model.spare_order_exact = 0;
+    round_trip = 150;
+    for (int n = 0; n < 256; n++)
+      node_write(n, 1, n % 8 == 0, node_route_of(n));
+    for (int n = 1; n <= 7; n++)
+      node_dead[n] = 1;
+    first = next_serial;
+    for (int i = 0; i < SWEEP_WRITES; i++)
+      plan_write(1, 4'b0001, {24'b0, 8'(1 + i % 7)}, pick_psn());
+    for (int w = first; w < first + SWEEP_WRITES; w++)
+      wait_redirected(w, 4'b0001, 60000, what);
+    wait_idle(10000, what);
+    for (int w = first; w < first + SWEEP_WRITES; w++)
+      chosen[int'(model.get(w).node[0])] = 1;
+    for (int n = 0; n < 256; n += 8)
+      if (!chosen.exists(n))
+        fail($sformatf("%s: spare %0d was never chosen by %0d redirects", what, n, SWEEP_WRITES));
+    for (int n = 1; n <= 7; n++)
+      node_dead[n] = 0;
+    model.spare_order_exact = 1;
+    model.expected[COUNT_RESENDS] += 3 * SWEEP_WRITES;
+    model.expected[COUNT_REDIRECTS] += SWEEP_WRITES;
+    check_counters(what);
+  endtask
+
   initial begin
     wait (run_started);
     if (test_name == "spare_pair") begin
@@ -230,6 +276,14 @@
     wait (run_started);
     if (test_name == "late_ack") begin
       test_late_ack();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "spare_sweep") begin
+      test_spare_sweep();
       run_finished = 1;
     end
   end

@@ -1017,7 +1017,7 @@ module rtm_tb;
       OP_READ:
         agent_read(op_address, op_response, op_check, op_data, op_mask);
       OP_NODE_WRITE:
-        agent_node_write(int'(op_address), op_data[1], op_data[0], op_mask);
+        agent_node_write(int'(op_address), op_data[0], op_data[1], op_mask);
       OP_NODE_CHECK: begin
         agent_write(REG_NODE_INDEX, 32'(op_address), RESP_OKAY);
         agent_write(REG_NODE_COMMAND, 32'h2, RESP_OKAY);
