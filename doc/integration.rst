@@ -10,11 +10,12 @@ Every port is registered at the block edge. The top level feeds the block two
 clocks, two resets and one supply pair on M9, and routes top-level buses across it
 in bands of M7 that the block leaves free.
 
-The figures here are for release 1.3, the RTL of commit 7a83236 on the final layout
-that the flow builds from commit af5d186, and each names the run that measured it, as
+The figures here are for release 1.4, the RTL of commit 7a83236 on the final layout
+that the flow builds from commit ff652ce, and each names the run that measured it, as
 in the README's table of targets. The block's sign-off is in the run of record "Sign-off
-of record of release 1.3". The project's own checks read the same layout in the make
-targets of ``make test`` at af5d186, run one by one on the built flow. The items that
+of record of release 1.4", on a clean checkout of bc79467, whose flow builds the same
+layout. The project's own checks read that layout in the make targets of ``make test``
+on the built flow of ff652ce. The items that
 stay open are listed in the README.
 
 Placement in the NIC
@@ -68,7 +69,7 @@ first pin to the centre of its last, measured from the south-west corner (y on
 the west and east edges, x on the north and south edges). The pin placer
 interleaves the ports of an edge, and their spans overlap. The position of each
 bit is in the final DEF and the LEF. The figures are from the final DEF of the
-final layout of release 1.3, whose pins the floorplan script placed
+final layout of release 1.4, whose pins the floorplan script placed
 (``flow/floorplan.tcl``), and the hand-off LEF gives the same pins.
 
 West edge
@@ -356,7 +357,7 @@ to the nearest track boundary. ``make check`` counts the tracks inside the bands
 the layout's own M7 track grid and fails below a third.
 
 The block has no wire or via in any band (``make check-final`` on the final
-layout of release 1.3). A top-level wire in a band must stay on M7 for the whole
+layout of release 1.4). A top-level wire in a band must stay on M7 for the whole
 crossing, because M6 below it and M8 above it belong to the block, and it enters
 and leaves at the north and south edges. The block's M7 power straps stand in
 the 6.336 um between bands, a VDD and a VSS strap 0.5 um apart, starting 0.5 um
@@ -444,14 +445,14 @@ all along its M9 straps and count only the drop below the pins. The top must hol
 the straps within its share of the drop (see Static IR drop). The top runs no
 other wire on M8 or M9 over the block.
 
-The block draws about 354 mW on the
+The block draws about 353 mW on the
 functional workload at TT (sign-off power check on the bench run
-``test=workload``, run "Sign-off of record of release 1.3") and about 334 mW in BIST
-at SS (``make ir-check`` on the final layout of release 1.3). These are 562 mA
-and 530 mA at 0.63 V. The functional figure holds each macro twice: the
+``test=workload``, run "Sign-off of record of release 1.4") and about 328 mW in BIST
+at SS (``make ir-check`` on the final layout of release 1.4). These are 560 mA
+and 520 mA at 0.63 V. The functional figure holds each macro twice: the
 sign-off adds the specification's figures (155.5 mW for the 47) to what the
 macros' Liberty views give on the workload. At the specification's macro figures
-alone the block draws 197.9 mW on the workload (42.4 mW of cells), which is the
+alone the block draws 196.9 mW on the workload (41.4 mW of cells), which is the
 figure for the top's budget. Both figures are estimates (see Estimates).
 
 Clocks
@@ -653,10 +654,14 @@ reference register and the hold check at the early one, with no credit for the t
 that the register shares with the launching one. On release 1.1's layout that read
 the egress outputs about 29 ps optimistic in both (run record "Capture clock of the
 output ports in the two timers"), and the sign-off's pending list keeps the item
-under ``output_port_capture``. The router's timer captures soundly. On release 1.3's
-layout it gives the outputs +36.5 ps of setup at SS (``egr0_data[78]``) and +50.2 ps of
-hold at FF (``egr1_data[246]``), on the flow's final extraction; the sign-off's own
-figures for the outputs were not read from the run of record's reports. Inputs are timed soundly by both timers.
+under ``output_port_capture``. The router's timer captures soundly. On release 1.4's
+layout the flow's final report gives the outputs +5.4 ps of setup at SS
+(``egr0_data[368]``), where the sign-off of record reads its worst output at +41.7 ps
+(``egr1_hdr[87]``, +8.3 ps in the flow's report). A read of the final DEF and SPEF in the
+router's timer outside the flow gives the outputs +48.2 ps of hold at FF
+(``egr1_data[179]``) and the sign-off +66.7 ps at the same port; that read gives
+``egr1_hdr[87]`` 6 ps less setup than the flow's report, a difference not traced (run
+record "Sign-off of record of release 1.4"). Inputs are timed soundly by both timers.
 
 In func and bist modes the south pins are not synchronous ports. ``core_rst_n``
 and ``bist_start`` are asynchronous and each is bounded to 851 ps into its
@@ -673,7 +678,7 @@ Scan uses 32 chains with their ports on the south edge. Chains 0 to 30 hold the
 ``core_clk`` flops and chain 31 the ``fabric_clk`` flops, so no chain crosses
 clocks. The collar flops are in the chains. The figures are from ``make
 scan-check`` and ``make handoff`` on the routed netlist of the final layout of
-release 1.3.
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -722,8 +727,8 @@ would fail it. No capture mode is constrained, and capture timing is not part of
 this hand-off.
 
 The scan enable and test mode trees are built by location and load. In the
-flow's final report on the final layout of release 1.3 every pin of the block,
-those of these trees included, has at least 33.0 ps of its slew limit in hand.
+flow's final report on the final layout of release 1.4 every pin of the block,
+those of these trees included, has at least 9.3 ps of its slew limit in hand.
 
 BIST schedule
 =============
@@ -781,7 +786,7 @@ w0 and r0 operations and 1 for w1 and r1.
 
 The 5,149 and 5,143 cycles are from the bench run ``test=bist`` on the RTL, and
 ``make bist-check`` measures 5,149 on the routed netlist of the final layout of
-release 1.3.
+release 1.4.
 With all 47 macros active the macros draw 155.5 mW at the
 specification's figures (32 x 4 + 5 x 2.5 + 10 x 1.5 mW), and the static IR drop
 of this case is given under Static IR drop.
@@ -853,7 +858,7 @@ The testbench faults one instance at a time, named by its path in the table
 ``bist_fail`` and in the registers. ``make bist-macro-check`` runs all 47
 instances this way on the RTL, and ``make bist-check`` runs twelve of them on
 the routed netlist, which cover every macro type and every slice. Both pass on
-the RTL and on the routed netlist of the final layout of release 1.3.
+the RTL and on the routed netlist of the final layout of release 1.4.
 
 Collar select timing
 --------------------
@@ -876,7 +881,7 @@ the one-cycle slack as well. The paths reach 5,264 endpoints: the enable, write
 enable, address and write data pins of the 47 macros, the 47 compare flags, and
 the scan inputs of the nine flops that follow the select registers in their
 chains. The figures are from ``make check-macros`` on the final layout of
-release 1.3.
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -887,16 +892,16 @@ release 1.3.
      - Setup, two cycles
      - Hold
    * - SS
-     - +54.4 ps
-     - +905.4 ps
-     - +26.9 ps
+     - +35.1 ps
+     - +886.1 ps
+     - +25.3 ps
    * - TT
-     - +276.0 ps
-     - +1,127.0 ps
-     - +14.7 ps
+     - +251.2 ps
+     - +1,102.2 ps
+     - +14.6 ps
    * - FF
-     - +401.2 ps
-     - +1,252.2 ps
+     - +369.1 ps
+     - +1,220.1 ps
      - +8.7 ps
 
 The worst hold at each corner is at the scan input of a flop after a select
@@ -923,28 +928,28 @@ block's part alone. The top budgets the rest in each mode.
      - Top, VDD
      - Top, VSS
    * - Functional workload
-     - Sign-off IR check, run "Sign-off of record of release 1.3"
-     - 1.12% (7.81 mV)
+     - Sign-off IR check, run "Sign-off of record of release 1.4"
+     - 1.11% (7.80 mV)
      - 1.02% (7.13 mV)
-     - 1.88% (13.2 mV)
+     - 1.89% (13.2 mV)
      - 1.98% (13.9 mV)
    * - BIST, all 47 macros active
-     - ``make ir-check`` on the final layout of release 1.3
-     - 2.15% (13.54 mV)
-     - 2.05% (12.94 mV)
-     - 0.85% (5.36 mV)
-     - 0.95% (5.96 mV)
+     - ``make ir-check`` on the final layout of release 1.4
+     - 1.72% (10.80 mV)
+     - 1.73% (10.90 mV)
+     - 1.28% (8.10 mV)
+     - 1.27% (8.00 mV)
 
-While BIST runs, the top therefore has 5.36 mV on VDD and 5.96 mV on VSS from
+While BIST runs, the top therefore has 8.10 mV on VDD and 8.00 mV on VSS from
 its supply to the block's M9 straps. The functional analysis runs at TT (0.70 V),
 and its percentages and the top's share are of that supply. It uses the activity
 of the bench run ``test=workload``; where its worst points lie was not recorded for
 this layout. The BIST analysis sets each macro at its
 full figure in each cycle and lets all inputs toggle in a tenth of the cycles,
 which overstates the cells, since the datapath is held in reset through the
-march. Its worst points are a buffer at x = 292.3, y = 110.4 um on VDD and an
-inverter at x = 292.5, y = 109.6 um on VSS, both in the channel between the second
-and third replica tables of the tracker's macro row. All of
+march. Its worst points are an AO21 gate at x = 195.4, y = 218.4 um on VDD and a
+tap cell at x = 292.9, y = 110.2 um on VSS, the latter in the channel between the
+second and third replica tables of the tracker's macro row. All of
 these figures are estimates (see Estimates).
 
 Hand-off views
@@ -983,7 +988,7 @@ Timing models
 The top level signs off func, bist and shift at SS and FF, so each mode has a
 model at both corners. The TT model of the func mode is for typical-corner
 estimates. The last column gives the read-back of ``make handoff-check`` on the
-final layout of release 1.3, as the largest difference of a port slack between
+final layout of release 1.4, as the largest difference of a port slack between
 the model and the flat block, setup and hold.
 
 .. list-table::
@@ -999,45 +1004,44 @@ the model and the flat block, setup and hold.
      - SS
      - ``rtm_func_ss.lib``
      - Setup of the functional ports at 1.175 GHz
-     - 1.17 / 0.54
+     - 1.15 / 0.56
    * - func
      - TT
      - ``rtm_func_tt.lib``
      - Typical-corner estimates, not signed off
-     - 0.84 / 0.41
+     - 0.87 / 0.43
    * - func
      - FF
      - ``rtm_func_ff.lib``
      - Hold of the functional ports
-     - 0.64 / 0.31
+     - 0.64 / 0.36
    * - bist
      - SS
      - ``rtm_bist_ss.lib``
      - Setup in memory BIST mode, at speed on the core clock
-     - 1.17 / 0.54
+     - 1.15 / 0.56
    * - bist
      - FF
      - ``rtm_bist_ff.lib``
      - Hold in memory BIST mode
-     - 0.64 / 0.31
+     - 0.64 / 0.36
    * - shift
      - SS
      - ``rtm_shift_ss.lib``
      - Setup in scan shift at 100 MHz
-     - 1.53 / 0.77
+     - 1.42 / 0.86
    * - shift
      - FF
      - ``rtm_shift_ff.lib``
      - Hold in scan shift, where that mode binds
-     - 0.86 / 0.39
+     - 0.76 / 0.50
 
 Every port is registered, and the collar selects that tell bist from func only
 change paths into and out of the macros. The port arcs of a bist model are
 therefore those of the func model at the same corner. On the final layout of
-release 1.3 the two are the same but for the library name and, at FF, the core
-clock's minimum period: 835.4 ps at SS in both, 652.0 ps (func) and 651.9 ps (bist)
-at FF. We still write
-the bist models, so that the top level reads each mode's own model.
+release 1.4 the two are the same but for the library name, with the core clock's
+minimum period at 829.3 ps at SS and 683.7 ps at FF in both. The bist models are still
+written, so that the top level reads each mode's own model.
 
 Each model is written in a session with only its own corner loaded, from the
 mode's constraints without the driving cell. With several corners loaded, the FF
@@ -1069,25 +1073,25 @@ estimates:
      - Run
    * - Setup slack of the functional paths into and out of the macros, with
        the BIST muxing in place (30 ps required)
-     - SS +52.1 ps in, +49.0 ps out; TT +247.7 ps in, +168.1 ps out;
-       FF +325.0 ps in, +199.0 ps out
-     - ``make check-macros`` on the final layout of release 1.3
+     - SS +72.9 ps in, +39.0 ps out; TT +243.1 ps in, +132.3 ps out;
+       FF +331.2 ps in, +167.3 ps out
+     - ``make check-macros`` on the final layout of release 1.4
    * - Setup of the collar select paths at two cycles
-     - +905.4 ps at SS (see Collar select timing)
-     - ``make check-macros`` on the final layout of release 1.3
+     - +886.1 ps at SS (see Collar select timing)
+     - ``make check-macros`` on the final layout of release 1.4
    * - Setup and hold at SS and FF on paths that start or end at a macro, in
        func and bist modes
-     - no worse than the sign-off's worst, +15.5 ps setup and +7.5 ps hold
-     - Sign-off of record of release 1.3
+     - no worse than the sign-off's worst, +21.5 ps setup and +7.1 ps hold
+     - Sign-off of record of release 1.4
    * - BIST mode at 1.175 GHz, the pattern paths through the collars
-     - met at SS, TT and FF (+15.5 ps setup at SS, +7.5 ps hold at FF)
-     - Sign-off of record of release 1.3
+     - met at SS, TT and FF (+21.5 ps setup at SS, +7.1 ps hold at FF)
+     - Sign-off of record of release 1.4
    * - Static IR drop in both modes
      - see Static IR drop
      - as given there
    * - Power
-     - 354 mW functional at TT (197.9 mW at the specification's macro figures),
-       334 mW in BIST at SS
+     - 353 mW functional at TT (196.9 mW at the specification's macro figures),
+       328 mW in BIST at SS
      - as given under Power
 
 The macros are timed with twice the cells' derate (10% OCV) to cover the missing

@@ -20,6 +20,15 @@ gives the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Sign-off of record of release 1.4
+     - whole sign-off from a clean checkout of bc79467 (layout of ff652ce), SIGNOFF PASS; every port register within the 30 ps window
+     - 7a83236
+     - +21.5 (sign-off), +5.4 (flow, an output)
+     - 0
+     - +7.1 at FF
+     - 184 edges after the first route, 185 after rerouting
+     - 0
+     - 23,026
    * - Port register window, twins on feeders
      - final layout of ff652ce (SRAM clock twins on feeders), every port register within 30 ps of the mean (28.8 ps at SS); handed to the checks and the sign-off
      - 7a83236

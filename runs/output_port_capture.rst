@@ -159,10 +159,19 @@ final report, in the router's timer, reads +36.5 ps for the same port, and its w
 output hold at FF is ``egr1_data[246]`` at +67.0 ps, where the router's timer reads +50.2
 ps for the outputs. The capture is unchanged, and the item stays pending.
 
+Tried again on release 1.4
+--------------------------
+
+Read from the slack table of the func mode in release 1.4's sign-off of record (run
+record "Sign-off of record of release 1.4"), the worst output setup at SS is
+``egr1_hdr[87]`` at +41.7 ps, where the flow's final report reads +8.3 ps, and
+``egr0_data[368]``, the block's worst output in the flow's report at +5.4 ps, reads
++45.6 ps. The capture is unchanged, and the item stays pending.
+
 What was not checked
 --------------------
 
 Only the func mode was read. The bist and shift modes use the same reference-pin
 helper and are expected to behave alike. The FF figures are the router's and the
 sign-off's worst over all outputs. Of later layouts only release 1.2's worst output setup
-and release 1.3's worst output setup and hold were compared.
+release 1.3's worst output setup and hold, and two outputs of release 1.4 were compared.

@@ -16,6 +16,28 @@ macros, memory BIST on all of them, and 32 scan chains. An AHB-Lite slave on an 
 
 ## Status
 
+**Release 1.4 meets the port register window** that release 1.3's layout missed on the
+tracker's ack port edge registers (run record "Port register window"). The clock tree stage
+hangs each SRAM clock pin on a copy of the leaf buffer nearest to it, and up to nine of
+these copies with their long wires had hung on one net of the tree, which slowed the leaves
+beside it. Each net that would feed them now gets a feeder of its own, a copy of its driver
+(ff652ce). Every port register lies within 28.8 ps of the registers' mean at SS (23.7 ps at
+TT, 21.5 ps at FF; `make check-clocks`), and the registers' skew at SS fell from 84.0 ps to
+66.8 ps. The RTL is release 1.3's. `make signoff` on a clean checkout of bc79467 ended
+SIGNOFF PASS with 28 checks passed (run record "Sign-off of record of release 1.4"): setup
++21.5 ps and hold +7.1 ps over every mode and corner, port skew 28.8 ps (at most 42.55), the
+worst register clock edge 45.5 ps, coverage 99.09% and 95.57%, IR 1.11% and 1.02%, and the
+cells' power 41.41 mW on the workload at TT, under the target of 52 mW. The flow's final
+report reads +5.4 ps setup at SS, at the egress output `egr0_data[368]`, and +7.0 ps hold
+at FF.
+
+Two cases added to the testbench after that run (422a371), `wheel_lists` and
+`spare_sweep`, catch four of the mutants that had survived since release 1.2, and
+`spare_sweep` found that the bench's `node_write` task had passed the valid and spare flags
+swapped; the task is mended (testbench README, section on survivors).
+`make bench` on 422a371 catches 29 of 30 mutants (96.7%) and 20 of 20 in control (100%),
+against 86.7% and 95% in the sign-off of record, with coverage 99.09% and 95.57%.
+
 **Release 1.3 repairs the tracker's NAK rule** (interface specification, section Acks,
 expiries and redirects). Each ack port entry notes a pass end of its replica that issues
 while the entry waits, so a NAK taken while a pass of its replica is queued or running only
@@ -37,12 +59,6 @@ hold +7.5 ps over every mode and corner, port skew 39.1 ps (at most 42.55), the 
 register clock edge 43.0 ps, mutants 86.7% and 95%, coverage 99.09% and 95.57%, IR 1.12%
 and 1.02%, and the cells' power 42.43 mW on the workload at TT, under the target of 52 mW.
 
-The layout of ff652ce meets the port register window that release 1.3's layout missed on
-the tracker's ack port edge registers: the clock tree stage now feeds the SRAM clock twins
-through feeders of their own, and every port register lies within 28.8 ps of the registers'
-mean at SS, 23.7 at TT and 21.5 at FF (`make check-clocks`, run record "Port register
-window").
-
 Release 1.2 (commit 15778ea, run record "Sign-off of record of release 1.2") gated the
 clocks of the register groups that load on an enable, 497 clock gates in all (design
 review, section Review of clock gating for release 1.2), and cut the cells' power on the
@@ -62,6 +78,7 @@ two timers"), so the top budgets its outputs with the flow's figures and
 
 | Release | Commit | Run of record | Setup, hold | M7 tracks to the top | BIST IR, VDD and VSS |
 |---|---|---|---|---|---|
+| 1.4 | bc79467 (RTL of 7a83236, layout of ff652ce) | `make signoff` on a clean checkout, SIGNOFF PASS | +21.5 ps, +7.1 ps | 1,938 of 5,716 (33.9%) | 1.72%, 1.73% (`make ir-check`) |
 | 1.3 | 2f5cf48 (RTL of 7a83236) | `make signoff` on a clean checkout, SIGNOFF PASS | +15.5 ps, +7.5 ps | 1,938 of 5,716 (33.9%) | 2.15%, 2.05% (`make ir-check`) |
 | 1.2 | 15778ea | `make signoff` on a clean checkout, SIGNOFF PASS | +17.5 ps, +7.0 ps | 1,938 of 5,716 (33.9%) | 1.65%, 1.50% (`make ir-check`) |
 | 1.2, first try | 2a1283e, first whole sign-off of the gated design | `make signoff` on a clean checkout, SIGNOFF FAIL (rtl, clocks, goals), fixed after | +9.4 ps, +6.5 ps | 1,938 of 5,716 (33.9%) | 1.59%, 1.73% (`make ir-check`) |
@@ -99,11 +116,11 @@ section Outline). Later RTL changes need a reason from a report, a review or a f
 ## Targets and results
 
 Each figure names the run that made it. In this table "sign-off of record" is `make
-signoff` on a clean checkout of commit 2f5cf48 (run record "Sign-off of record of release
-1.3"), and "final layout" is the flow's final database that this tree builds, which the
-project's own checks read (the targets of `make test` other than the bench, run one by one
-on the built flow of af5d186, whose layout equals that of 2f5cf48; see Building and
-testing). Figures that rest on the SRAMs' typical-only timing view are estimates.
+signoff` on a clean checkout of commit bc79467 (run record "Sign-off of record of release
+1.4"), "make bench" is that target run on commit 422a371, whose testbench has the cases that
+came after, and "final layout" is the flow's final database that this tree builds, which
+the project's own checks read (the targets of `make test` other than the bench, on the
+built flow of ff652ce, whose stages equal those of bc79467; see Building and testing). Figures that rest on the SRAMs' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -114,27 +131,27 @@ testing). Figures that rest on the SRAMs' typical-only timing view are estimates
 | NAK while a pass of its replica is queued or running | only raises `acked` (interface specification) | exactly one restart pass in `nak_during_restart`; every ack applied within 51 cycles of its transfer, issued within 48 (longest seen 34) | bench test=review and test=nak_during_restart, check `ack_wait_bounded` in every run |
 | Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.664 segments per cycle in steady state, once every write slot is busy (0.667 with 4 slices), **open**; 0.727 while the slots fill; 0.776 from the first completion in test=short | `make figures`; sign-off of record |
 | Coverage, lines and branches | 90% each | 99.09%, 95.57% | sign-off of record |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20); survivors under Open items | sign-off of record |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20); survivor 26 under Open items (86.7% and 95% in the sign-off of record, on the testbench before the cases of 422a371) | make bench |
 | Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,584 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
 | Scan | 32 chains of at most 1,000 flops, fabric on its own | 32 chains, longest 982 flops on the final layout, fabric 79, every flop chained; shift simulated through every chain | make scan-check, make check-final |
 | M7 left to the top level | a third of the tracks, no block wire in them | 38 bands of 51 tracks every 9.6 um, 1,938 of the die's 5,716 tracks (33.9%), no wire or via in a band | make check, make check-final |
 | Signal layers | M1 to M7 | M2 to M7, none above | make check-final |
-| SLVT share | at most 35% of cells | 9.6% (14,716 of 152,744 cells); a copy with every cell swapped to its SLVT twin is caught | make check-final |
-| Setup and hold, every mode and corner | no negative slack | +15.5 ps setup (`u_rails.g_rail[0].rail_value[278]`, func and bist, SS), +7.5 ps hold (FF) | sign-off of record |
-| Flow's own final report | no negative slack | +15.6 ps setup at SS (`u_rails.g_rail[0].rail_value[278]`), +7.5 ps hold at FF; outputs +36.5 ps setup at SS, +50.2 ps hold at FF | final layout |
-| Macro paths, functional, with BIST muxing | 30 ps setup slack | +52.1 ps in and +49.0 ps out at SS, +247.7 and +168.1 at TT, +325.0 and +199.0 at FF, over all 9,922 macro pins (estimates) | make check-macros |
-| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +905.4 ps setup at SS, +8.7 ps hold (FF) | make check-macros |
+| SLVT share | at most 35% of cells | 8.8% (13,265 of 150,273 cells); a copy with every cell swapped to its SLVT twin is caught | make check-final |
+| Setup and hold, every mode and corner | no negative slack | +21.5 ps setup (`u_rails.g_rail[0].rail_value[46]`, func and bist, SS), +7.1 ps hold (FF) | sign-off of record |
+| Flow's own final report | no negative slack | +5.4 ps setup at SS (output `egr0_data[368]`; +21.4 ps register to register), +7.0 ps hold at FF | final layout |
+| Macro paths, functional, with BIST muxing | 30 ps setup slack | +72.9 ps in and +39.0 ps out at SS, +243.1 and +132.3 at TT, +331.2 and +167.3 at FF, over all 9,922 macro pins (estimates) | make check-macros |
+| Collar select, two cycles by the RTL | no negative slack at two cycles, hold met | +886.1 ps setup at SS, +8.7 ps hold (FF) | make check-macros |
 | Port registers about the mean arrival of all registers | within 30 ps | 28.8 ps at SS, 23.7 at TT, 21.5 at FF; no row listed | make check-clocks |
 | Clock insertion and skew, core_clk | no limit stated | 349.3 to 416.2 ps, 66.8 ps at SS | make check-clocks |
-| Static IR drop, functional workload | 3% per rail | 1.12% VDD (7.81 mV), 1.02% VSS (7.13 mV) (estimate) | sign-off of record |
-| Static IR drop, BIST with all macros active | 3% per rail | 2.15% VDD (13.54 mV), 2.05% VSS (12.94 mV) (estimate) | make ir-check |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over (19 of 19 electrical items); in the flow every pin has 33.0 ps in hand | sign-off of record; flow's final report |
+| Static IR drop, functional workload | 3% per rail | 1.11% VDD (7.80 mV), 1.02% VSS (7.13 mV) (estimate) | sign-off of record |
+| Static IR drop, BIST with all macros active | 3% per rail | 1.72% VDD (10.80 mV), 1.73% VSS (10.90 mV) (estimate) | make ir-check |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over (19 of 19 electrical items); in the flow every pin has 9.3 ps in hand | sign-off of record; flow's final report |
 | Router DRC, DRC and LVS of the GDS | none | 0, passed (the command's draw of 230 windows), passed (without devices) | final layout, sign-off of record |
 | Final netlist equal to the RTL | proved | proved (scan enable and test mode low) | make equiv, sign-off of record |
-| Cells | about 85,000 planned | 114,777 synthesised, 152,744 routed | final layout |
-| Power, functional workload at TT | no limit stated | 354.1 mW, of which the cells 42.43 mW (estimate) | sign-off of record |
-| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 42.43 mW; 14.27 mW in the flops, 9.37 mW in the tree, gated clocks active in 3.19% of cycles | sign-off of record, split by `tests/power_shares.py` |
-| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 9,774 s with the flow from synthesis | sign-off of record |
+| Cells | about 85,000 planned | 114,777 synthesised, 150,273 routed | final layout |
+| Power, functional workload at TT | no limit stated | 353.1 mW, of which the cells 41.41 mW (estimate) | sign-off of record |
+| Cells' power (power less macro power), workload at TT | at most 52 mW (release 1.2) | 41.41 mW; 13.87 mW in the flops, 9.45 mW in the tree, gated clocks active in 3.19% of cycles | sign-off of record, split by `tests/power_shares.py` |
+| Sign-off in func, bist and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, in 11,509 s with the flow from synthesis | sign-off of record |
 
 ## Building and testing
 
@@ -157,10 +174,10 @@ check on the placed DEF, and reads back every hand-off view. Each of these must 
 a bad case under `tests/cases/`, `tests/latency/` or `tests/formal/`. Beside the flow, the sign-off
 command runs the testbench, coverage and the mutants on the RTL with four jobs, once its
 early check has ended: the mutant bench's build compiles one file in 27.6 GB, and the early
-check's nine timers with the router beside them took about 17 GB. At commit af5d186,
-on its built flow, every target of `make test` but the bench ran and passed, with the
-port register window printed as OPEN at SS, TT and FF (see Open items); the bench,
-coverage and mutants ran in the sign-off of record. The last whole `make -k -j 4 test`
+check's nine timers with the router beside them took about 17 GB. At commit b2fc40f,
+on the built flow of ff652ce, every target of `make test` but the bench ran and passed
+(`make check-clocks` alone, the others in one `make -k` of 33 minutes); the bench, coverage and mutants ran in the sign-off of record
+and, on the later testbench, in `make bench` at 422a371. The last whole `make -k -j 4 test`
 from an empty build folder here was at f242a2b, on release 1.2's layout, in 76 minutes on
 this machine's 15 cores while another layout ran beside it.
 `make figures`, outside the test, gives the short-write and four-slice figures of the
@@ -170,8 +187,9 @@ compile.
 
 `make signoff` rebuilds the level from the sources to GDS and runs the whole sign-off, which
 writes its figures to `runs/signoff.csv`; from a clean checkout it took 2 h 43 min here
-(run record "Sign-off of record of release 1.3"), its constraint audits up to 64 minutes
-each, under the three hours that `patience = 3` allows. `make handoff` builds the views for the top level
+for release 1.3 and 3 h 12 min for release 1.4, which shared the machine with other runs
+for an hour (run records "Sign-off of record of release 1.3" and "of release 1.4"), its
+constraint audits up to 64 minutes each, under the three hours that `patience = 3` allows. `make handoff` builds the views for the top level
 into `build/handoff` (see below), `make picture`, `make picture-final` and
 `make picture-congestion` draw the layout and the router's congestion, and `make model` runs
 the protocol models.
@@ -224,16 +242,24 @@ sign-off's timer (below). These items stand open:
   the late clock arrival of its reference register and the hold check at the early one,
   with no credit for the shared trunk, which is optimistic in both (run record "Capture
   clock of the output ports in the two timers"). On release 1.1's layout it read
-  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On release 1.3's layout the
-  router's timer reads the outputs at +36.5 ps setup at SS (egr0_data[78]) and +50.2 ps
-  hold at FF, and the sign-off of record passes them, though its own figures for the outputs were not read from that run's reports. The flow's final report and the hand-off netlist
-  timing, both in the router's timer, stand in for the output ports, and the top budgets
-  its output paths with them (integration notes, section Port budgets).
-- **Margins against release 1.1's.** The flow's final setup is +15.6 ps against +22.9 ps
-  in release 1.1, hold +7.5 ps at FF against +7.4 ps, and the macro paths +52.1 ps in and
-  +49.0 ps out at SS against +81.8 and +44.2 ps. Each is over its limit. The clock gates of
-  release 1.2 moved the tree and the placement (run record "Clock gating and the clock tree
-  for power").
+  egr0_data[84] at +52.4 ps where the sound figure is +23.2 ps. On release 1.4's layout the
+  sign-off of record reads the outputs at +41.7 ps setup at SS (egr1_hdr[87]) and +66.7 ps
+  hold at FF, where the flow's final report, in the router's timer, gives the outputs +5.4
+  ps setup at SS (egr0_data[368]) and egr1_hdr[87] +8.3 ps;
+  release 1.3's sign-off of record read +77.0 ps where the router's timer read +36.5 ps.
+  The flow's final report and the hand-off netlist timing, both in the router's timer,
+  stand in for the output ports, and the top budgets its output paths with them
+  (integration notes, section Port budgets). For the same reason `make handoff-check`,
+  which compares the flow's worst setup with that of a sign-off run on the same layout,
+  lists that comparison as open (`tests/handoff/open_items.txt`: +5.4 ps against +21.5 ps
+  in the sign-off of record, whose worst is an internal path). Why the egress outputs lost about 31 ps
+  against release 1.3 is in the run record "Port register window": the repair sized one
+  long output path less.
+- **Margins.** The flow's final setup is +5.4 ps at SS, at an egress output (+21.4 ps
+  register to register), against +15.6 ps in release 1.3 and +22.9 ps in release 1.1; hold
+  +7.0 ps at FF against +7.5 and +7.4 ps; the macro paths +72.9 ps in and +39.0 ps out at SS
+  against +52.1 and +49.0 ps in release 1.3. Each is over its limit. No ECO of the outputs
+  was tried.
 - **The tree's slew aim.** A clock-path limit of 75 ps, from which the tree builder aims
   at 57.8 ps, gave no measurable power saving against the libraries' 37.5 ps (10.72 mW
   against 10.46 mW), and the one layout tried at the libraries' aim did not route clean.
@@ -241,12 +267,12 @@ sign-off's timer (below). These items stand open:
   only movable load is a clock gate is left as it is: on release 1.2's layout the clock
   pin of ``u_membership.u_read_gate`` saw 59.8 ps at TT in the router's timer, which
   the sign-off does not judge at a gate, and the ECO says nothing of such a leaf; that
-  pin was not measured on release 1.3's layout.
+  pin was not measured on the layouts of releases 1.3 and 1.4.
 - **Congestion.** The spine's east end, round the link macro of slice 5 and the west end of
   the tracker's macro row, is the block's crowded place: over a macro only M6 runs east-west.
-  On release 1.3's layout 172 gcell edges exceed their capacity after the first global
-  route and 179 after the repair's rerouting, all with free tracks, and both router calls
-  end with no violation (run record "Layout of the NAK repair"). The link macros' pin
+  On release 1.4's layout 184 gcell edges exceed their capacity after the first global
+  route and 185 after the repair's rerouting, all with free tracks, and both router calls
+  end with no violation (run record "Port register window"; 172 and 179 in release 1.3). The link macros' pin
   channels cost the placer 4 um by 44 um of rows beside each link macro.
 - **Short writes.** In steady state, once every write slot is busy, the RTL sustains 0.664
   egress segments per cycle on writes of 1 to 4 segments with 8 slices and 0.667 with 4
@@ -254,14 +280,14 @@ sign-off's timer (below). These items stand open:
   Short writes gives), 71% of a design bound of 0.94 that no locked limit holds. While the
   slots fill, the rate is 0.727 and 0.725. The tracker's per-write operations and the scheduler's intake of stream
   requests limit it.
-- **Mutant survivors.** The mutant check of release 1.3's sign-off of record catches 26 of 30 and 19 of 20 in control, and leaves 7, 9, 26 and 27, and 97 in control, the same as release 1.2's. No run's ports change under them. Survivors 7, 27 and 97 change the
-  timer wheel's link entries of write slots 179, 145 and 107 (27 in bit 3 of
-  `previous_link` entry 145), while the traffic runs hold at most 49 slots busy at once
-  (`test=workload`); why the runs that take every slot do not show them has not been traced.
-  Survivor 26 inverts context 7's bit of the scheduler's context mask, and survivor 9 writes
-  the spare flag of a node inverted into the membership unit's mirror. Neither is analysed.
-  `make formal` proves by k-induction that every queued pass end keeps the busy flag of its
-  write high, the hazard behind release 1.1's survivor 27.
+- **Mutant survivor.** `make bench` on 422a371 (24 min 40 s, SIGNOFF PARTIAL as `--only`
+  gives it) catches 29 of 30 and 20 of 20 in control; the cases `wheel_lists` and
+  `spare_sweep` catch 7, 9, 27 and 97, which had survived since release 1.2 (testbench
+  README, section on survivors). Survivor 26 inverts context 7's bit of the scheduler's
+  context mask, which changes only the order in which the contexts of one lane win a
+  slice, an order that the specification leaves free; it has no case. `make formal` proves
+  by k-induction that every queued pass end keeps the busy flag of its write high, the
+  hazard behind release 1.1's survivor 27.
 - **Review cases T4 and T8** are fixed in the RTL: `spare_is_spare` compares with the flags
   of the cycle that fetched the node's group, which the case `spare_fetch` in the plan run
   reaches (the assertion of release 1.0 fails there), and the tracker's header comment
@@ -273,7 +299,7 @@ sign-off's timer (below). These items stand open:
   walks: with an early form of the NAK repair that put acks ahead of new writes, the model failed
   `test=plan` on a new write's first header in slot 3, 120 cycles after the tracker had
   completed the slot's old write and before that completion left.
-- **Size.** 114,777 synthesised and 152,744 routed cells in release 1.3 (113,151 and
+- **Size.** 114,777 synthesised and 150,273 routed cells in release 1.4 (113,151 and
   142,883 in release 1.1) against the plan's 85,000 (specification, section Outline,
   gives why). Release 1.0's routed count was 141,496, of which 5,187 were hold buffers,
   2,025 of them on input paths, most on `pay_data`, since the input delay for hold is 0
@@ -282,7 +308,7 @@ sign-off's timer (below). These items stand open:
 - **Estimates.** The SRAMs have a typical timing view only, so macro paths at SS and FF,
   their power and both IR figures are estimates. DRC runs on a draw of 230 of the die's
   1,147 windows. On release 1.1's layout twelve draws covered 727 distinct windows
-  (`tests/drc_windows.py`); on the layouts of releases 1.2 and 1.3 only each sign-off's own draw ran. The kit has no LVS deck, so LVS traced metal to the
+  (`tests/drc_windows.py`); on the layouts of releases 1.2 to 1.4 only each sign-off's own draw ran. The kit has no LVS deck, so LVS traced metal to the
   cells' pins without devices.
 - **Equivalence** is proved with scan enable and test mode low. Scan shift is covered by the
   project's own shift simulation of every chain on the routed netlist; capture timing is not
