@@ -177,9 +177,9 @@ early check has ended: the mutant bench's build compiles one file in 27.6 GB, an
 check's nine timers with the router beside them took about 17 GB. At commit b2fc40f,
 on the built flow of ff652ce, every target of `make test` but the bench ran and passed
 (`make check-clocks` alone, the others in one `make -k` of 33 minutes); the bench, coverage and mutants ran in the sign-off of record
-and, on the later testbench, in `make bench` at 422a371. The last whole `make -k -j 4 test`
-from an empty build folder here was at f242a2b, on release 1.2's layout, in 76 minutes on
-this machine's 15 cores while another layout ran beside it.
+and, on the later testbench, in `make bench` at 422a371. The last whole `make -k -j 4 test`,
+as CI runs it, from a clean checkout of d20ab65 with an empty build folder and HOME, passed
+in 40 minutes on this machine's 15 cores, its mutant check at 29 of 30 and 20 of 20.
 `make figures`, outside the test, gives the short-write and four-slice figures of the
 specification from the simulator. Run
 beside `make signoff`, `make test` ran out of the machine's 47 GB in the mutant bench's
