@@ -784,9 +784,12 @@ The RTL does not reach this bound, which is an open item of the design. In
 steady state, once every write slot is busy, it sustains 0.664 egress segments
 per cycle with 8 slices and 0.667 with 4 (``short_steady_egress_per_cycle`` of
 ``make figures``), which is 0.089 writes per cycle and 71% of the bound of 0.94
-for these writes. While the slots fill, the rate is higher: 0.727 with 8 slices
-and 0.725 with 4 (``short_filling_egress_per_cycle``). The figures hold under
-these conditions: three live replicas, writes of 1 to 4
+for these writes. These figures are one draw of write sizes and nodes, the
+testbench's seed 1; single steady windows of 60 draws, this one among them,
+give 0.63 to 0.69 with either slice count, 0.665 on average. While the slots
+fill, the rate is higher: 0.727 with 8 slices and 0.725 with 4
+(``short_filling_egress_per_cycle``; 0.70 to 0.75 over the 60 draws). The
+figures hold under these conditions: three live replicas, writes of 1 to 4
 segments drawn uniformly (7.5 egress segments per write on average), the host
 back to back, both egress ports ready, and ``TIMEOUT`` 8 and ``TICK`` 1,000.
 Each node acknowledges every fourth segment and the last, 500 cycles after the
@@ -795,7 +798,8 @@ both even or both odd and on ack port 1 otherwise. Each window is 8,000 cycles
 long. The steady window starts once every write slot has been busy for 1,000
 cycles in a row, but for up to two that a completion has just freed and the
 next write's last payload beat has not yet taken; that is about 6,200 cycles
-after the first completion, and no slot count in the window falls below 254.
+after the first completion in this draw (5,500 to 6,600 over the 60 draws), and
+no slot count in the window falls below 254.
 The window while the slots fill starts 1,000 cycles after the first
 completion, and about 220 of the 256 slots are busy in it on average. 3,000
 writes are sent. The testbench run ``test=short`` sends 400 and counts from the first

@@ -290,3 +290,13 @@ gives the cause and the fix.
      - 1,414 tracks (at placement)
      - 42
      - n/a
+
+Testbench runs
+--------------
+
+Runs of the testbench that decided a figure of the specification, outside the flow and
+sign-off:
+
+- Short writes over draws: ``make figures`` on the RTL and testbench of 069f1e1 for the
+  seeds 1 to 60; single steady windows give 0.630 to 0.691 segments per cycle (mean 0.665)
+  and the windows while the slots fill 0.696 to 0.753 (mean 0.723), with 8 and 4 slices.

@@ -129,7 +129,7 @@ built flow of ff652ce, whose stages equal those of bc79467; see Building and tes
 | BIST of all 47 macros | at most 25,000 core cycles | 5,149 on the RTL and on the routed netlist | bench test=bist, make bist-check |
 | BIST fault reported per macro | the failing macro alone | exactly the instance's own bit on `bist_fail` and in the registers, for all 47 instances on the RTL and 12 (every type and slice) on the routed netlist; swapped bits 4 and 9 caught | bench test=bist_fault, make bist-macro-check, make bist-check |
 | NAK while a pass of its replica is queued or running | only raises `acked` (interface specification) | exactly one restart pass in `nak_during_restart`; every ack applied within 51 cycles of its transfer, issued within 48 (longest seen 34) | bench test=review and test=nak_during_restart, check `ack_wait_bounded` in every run |
-| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.664 segments per cycle in steady state, once every write slot is busy (0.667 with 4 slices), **open**; 0.727 while the slots fill; 0.776 from the first completion in test=short | `make figures`; sign-off of record |
+| Short writes (1 to 4 segments) | design bound 0.94, no locked limit | 0.664 segments per cycle in steady state, once every write slot is busy (0.667 with 4 slices; 0.63 to 0.69 over 60 draws), **open**; 0.727 while the slots fill (0.70 to 0.75 over draws); 0.776 from the first completion in test=short | `make figures`; sign-off of record |
 | Coverage, lines and branches | 90% each | 99.09%, 95.57% | sign-off of record |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20); survivor 26 under Open items (86.7% and 95% in the sign-off of record, on the testbench before the cases of 422a371) | make bench |
 | Outline and starting utilisation | 1.2:1 at 63% | 365.80 x 304.83 um die (111,506 um2), 63.2% from 17,584 um2 of synthesised cells and 51,990 um2 of macros | final layout, make check |
@@ -277,8 +277,10 @@ sign-off's timer (below). These items stand open:
 - **Short writes.** In steady state, once every write slot is busy, the RTL sustains 0.664
   egress segments per cycle on writes of 1 to 4 segments with 8 slices and 0.667 with 4
   (`make figures`, over 8,000 cycles, under the conditions that the specification's section
-  Short writes gives), 71% of a design bound of 0.94 that no locked limit holds. While the
-  slots fill, the rate is 0.727 and 0.725. The tracker's per-write operations and the scheduler's intake of stream
+  Short writes gives), 71% of a design bound of 0.94 that no locked limit holds. These are
+  one draw of write sizes and nodes; single windows of 60 draws give 0.63 to 0.69 (run
+  record "Short writes over draws"). While the slots fill, the rate is 0.727 and 0.725
+  (0.70 to 0.75 over the draws). The tracker's per-write operations and the scheduler's intake of stream
   requests limit it.
 - **Mutant survivor.** `make bench` on 422a371 (24 min 40 s, SIGNOFF PARTIAL as `--only`
   gives it) catches 29 of 30 and 20 of 20 in control; the cases `wheel_lists` and
